@@ -132,9 +132,10 @@ Top ports
      - chains 0 to 15 on ``clk``, chain 16 on ``axi_clk``
 
 The top has the parameter ``SLICES`` (6 to 8). Scan chains are stitched after
-synthesis. In the RTL ``scan_out`` is tied low and ``scan_in`` is routed
-through the slices' own scan ports, so that the hierarchy of the chains is
-fixed before layout.
+synthesis. In the RTL core chain ``c`` runs from ``scan_in[c]`` through chains
+``2(c mod 2)`` and ``2(c mod 2) + 1`` of slice ``c/2`` to ``scan_out[c]``, and
+``scan_out[16]`` is tied low, so that the hierarchy of the chains is fixed
+before layout. The top's own flops are stitched in by the layout flow.
 
 Streams
 -------
@@ -270,12 +271,16 @@ Throughput and latency
 
 With full meshlets, uniformly random local indices, both input streams always
 valid and ``rec_ready`` always high, the block sends 4.0 records a cycle in
-steady state and ``vtx_ready`` and ``idx_ready`` stay high.
+steady state and ``vtx_ready`` and ``idx_ready`` stay high. Steady state is
+reached once every slice holds a backlog of pending triangles, which takes
+about 3,000 cycles from an empty block. Until then the easternmost column,
+which alone may fill its own lane, leaves a place empty whenever both of its
+slices are between meshlets.
 
 With the block otherwise idle, a meshlet whose vertices have all been received
-at least 64 cycles earlier, and triangles whose three local indices fall in
-three different banks (index modulo 4), each record leaves the top at most 22
-cycles after its index beat was accepted: at most 3 from the ``idx_`` ports to
+at least 64 cycles earlier, index beats sent back to back, and triangles whose
+three local indices fall in three different banks (index modulo 4), each record
+leaves the top at most 22 cycles after its index beat was accepted: at most 3 from the ``idx_`` ports to
 the slice pins, 12 inside the slice, and 7 from the slice pins to the ``rec_``
 ports.
 
@@ -315,7 +320,8 @@ write to a counter clears it whatever the data and strobes.
      - RW
      - axi
      - all ``SLICES`` bits set
-     - bit ``s`` enables slice ``s``
+     - bit ``s`` enables slice ``s``; bits at or above ``SLICES`` read 0
+       and ignore writes
    * - 0x00C
      - ``STATUS``
      - RO
@@ -398,7 +404,11 @@ slice order and wrapping. A slice that is disabled finishes every meshlet
 already assigned to it. A slice that is enabled takes part from the next
 assignment. With ``RUN`` at 0 or no slice enabled, no new meshlet is assigned,
 so both streams stop at their next meshlet boundary; meshlets already assigned
-finish. ``ENABLE`` and ``RUN`` are read by the dealer in every cycle.
+finish. ``ENABLE`` and ``RUN`` are read by the dealer in every cycle and act
+one cycle after they change. A first vertex beat accepted while no meshlet can
+be assigned waits at the dealer, and a commit requested meanwhile is applied
+only after that beat has been taken by its slice, so ``COMMIT`` reads 1 until
+dealing resumes.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -537,7 +547,8 @@ edge.
    * - ``sts_write_wait``
      - out
      - 1
-     - a queued vertex write lost its bank to a gather in this cycle
+     - pulses for one cycle, one cycle after each cycle in which a queued
+       vertex write lost its bank to a gather
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
