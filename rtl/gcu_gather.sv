@@ -118,7 +118,7 @@ module gcu_gather
 
   assign check_hold = check(c_index, c_meshlet, c_null, allocated, written, vertex_count, count_known);
   assign check_new  = check(cand_index, cand_meshlet, cand_null, allocated, written, vertex_count, count_known);
-  assign mask_hold  = c_null ? 3'b000 : (~check_hold[2:0] & {!(c_share20 | c_share21), !c_share10, 1'b1});
+
   assign mask_new   = cand_null ? 3'b000 : (~check_new[2:0] & {!(cand_share20 | cand_share21), !cand_share10, 1'b1});
 
   // GATHER LOOP
@@ -138,6 +138,26 @@ module gcu_gather
   assign credit_ok = cand_null | credit_two | (credit_one & !(done & !c_null));
   assign load      = cand_valid & (!c_valid | done) & credit_ok;
   assign take      = load;
+
+  // A waiting triangle is rechecked from the last cycle's marks, which keeps the 512-way mark lookup out
+  // of the loop. Marks, ownership and counts only move towards ready while it waits, so a stale check
+  // costs one cycle and never passes a triangle early.
+  logic [3:0] check_held;
+  logic       held;
+
+  always_ff @(posedge clk) begin
+    check_held <= check_hold;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held <= 1'b0;
+    end else begin
+      held <= c_valid & !load;
+    end
+  end
+
+  assign mask_hold  = c_null ? 3'b000 : (~check_held[2:0] & {!(c_share20 | c_share21), !c_share10, 1'b1});
 
   logic c_clk;
 
@@ -176,9 +196,9 @@ module gcu_gather
         c_ready   <= check_new[3];
         c_outside <= check_new[2:0];
         c_mask    <= mask_new;
-      end else if (c_valid & !c_ready) begin
-        c_ready   <= check_hold[3];
-        c_outside <= check_hold[2:0];
+      end else if (c_valid & !c_ready & held) begin
+        c_ready   <= check_held[3];
+        c_outside <= check_held[2:0];
         c_mask    <= mask_hold;
       end else begin
         c_mask    <= c_mask & ~grant;
