@@ -1,0 +1,82 @@
+# Layout stages of each level, run by the router of tools/pnr.mk. Each stage
+# reads the last one's database and writes its own .odb, .def, .v and
+# .settings (routing layers) under build/LEVEL/.
+OPENROAD ?= openroad
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+SRAM_LEFS := $(KIT_LEF)/fakeram7_128x64.lef $(KIT_LEF)/fakeram7_64x256.lef
+FLOW_LIBRARY := flow/common/checks.tcl flow/common/report.tcl flow/common/scan.tcl flow/common/spares.tcl
+
+SLICE := build/gcu_slice
+SLICE_SDC := constraints/gcu_slice.func.sdc
+SLICE_SETUP := flow/gcu_slice/setup.tcl $(FLOW_LIBRARY)
+SLICE_VIEWS := $(SLICE)/gcu_slice.lef $(foreach corner,slow typical fast,$(SLICE)/gcu_slice_$(corner).lib)
+
+.PHONY: floorplan-slice place-slice abstract-slice pictures-slice check-floorplan-slice check-floorplan-cases \
+  check-floorplan-top
+
+floorplan-slice: $(SLICE)/2_floorplan.odb
+place-slice: $(SLICE)/3_place.odb
+abstract-slice: $(SLICE_VIEWS)
+pictures-slice: runs/gcu_slice_place.png
+
+CI_TARGETS += place-slice check-floorplan-slice check-floorplan-cases
+
+# The early sign-off check reads the placed slice.
+SLICE_EARLY_INPUT := $(SLICE)/3_place.def
+
+# STAGES
+$(SLICE)/2_floorplan.odb: flow/gcu_slice/floorplan.tcl $(SLICE_SETUP) $(SLICE_NETLIST) $(SLICE_SDC)
+	@mkdir -p $(@D)
+	$(STAMP) --log $(SLICE)/2_floorplan.log $@ $^ -- env NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC) \
+	  RESULTS_DIR=$(SLICE) $(PNR_RUN) flow/gcu_slice/floorplan.tcl
+
+$(SLICE)/3_place.odb: flow/gcu_slice/place.tcl $(SLICE_SETUP) $(SLICE)/2_floorplan.odb $(SLICE_SDC)
+	$(STAMP) --log $(SLICE)/3_place.log $@ $^ -- env INPUT_DB=$(SLICE)/2_floorplan.odb SDC_FILE=$(SLICE_SDC) \
+	  RESULTS_DIR=$(SLICE) $(PNR_RUN) flow/gcu_slice/place.tcl
+
+$(SLICE)/%.def $(SLICE)/%.settings: $(SLICE)/%.odb ;
+
+# VIEWS FOR THE TOP
+# Views are written from a copy of the constraints without set_driving_cell,
+# whose cell would otherwise be counted into every arc, one corner a session.
+$(SLICE)/abstract.sdc: $(SLICE_SDC)
+	grep -v '^set_driving_cell' $< > $@
+
+$(SLICE)/gcu_slice_%.lib: flow/gcu_slice/abstract.tcl $(SLICE_SETUP) $(SLICE)/3_place.odb $(SLICE)/abstract.sdc
+	$(STAMP) --log $(SLICE)/abstract_$*.log $@ $^ -- env INPUT_DB=$(SLICE)/3_place.odb SDC_FILE=$(SLICE)/abstract.sdc \
+	  CORNER=$* RESULTS_DIR=$(SLICE) $(PNR_RUN) flow/gcu_slice/abstract.tcl
+
+$(SLICE)/gcu_slice.lef: $(SLICE)/gcu_slice_slow.lib ;
+
+# CHECKS
+check-floorplan-slice: $(SLICE)/3_place.def $(SLICE)/3_place.settings
+	$(PYTHON) checks/floorplan_check.py gcu_slice $^ $(CELL_LEFS) $(SRAM_LEFS)
+
+check-floorplan-top: build/gcu_top/3_place.def build/gcu_top/3_place.settings $(SLICE)/gcu_slice.lef
+	$(PYTHON) checks/floorplan_check.py gcu_top $(wordlist 1,2,$^) $(CELL_LEFS) $(SLICE)/gcu_slice.lef
+
+# Each case edits the placed slice's DEF or its settings, as the case's
+# name ends in .def.sed or .settings.sed, and must fail the check on the
+# rule named in its first line.
+check-floorplan-cases: $(SLICE)/3_place.def $(SLICE)/3_place.settings
+	@mkdir -p $(SLICE)/cases
+	@for case in tests/cases/floorplan_*.sed; do \
+	  name=$$(basename $$case .sed); stem=$${name%.*}; kind=$${name##*.}; \
+	  rule=$$(sed -n '1s/^# fails: //p' $$case); \
+	  cp $(SLICE)/3_place.def $(SLICE)/cases/$$stem.def; cp $(SLICE)/3_place.settings $(SLICE)/cases/$$stem.settings; \
+	  sed -f $$case $(SLICE)/3_place.$$kind > $(SLICE)/cases/$$stem.$$kind; \
+	  if $(PYTHON) checks/floorplan_check.py gcu_slice $(SLICE)/cases/$$stem.def $(SLICE)/cases/$$stem.settings \
+	      $(CELL_LEFS) $(SRAM_LEFS) > $(SLICE)/cases/$$stem.log; then \
+	    echo "$$stem: the check passed a bad input"; exit 1; \
+	  elif ! grep -q "^FAIL  $$rule:" $(SLICE)/cases/$$stem.log; then \
+	    echo "$$stem: the check failed, but not on $$rule"; exit 1; \
+	  else echo "$$stem: fails on $$rule, as it must"; fi; \
+	done
+
+# PICTURES
+runs/gcu_slice_place.png: $(SLICE)/3_place.def flow/common/picture.tcl
+	env QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(SRAM_LEFS)" DEF_FILE=$< PNG_FILE=$@ \
+	  $(OPENROAD) -no_init -threads 4 -exit flow/common/picture.tcl
+
+-include flow/gcu_top/top.mk
