@@ -1,0 +1,215 @@
+import pytest
+
+from gcu_model import (Config, Meshlet, index_meshlet, meshlet_records, meshlets_from_streams, morton,
+                       quantize_axis, stream_records, unpack_record, vertex_meshlet)
+
+ONE = 0x3F800000
+TWO = 0x40000000
+THREE = 0x40400000
+ONE_AND_HALF = 0x3FC00000
+MINUS_ONE_AND_HALF = 0xBFC00000
+MINUS_HALF = 0xBF000000
+PLUS_ZERO = 0x00000000
+MINUS_ZERO = 0x80000000
+PLUS_INFINITY = 0x7F800000
+MINUS_INFINITY = 0xFF800000
+DENORMAL_SMALLEST = 0x00000001
+DENORMAL_NEGATIVE = 0x80000001
+TWO_TO_MINUS_128 = 0x00200000   # a denormal
+TWO_TO_100 = 0x71800000
+MINUS_TWO_TO_100 = 0xF1800000
+F_65535 = 0x477FFF00
+F_65535_996 = 0x477FFFFF        # 65535.99609375
+F_65536 = 0x47800000
+
+
+# QUANTIZATION
+
+@pytest.mark.parametrize("bits, origin, shift, expected", [
+    (ONE_AND_HALF, 0, 0, (1, False)),
+    (MINUS_ONE_AND_HALF, -10, 0, (8, False)),       # floor(-1.5) = -2
+    (ONE_AND_HALF, 0, -4, (24, False)),
+    (ONE_AND_HALF, 20, -4, (4, False)),
+    (MINUS_HALF, 0, 0, (0, True)),                  # floor(-0.5) = -1
+    (MINUS_HALF, -1, 0, (0, False)),
+    (PLUS_ZERO, 0, 0, (0, False)),
+    (MINUS_ZERO, 0, 0, (0, False)),
+])
+def test_quantize_ordinary(bits, origin, shift, expected):
+    assert quantize_axis(bits, origin, shift) == expected
+
+
+@pytest.mark.parametrize("bits", [0x7FC00000, 0xFFC00000, 0x7F800001, 0xFFFFFFFF, 0x7FBFFFFF])
+@pytest.mark.parametrize("shift", [-128, 0, 127])
+def test_nan_reads_zero_and_clamps(bits, shift):
+    assert quantize_axis(bits, -5, shift) == (0, True)
+
+
+@pytest.mark.parametrize("origin", [-(1 << 31), 0, (1 << 31) - 1])
+def test_infinities_clamp(origin):
+    assert quantize_axis(PLUS_INFINITY, origin, 0) == (65535, True)
+    assert quantize_axis(MINUS_INFINITY, origin, 0) == (0, True)
+
+
+def test_denormals():
+    assert quantize_axis(DENORMAL_SMALLEST, 0, 0) == (0, False)
+    assert quantize_axis(DENORMAL_NEGATIVE, 0, 0) == (0, True)      # floor(-2^-149) = -1
+    assert quantize_axis(DENORMAL_NEGATIVE, -1, 0) == (0, False)
+    assert quantize_axis(TWO_TO_MINUS_128, 0, -128) == (1, False)
+    assert quantize_axis(DENORMAL_SMALLEST, 0, -128) == (0, False)  # 2^-21
+    assert quantize_axis(0x007FFFFF, 0, -128) == (3, False)          # largest denormal, just under 2^-126
+
+
+def test_negative_and_large_shift():
+    assert quantize_axis(TWO_TO_100, 0, 100) == (1, False)
+    assert quantize_axis(TWO_TO_100, 0, 127) == (0, False)
+    assert quantize_axis(MINUS_TWO_TO_100, 0, 127) == (0, True)      # floor(-2^-27) = -1
+    assert quantize_axis(MINUS_TWO_TO_100, -1, 127) == (0, False)
+    assert quantize_axis(ONE, 0, -16) == (65535, True)               # 65536
+    assert quantize_axis(ONE, 1, -16) == (65535, False)
+    assert quantize_axis(ONE, 0, -15) == (32768, False)
+    assert quantize_axis(TWO_TO_100, (1 << 31) - 1, -128) == (65535, True)
+
+
+def test_clamp_edges():
+    assert quantize_axis(F_65535, 0, 0) == (65535, False)
+    assert quantize_axis(F_65535_996, 0, 0) == (65535, False)
+    assert quantize_axis(F_65536, 0, 0) == (65535, True)
+    assert quantize_axis(F_65536, 1, 0) == (65535, False)
+    assert quantize_axis(PLUS_ZERO, 1, 0) == (0, True)
+    assert quantize_axis(PLUS_ZERO, -(1 << 31), 0) == (65535, True)
+    assert quantize_axis(PLUS_ZERO, -65535, 0) == (65535, False)
+    assert quantize_axis(PLUS_ZERO, -65536, 0) == (65535, True)
+
+
+# RECORDS
+
+def test_worked_record():
+    vertices = [(ONE, TWO, THREE),
+                (0x42C80000, 0x43480000, 0x43960000),   # 100, 200, 300
+                (0x42800000, 0x43000000, 0x447A0000)]   # 64, 128, 1000
+    meshlet = Meshlet(vertices, [(0, 1, 2)])
+    record, = meshlet_records(meshlet, Config(), 0x123456)
+    # min (1, 2, 3), max (100, 200, 1000), centroid (55, 110, 434), Morton 0x4A
+    assert record == 0x12345680_0000004A_03E800C8_00640003_00020001
+
+
+def test_morton_bit_order():
+    assert morton((1 << 6, 0, 0)) == 1 << 2
+    assert morton((0, 1 << 6, 0)) == 1 << 1
+    assert morton((0, 0, 1 << 6)) == 1 << 0
+    assert morton((1 << 15, 0, 0)) == 1 << 29
+    assert morton((0x003F, 0x003F, 0x003F)) == 0
+    assert morton((0xFFC0, 0, 0)) == 0x24924924
+    assert morton((0, 0xFFC0, 0)) == 0x12492492
+    assert morton((0, 0, 0xFFC0)) == 0x09249249
+
+
+def test_centroid_floor():
+    def centroid(points):
+        bits = [tuple(_float_bits(v) for v in p) for p in points]
+        record, = meshlet_records(Meshlet(bits, [(0, 1, 2)]), Config(), 0)
+        code = unpack_record(record)["morton"]
+        return code
+
+    # x sums to 3 * 64 - 1, so the floor stays below 64 and Morton bit 2 stays clear
+    assert centroid([(64.0, 0, 0), (64.0, 0, 0), (63.0, 0, 0)]) == 0
+    assert centroid([(64.0, 0, 0), (64.0, 0, 0), (64.0, 0, 0)]) == 1 << 2
+    record, = meshlet_records(Meshlet([(F_65535, F_65535, F_65535)] * 2 + [(0x477FFE00,) * 3], [(0, 1, 2)]),
+                              Config(), 0)
+    # (65535 + 65535 + 65534) / 3 = 65534.67, floored to 65534 = 0xFFFE
+    assert unpack_record(record)["morton"] == morton((0xFFFE, 0xFFFE, 0xFFFE))
+
+
+def test_out_of_range_indices():
+    vertices = [(ONE, ONE, ONE), (PLUS_INFINITY, TWO, TWO), (THREE, THREE, THREE)]
+    meshlet = Meshlet(vertices, [(0, 2, 3), (0, 0, 255), (0, 1, 64), (63, 63, 63), (0, 2, 2)])
+    fields = [unpack_record(r) for r in meshlet_records(meshlet, Config(), 7)]
+
+    assert fields[0]["index_error"] == 1 and fields[0]["clamped"] == 0
+    assert fields[0]["minimum"] == (0, 0, 0) and fields[0]["maximum"] == (3, 3, 3)
+    assert fields[1]["index_error"] == 1 and fields[1]["maximum"] == (1, 1, 1)
+    assert fields[2]["index_error"] == 1 and fields[2]["clamped"] == 1
+    assert fields[2]["maximum"] == (65535, 2, 2)
+    assert fields[3]["index_error"] == 1 and fields[3]["clamped"] == 0
+    assert fields[3]["minimum"] == fields[3]["maximum"] == (0, 0, 0) and fields[3]["morton"] == 0
+    assert fields[4]["index_error"] == 0 and fields[4]["clamped"] == 0
+    assert [f["triangle"] for f in fields] == [0, 1, 2, 3, 4]
+    assert [f["last"] for f in fields] == [0, 0, 0, 0, 1]
+    assert all(f["sequence"] == 7 for f in fields)
+
+
+def test_meshlet_without_vertices():
+    record, = meshlet_records(Meshlet([], [(0, 1, 2)]), Config(), 3)
+    assert record == (1 << 127) | (1 << 135) | (3 << 136)
+
+
+def test_configuration_per_meshlet_and_sequence_wrap():
+    meshlets = [Meshlet([(ONE, ONE, ONE)], [(0, 0, 0)])] * 2
+    first, second = stream_records(meshlets, [Config(), Config(shift=-4, origin_x=-2)], (1 << 24) - 1)
+    assert unpack_record(first)["minimum"] == (1, 1, 1) and unpack_record(first)["sequence"] == 0xFFFFFF
+    assert unpack_record(second)["minimum"] == (18, 16, 16) and unpack_record(second)["sequence"] == 0
+
+
+def test_config_limits():
+    with pytest.raises(ValueError):
+        Config(shift=128)
+    with pytest.raises(ValueError):
+        Config(origin_z=1 << 31)
+
+
+# STREAM BEATS
+
+def _vertex_beat(first, second=(0, 0, 0), junk=0xDEADBEEF):
+    data = 0
+    for slot, vertex in enumerate((first, second)):
+        for axis, bits in enumerate(vertex):
+            data |= bits << (128 * slot + 32 * axis)
+        data |= junk << (128 * slot + 96)
+    return data
+
+
+def _float_bits(value):
+    import struct
+    return struct.unpack("<I", struct.pack("<f", value))[0]
+
+
+def test_vertex_keep_rules():
+    a, b = (ONE, TWO, THREE), (THREE, TWO, ONE)
+    beat = _vertex_beat(a, b)
+    assert vertex_meshlet([(beat, 0b00, False), (beat, 0b11, True)])[0] == [a, b, a, b]
+    assert vertex_meshlet([(beat, 0b10, False), (beat, 0b01, True)])[0] == [a, b, a]
+    assert vertex_meshlet([(beat, 0b10, True)])[0] == []
+    assert vertex_meshlet([(beat, 0b00, True)])[0] == []
+
+
+def test_index_keep_rules():
+    data = 0
+    for slot in range(4):
+        data |= (0xAA000000 | (slot + 1) * 0x010203) << (32 * slot)
+    triangles, overlong = index_meshlet([(data, 0b0000, False), (data, 0b0101, True)])
+    assert triangles == [(3, 2, 1), (6, 4, 2), (9, 6, 3), (12, 8, 4), (3, 2, 1)]
+    assert not overlong
+    assert len(index_meshlet([(data, 0b0111, True)])[0]) == 3
+    assert len(index_meshlet([(data, 0b1110, True)])[0]) == 0
+    assert len(index_meshlet([(data, 0b1111, True)])[0]) == 4
+
+
+def test_overlong_meshlets():
+    beat = _vertex_beat((ONE, ONE, ONE), (TWO, TWO, TWO))
+    vertices, overlong = vertex_meshlet([(beat, 0, False)] * 32 + [(beat, 0b01, True)])
+    assert overlong and len(vertices) == 64
+    vertices, overlong = vertex_meshlet([(beat, 0, False)] * 31 + [(beat, 0b01, True)])
+    assert not overlong and len(vertices) == 63
+    triangles, overlong = index_meshlet([(0, 0, False)] * 39 + [(0, 0b0001, True)])
+    assert overlong and len(triangles) == 128
+
+
+def test_streams_pair_meshlets():
+    beat = _vertex_beat((ONE, ONE, ONE))
+    meshlets = meshlets_from_streams([(beat, 0b01, True), (beat, 0b11, False), (beat, 0b00, True)],
+                                     [(0, 0b0001, True), (0, 0b0000, True)])
+    assert [len(m.vertices) for m in meshlets] == [1, 2]
+    assert [len(m.triangles) for m in meshlets] == [1, 0]
+    with pytest.raises(ValueError):
+        meshlets_from_streams([(beat, 0b01, True)], [])
