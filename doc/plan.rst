@@ -1,0 +1,584 @@
+Aster-GCU design plan
+=====================
+
+Aster-GCU is the geometry capture unit of a ray-tracing GPU. It takes meshlets
+from shader stream-out, quantizes their vertices onto a power-of-two scene grid,
+gathers the three vertices of every triangle and sends one 160-bit record per
+triangle (bounds, centroid Morton code and tags) to the BVH builder. The GPU
+holds two of them, one for each geometry front end. The unit is built in ASAP7
+at 943 ps (1.06 GHz at SS, 0.63 V and 100 C) and ships twice: revision A0,
+closed with spare cells, and revision B0, a metal-only respin of A0.
+
+What is seen at the ports and registers is specified in *Aster-GCU interface*
+and is not repeated here. The microarchitecture of each level is in
+*Aster-GCU capture slice* and *Aster-GCU top level*. This plan fixes the
+levels, the budgets, clocking and resets, the floorplan and the late changes,
+and derives their figures.
+
+Data flow
+---------
+
+Meshlets arrive on two valid/ready streams at the west edge of the top, as
+vertex beats of two FP32 vertices and index beats of four triangles. A meshlet
+has up to 64 vertices and 128 triangles, so a full one is 32 beats on each
+stream. The top deals whole meshlets to the slices in turn and sends both
+streams of a meshlet to the same slice over shared buses along the spine.
+
+Inside a slice the vertices are quantized and written into a window of eight
+64-vertex slots, and the index beats wait in a pending queue. The gather takes
+one triangle at a time, reads its three vertices from four single-port banks
+and passes them to a pipeline that never stalls, which forms the bounds, the
+centroid, the Morton code and the record. Records leave the slice one a cycle
+at most, under credits from the top.
+
+The top holds one merge node for each slice column. Each node queues the
+records of its two slices and puts them on four record lanes that run east
+along the spine. The output stage packs the lanes into 640-bit beats of four
+records and sends them east to the builder. AXI4-Lite enters from the south and
+holds the grid, the enables and the counters.
+
+Levels and units
+----------------
+
+The unit has two levels. ``gcu_slice`` is hardened once and placed eight times
+(``SLICES``, 6 to 8). ``gcu_top`` holds the shared logic and the slices.
+
+.. list-table:: Slice units
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``gcu_quantize``
+     - two vertices a cycle, FP32 to 16-bit grid coordinates with clamp flags
+   * - ``gcu_vertex_write``
+     - window slot ring, written marks and a write queue for each bank
+   * - ``gcu_pending``
+     - pending triangles in the 64x256 macro, two index beats a row through a
+       staging register, with a bypass when the queue is empty
+   * - ``gcu_gather``
+     - the gather loop: bank decode of three indices and the queued writes,
+       grant, pending mask, bank address select
+   * - ``gcu_collect``
+     - bank read data to the three vertex registers
+   * - ``gcu_bounds``
+     - minimum, maximum and vertex sum
+   * - ``gcu_morton``
+     - centroid, Morton code and record assembly
+   * - ``gcu_record``
+     - record output register and credit counter
+   * - ``gcu_bank_ram``, ``gcu_pending_ram``
+     - wrappers of ``fakeram7_128x64`` (four) and ``fakeram7_64x256`` (one)
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``gcu_input``
+     - stream registers and skid buffers at the west edge, truncation of
+       overlong meshlets
+   * - ``gcu_dealer``
+     - deals each meshlet to the next enabled slice, keeps the order queue that
+       both streams follow and drives the spine buses
+   * - ``gcu_merge_node``
+     - one for each column, with the two slices' record queues of 12 entries
+       and the column's lane registers
+   * - ``gcu_output``
+     - packs the lanes into record beats, ``rec_ready`` registered before it
+       fans out
+   * - ``gcu_regs``, ``gcu_regs_core``
+     - AXI4-Lite slave on ``axi_clk``, and the commit, counters and active
+       configuration on ``core_clk``
+   * - ``gcu_reset_sync``, ``gcu_clock_gate``
+     - wrappers of the reset synchronizers and clock gates
+
+The kit ships the two macros with a typical timing view only and an empty
+model. We model them ourselves, derate their timing by 10% and mark every
+figure that rests on them as an estimate.
+
+Throughput and latency
+----------------------
+
+The block is balanced at four triangles a cycle. A full meshlet is 32 beats on
+each input stream and 32 record beats out, so neither side has slack, and the
+workload run must show 4.0 records a cycle in steady state.
+
+With eight slices a slice receives one meshlet every 8 x 32 = 256 cycles and
+must turn its 128 triangles into records in that time, 0.5 a cycle. The gather
+is the limit inside the slice. A triangle takes as many cycles as the largest
+number of its vertices that fall into one bank, and for three uniformly random
+indices over four banks:
+
+- all three in different banks (probability 3/4 x 2/4 = 3/8) take one cycle
+- all three in one bank (probability 1/16) take three cycles
+- the rest (probability 9/16) take two cycles
+
+That is 3/8 + 2 x 9/16 + 3 x 1/16 = 27/16 = 1.69 cycles a triangle, or 0.59
+triangles a cycle against the 0.5 needed. Equal addresses share one read,
+which brings it to 1.64 cycles (0.61 a cycle, counted over all 64\ :sup:`3`
+index triples). The slice's own bench measured 0.607 to 0.609. We design to
+0.59.
+
+With six or seven slices a slice would need 0.67 or 0.57 triangles a cycle. The
+first is beyond the gather, so below eight slices the target becomes 0.5
+triangles a cycle for each slice, as the statement of work allows.
+
+.. list-table:: Rate budget at eight slices
+   :header-rows: 1
+
+   * - stage
+     - needed
+     - capacity
+   * - vertex and index ports
+     - one beat a cycle each
+     - one beat a cycle each
+   * - slice vertex and index inputs
+     - 32 beats in every 256 cycles, in bursts of one a cycle
+     - one beat a cycle
+   * - pending queue
+     - one index beat a cycle during a burst, and reads for the gather
+     - one row of two beats written every other cycle, reads between
+   * - window banks
+     - 16 writes a bank in 32 cycles, and the gather's reads
+     - write queues of 12 entries a bank absorb the burst
+   * - gather, per slice
+     - 0.5 triangles a cycle
+     - 0.59 triangles a cycle
+   * - record lanes and output
+     - four records a cycle
+     - four lanes, one 640-bit beat a cycle
+
+The write queue depth was measured in a slice bench at one full meshlet every
+256 cycles: 12 entries is the least depth at which ``vtx_ready`` never falls,
+as *Aster-GCU capture slice* records.
+
+Latency is budgeted for an isolated meshlet whose vertices are written, with
+free credits and no bank conflicts. The interface allows 22 cycles from an
+index beat at the ``idx_`` ports to its last record at the ``rec_`` ports, of
+which 3 are for the top's input side, 12 for the slice and 7 for the top's
+output side. Counting the cycle of the transfer at the port as cycle 0:
+
+.. list-table:: Latency of the fourth triangle of an index beat
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - transfer at the ``idx_`` port, input stage
+   * - 1
+     - dealer chooses the slice, spine head register
+   * - 2
+     - beat at the slice pins, slice input register
+   * - 3
+     - triangle 0 from the bypass into the gather register
+   * - 4 to 7
+     - triangles 0 to 3 are gathered, one a cycle
+   * - 8 to 11
+     - collect, bounds, Morton code and record, output register of triangle 3
+   * - 12
+     - record of triangle 3 at the slice pins, written into its queue
+   * - 13 to 17
+     - lane registers of columns 0 to 3 and the output's head register, for a
+       slice in column 0
+   * - 18
+     - record beat at the ``rec_`` port
+
+The top's input side takes 2 cycles against 3, the slice cycles 2 to 12 (11
+counted as the slice counts them, with its first record at the pins in its
+cycle 8) against 12, and the top's output side 6 against 7. The whole path is 18
+cycles against 22. The fourth triangle of a beat that is not its meshlet's last
+waits in the issue register until the next beat shows whether it is the
+meshlet's last triangle, and then goes ahead of that beat's triangles, which
+costs them a cycle. The bench's latency run measured 19 cycles at worst.
+
+The bound holds only while the slice has no earlier triangle waiting. The
+gather takes one triangle a cycle and a full meshlet's index beats bring four,
+so the last triangles of a meshlet sent at full rate leave about 110 cycles
+after their beat.
+
+Credit loop
+-----------
+
+A slice takes a credit when a gathered triangle enters the pipeline behind the
+gather. The credit comes back when the record leaves its queue in the merge
+node for a lane. Counted from the cycle in which the credit is taken, with W
+the cycles that the record waits for a place on a lane:
+
+.. list-table:: Credit loop
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - gather done, credit taken
+   * - 1 to 3
+     - collect, bounds, Morton code and record
+   * - 4
+     - record at the slice pins, written into its queue
+   * - 5 + W
+     - record read onto a lane
+   * - 6 + W
+     - ``rec_credit`` at the slice pins
+   * - 7 + W
+     - slice's credit input register, counter incremented
+   * - 8 + W
+     - the credit can be given to a triangle again
+
+A credit is away from the counter for 8 + W cycles. At 0.6 triangles a cycle
+the loop without waiting holds 0.6 x 8 = 4.8 credits, and one more stays
+earmarked for the triangle in the gather register, since a triangle is loaded
+only with a credit left for it. Twelve credits leave six for records that wait
+for a lane, enough for a wait of 11 / 0.6 - 8 = 10 cycles at that rate. A
+column's own lane always arrives empty and a second record takes any empty lane
+from the west, so with ``rec_ready`` high a record waits only while its
+column's other slice is sending and no western place is free. The record queue
+of each slice has one entry for each credit, 12 entries, and 96 in all.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - use
+   * - ``core_clk``
+     - ``clk``
+     - 943 ps
+     - everything but the AXI half of the registers, all slices
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 1,886 ps
+     - AXI4-Lite slave, shadow registers, ``ENABLE`` and ``CTRL.RUN``
+   * - scan shift
+     - both ports
+     - 10 ns
+     - mode ``shift``
+
+``axi_clk`` is ``core_clk`` divided by two outside the block, with its rising
+edges on every other core edge at the pins. We time the two clocks together as
+synchronous clocks. A path from one to the other gets one core period, 943 ps,
+whichever edge it starts on, so no synchronizer sits between them. The block
+budgets no skew between the two clock pins, so the integrator must bring their
+edges to the pins aligned within the hold uncertainty of 8 ps.
+
+One tree for ``core_clk`` starts at the middle of the south edge and reaches the
+spine's registers and the eight slice clock pins, balanced against the slices'
+internal latency from their timing views. A small tree serves ``axi_clk`` beside
+the registers.
+
+Each slice gates its clock at its root. The root gate opens on a beat in an
+input register, on queued work, on credits outstanding (fewer than 12 at the
+counter) or on reset. The input registers' control flags, the credit counter,
+the ready flops, the status flags and the reset register stay on the
+free-running clock ahead of that gate, so a credit or a beat that arrives while
+the slice is idle is never lost. The data parts of the input registers have
+their own gates on the free clock, opened by an accepted beat. Register groups
+with an enable are gated below the root, and at the top every group with an
+enable has its gate. The synchronized reset opens every clock gate in both
+levels.
+
+Idle power must stay at 15% of full-load standard-cell power. Idle, a slice
+clocks a few dozen flops and its gates on the free clock, and the top only its
+valid flags, pointers and counters, so the idle share is mostly the clock tree
+up to the gates.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are
+asserted asynchronously and released through a two-flop ``gcu_reset_sync``, two
+edges of their clock after the pin rises. Scan flops in ASAP7 have no
+asynchronous reset, so every register after the synchronizers has a
+synchronous reset, and only control registers have one. The banks, the pending
+macro and the datapath registers are not reset. Their contents are made invalid
+by the written marks, the slot counters, the queue pointers and the valid flags,
+which are.
+
+.. list-table:: Core reset pipeline
+   :header-rows: 1
+
+   * - stage
+     - resets
+     - edges after the synchronizer
+   * - synchronizer output
+     - gating of ``vtx_ready``, ``idx_ready``, ``rec_valid`` and of AXI
+       accesses to core-domain registers
+     - 0
+   * - top reset register
+     - every top register on ``core_clk``
+     - 1
+   * - column reset register
+     - ``rst_n`` pins of the column's slices, which also clear the slice's
+       readies and ``rec_valid``
+     - 2
+   * - slice reset register
+     - every slice control register, ``sts_reset_done``
+     - 3
+
+A core reset alone drops every meshlet, triangle and record in the block and
+resets the dealer, the commit flag, the active configuration and the counters.
+The AXI half keeps ``ENABLE``, ``RUN`` and the shadows, and its accesses to
+core-domain registers wait until the core is out of reset. After the release
+the top leaves reset first, and the stream readies stay low until every slice
+reports ``sts_reset_done``.
+
+An AXI reset alone drops the outstanding AXI transfers and resets ``ENABLE`` (all
+slices), ``RUN`` (1) and the shadows (0). Dealing therefore resumes if ``RUN``
+was 0. A write reaches the core as a request held for one ``axi_clk`` cycle,
+which the core takes on its rising edge, so a reset of either domain alone
+creates no write. A commit already pending in the core stays pending and then
+applies the shadows as reset.
+
+The minimum lengths follow from these depths. With ``rst_n`` low for N cycles,
+the synchronizer output is low on at least N + 1 edges, and each stage passes
+that many reset edges on.
+
+- Every register needs one reset edge, and a slice's registers get N + 1.
+- The top must see the slices' ``sts_reset_done`` low before it leaves reset,
+  or the readies could open on a report from before the reset. The slices enter
+  reset and leave it two edges after the top, so ``sts_reset_done`` is low by
+  the top's first edge out of reset for N of 2 or more.
+- The AXI registers need one edge, and a request already high when the AXI reset
+  arrives has been seen by the core, so one ``axi_clk`` cycle suffices.
+
+``rst_n`` thus needs 2 ``clk`` cycles and ``axi_rst_n`` one ``axi_clk`` cycle.
+The interface asks for 8 and 4, which leaves six and three in hand.
+
+Scan
+----
+
+Each slice has four chains, and the top has sixteen core chains and one AXI
+chain, so no chain mixes clocks and no lockup latch is needed. Top chain ``c``
+passes the top's own flops and then chains ``2(c mod 2)`` and ``2(c mod 2) + 1``
+of slice ``c / 2`` in series. Flops are swapped for scan flops after the
+floorplan and chains are stitched by location after a first placement, spare
+flops included. The synchronizers keep their asynchronous flops and stay out of
+the chains. Clock gate test enables are tied to ``scan_en``.
+
+In the first placements a slice chain holds 1,365 or 1,366 flops, spares
+included, and the top puts 1,284 or 1,285 of its own flops ahead of the slice
+chains in each core chain. A top core chain is then 1,285 + 2 x 1,366 = 4,017
+flops long, 40 us of shift at 100 MHz. The AXI chain holds the slave and its
+shadows, 216 flops.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is a 1:2 rectangle at 52% utilization, counting standard cells and
+macros over the core, with routing on M1 to M6. The plan's estimate of 22,000
+cells (3,300 um\ :sup:`2` after scan and tree) gave about 156 x 78 um. The
+floorplan script sizes it from the netlist. At the first synthesis:
+
+- cells: 2,751 um\ :sup:`2`, 393 um\ :sup:`2` more after the scan swap, and
+  10% on top for the clock tree, repair and spares, 3,458 um\ :sup:`2`
+- macros: 4 x 16.72 x 21.6 + 33.25 x 46.8 = 3,001 um\ :sup:`2`
+- core area: (3,458 + 3,001) / 0.52 = 12,422 um\ :sup:`2`
+- with a margin of 2.16 um round the core, the core is (2h + 4.32) wide and h
+  high for a 1:2 die, so 2h\ :sup:`2` + 4.32h = 12,422 gives h = 77.74 um,
+  rounded up to the 2.16 um macro grid as 77.76 um
+- core 159.84 x 77.76 um, die 164.16 x 82.08 um
+
+After placement the utilization is 51.6%.
+
+The pins are on the bottom edge, which faces the spine. Vertex, configuration
+and index pins lie under the west half, record and status pins under the east
+half, and clock, reset and scan in the middle. The macros stand against the top
+edge of the core, each with a 2.16 um halo:
+
+- The four banks form a 2x2 block of 16.72 + 25 + 16.72 = 58.4 um by 2 x 21.6
+  = 43.2 um. The left pair is mirrored so that all four pin edges face a central
+  gather channel of 25 um, which holds the gather loop and the write queues
+  within reach of every bank pin.
+- The pending macro stands in the west half, mirrored so that its pins face
+  east, with 17.28 um of rows on its west side and a channel of 14.04 um of rows
+  plus the two halos between it and the banks. Every row piece beside a macro is
+  at least 14 um wide, because a narrower one gets no tap.
+- East of the banks 30.3 um of rows remain, and 28.1 um under the pending
+  macro and 32.4 um under the banks, halos aside. The quantizer and the vertex
+  write lie under the west half, and bounds, Morton code and record output under
+  the east half.
+
+We place the units as groups taken from the RTL hierarchy, as in the high-level
+structure approach of the thesis on design-specific grouping of logic blocks for
+placement (section 3.1), and add soft guides only where the placer strays.
+
+Top
+~~~
+
+The top holds two rows of four slices around a horizontal spine. The north row
+is placed R0 and the south row MX, so every slice's pin edge faces the spine.
+Slice column ``c`` (0 to 3, west to east) holds slice 2c north and slice 2c + 1
+south. Columns step by 174.096 um, the slice width plus a 10 um channel rounded
+down to a 0.432 um grid that fits both the sites and the M3 and M5 pitches, so
+the channels between slices are 9.94 um and those at the west and east edges
+9.94 and 9.97 um. The width is then 706.37 um. The slices stop one row (0.27 um) short of the north
+and south edges. Streams enter at the west end of the spine, records leave at
+the east end, and AXI, clocks, resets and scan enter on the south edge through
+the middle channel. Routing goes to M7.
+
+The spine height comes from a bounding-box wire-density estimate, the one of
+*A study of routability estimation and clustering in placement* (section 3). A
+net's wire density is its half-perimeter over the area of its bounding box.
+For a bus along the spine whose box spans the spine's height, that puts one
+horizontal track per wire on every cut of the spine that the box crosses. The
+slices block M1 to M6 over their own area, so the spine's horizontal wires run
+on M2, M4 and M6 inside the spine:
+
+- M2: 6 free tracks of 7 in each 0.27 um row, 22.2 tracks per um
+- M4: one track per 0.048 um, 20.8 per um
+- M6: one track per 0.064 um less the straps, 14.7 per um
+- 57.7 tracks per um, of which the global router uses 75%, 43.3 per um
+
+The worst cut lies at x = 482 um in column 2. The stream buses (320 wires) and
+the handshakes of column 3 (24), record lanes 0 to 2 (3 x 161), the
+configuration bus (104) and the record ready (4) cross it, 935 wires in all.
+The record queues of columns 2 and 3 lie there too, and their local nets take
+about 635 tracks more. At 70% of the router's tracks the spine needs
+(935 + 635) / (43.3 x 0.7) = 51.8 um, which is 51.84 um on the row grid (192
+rows). The top's own cells (9,800 um\ :sup:`2` placed) would need only 28 um at
+50% utilization. The plan's first figure was 60 um. The estimate script
+(``flow/gcu_top/spine_estimate.py``) is rerun from the netlist and the slice's
+abstract before each floorplan.
+
+The die is 706.37 x (2 x 82.08 + 51.84 + 2 x 0.27) = 706.37 x 216.54 um.
+
+Power grid and IR drop
+----------------------
+
+The static drop is 3% on each rail, shared as 1% inside the slice and 2% in the
+top. A cell in a slice sees the top's drop to the slice's supply pins plus the
+slice's own, and the top carries the whole block's current over a die more than
+four times wider than a slice, so it gets the larger share. At 0.63 V that is
+6.3 mV in the slice and 12.6 mV in the top. Every SRAM is counted at 1.5 mW,
+7.5 mW (11.9 mA) for the five macros of a slice and 60 mW for the forty macros
+of the block.
+
+- The slice's grid has M1 and M2 rails, M5 straps at a 5.4 um pitch that also
+  cross the macros and reach their M4 supply pins, and M6 straps at 5.4 um that
+  are the slice's supply pins. Its placed estimate is 0.63% on VDD.
+- The top has M7 straps at a 10.8 um pitch over the whole die, which join the
+  slices' M6 pins and are the top's supply pins. The spine and channels get M1
+  and M2 rails, M5 straps at 5.4 um and pairs of M6 straps every 10.8 um, which
+  the spine estimate counts against the M6 tracks.
+
+Spare cells
+-----------
+
+Spare groups take at least 2% of each level's cell area. They lie on a grid of
+at most 30 um, so no point is more than 30 / sqrt 2 = 21.2 um from a grid
+point. That leaves 3.8 um of the 25 um reach for groups that must move off a
+macro. A spare set is two scan flops and twelve gates (1.94 um\ :sup:`2`), the
+size of B0's gather change for one write path.
+
+- Slice: 2% of the placed cell area is 64.1 um\ :sup:`2`, 34 sets. Spread over
+  the core that is one group every 19.7 um, finer than the 30 um grid. With
+  the dense group below, 37 groups of 38 sets (2.25%) leave the farthest core
+  point 21.6 um from a group. Groups that fall on a macro move to the nearest rows,
+  which is why rows stay on the west side of the pending macro.
+- Gather channel: a dense group for B0's arbitration change. With a write queue
+  for each bank, that change needs a two-state wait count at each of the four
+  queue heads, eight flops, and a term in each bank's grant, about thirty gates.
+  The group therefore holds at least four sets.
+- Top: 2% of the top's placed cell area is 194 um\ :sup:`2`. The spine and the
+  channels hold 157 groups, and the farthest point of the spine and channels is
+  19.6 um from one. Points inside a slice are covered by the slice's own
+  groups.
+- Registers: one dense group beside the registers for B0's status bit, with its
+  flops on an ungated ``core_clk`` leaf.
+
+Spare flops are clock sinks from A0. In a slice they hang on the root-gated
+clock below no group gate, and at the top on ungated leaves, so the tree builder
+balances them and B0 never touches the tree. Spare inputs are tied low by tie
+cells, and spare gates and tie nets are ``dont_touch``. Spare flops are not,
+because a ``dont_touch`` flop stops the tree builder.
+
+Revision B0
+-----------
+
+B0 is a metal-only respin of A0, and both ship. Every layer up to M1 must match
+A0 under layer XOR, no cell is added, moved or resized, the clock tree is
+frozen, and new flops come from spares on existing leaves and chains. B0 makes
+two changes, each a script on the routed A0 database that is proved equivalent
+to the changed RTL and signed off again.
+
+- Gather arbitration. A vertex write that has waited two cycles takes its bank
+  ahead of the gather, which needs the wait counts and grant terms above inside
+  the gather loop of every slice.
+- Clamped status. A sticky write-one-to-clear bit in ``STATUS`` is set by any
+  record that leaves clamped. In A0 a write to ``STATUS`` makes no request to
+  the core. B0 decodes it in the AXI half from the write strobe, which is high
+  for exactly one ``axi_clk`` cycle, and the core takes its rising edge as it
+  does for the other requests. That is two ``core_clk`` flops (the edge register
+  and the sticky bit) and about fifteen gates for the decode, the set and clear
+  and the read path.
+
+A0 makes room for them:
+
+- The gather loop closes in A0 with at least 150 ps of setup slack at the slow
+  corner, for B0's grant term of one or two gate levels. After the first
+  placement the loop has 107 ps, so this is still open.
+- The dense spare group stands in the gather channel, and its flops clock on the
+  slice's root-gated clock, so a wait count never misses a cycle while a group
+  gate is closed.
+- The top counts clamped records next to the registers, so the sticky bit takes
+  its set from the same count and its spare group stands there.
+- In A0, M1 holds only cell pins and supply rails, at both levels. All signal
+  routing and every spare tie use M2 and above, so B0 can cut and reroute a
+  tie without touching M1. The floorplan check holds the routed A0 databases to
+  this before A0 is frozen.
+
+Size estimate
+-------------
+
+The statement of work puts the block at about 194,000 cells as placed, from
+22,000 cells a slice and 18,000 for the top's own logic, and ``SLICES`` is set
+within 6 to 8 to come nearest to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - plan estimate
+     - synthesis
+     - placed estimate
+   * - ``gcu_slice``
+     - 22,000 cells, 5 macros
+     - 16,496 cells, 5,386 registers
+     - 20,900 to 23,700 cells
+   * - ``gcu_top`` own logic
+     - 18,000 cells
+     - 37,891 cells, 20,460 registers
+     - 
+   * - whole block, eight slices
+     - 194,000 cells, 40 macros
+     - 
+     - 225,700 to 245,000 cells
+   * - whole block, seven slices
+     - 
+     - 
+     - 199,500 to 216,800 cells
+
+The top's own logic comes out at twice its estimate, because the 96 record
+queue entries of 160 bits (15,360 flops and their read selects) were left out of
+it. The placed estimates of *Trial synthesis and the slice count* add the clock
+tree, the scan and SRAM hold buffers and the spares. By them eight slices lie
+16% to 26% over 194,000, and seven or six come nearest. Fewer than eight slices lower the
+throughput target to 0.5 triangles a cycle for each slice, 3.5 records a cycle
+at seven. The count is therefore decided together with the throughput target
+and the limits. Until they are revised the RTL keeps ``SLICES = 8``, and this
+plan describes eight slices.
+
+Status
+------
+
+The figures here are derived from the first synthesis, the first placements,
+the kit's LEF and the bench runs quoted, and no routed layout exists yet. The
+gather rate of 1.64 cycles was computed over all index triples, and the spine
+height comes from the estimate script. Timing and power figures rest on the
+macros' typical-only views and are estimates.
