@@ -1,0 +1,83 @@
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export TMPDIR := /tmp
+
+# A stage reruns only when the content of its inputs or its command changes (scripts/stamp.py).
+STAMP := $(PYTHON) scripts/stamp.py
+
+# SOURCES
+# The design files list the RTL and the bench once; make and the sign-off read the same lists.
+json_list = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(2)))' $(1))
+SLICE_RTL := $(call json_list,designs/gcu_slice.json,d["files"])
+TOP_RTL := $(call json_list,designs/gcu_top.json,d["files"])
+BENCH_FILES := $(call json_list,designs/gcu_top.json,d["bench"]["files"])
+BENCH_DATA := $(sort $(wildcard tests/cases/*.hex))
+MODEL_FILES := $(sort $(wildcard models/*.sv))
+
+SLICE_CONFIG := signoff/gcu_slice.toml signoff/gcu_slice.limits.toml designs/gcu_slice.json signoff/pending
+TOP_CONFIG := signoff/gcu_top.toml signoff/gcu_top.limits.toml designs/gcu_top.json signoff/pending
+
+SLICE_NETLIST := build/gcu_slice/synth.v
+TOP_NETLIST := build/gcu_top/synth.v
+
+# Targets that CI runs; the included files add their own.
+CI_TARGETS := bench synth-slice synth-top eq-slice early-slice early-top vt-share-check
+
+# Targets that make signoff rebuilds before the full sign-off of each level.
+SIGNOFF_BUILD :=
+
+include $(sort $(wildcard tools/*.mk))
+-include flow/layout.mk
+
+# The early checks take the placed DEF once the layout names one.
+SLICE_EARLY_INPUT ?= $(SLICE_NETLIST)
+TOP_EARLY_INPUT ?= $(TOP_NETLIST)
+
+.PHONY: all ci synth-slice synth-top bench early-slice early-top signoff vt-share-check
+.DEFAULT_GOAL := all
+
+all: synth-slice synth-top eq-slice
+
+ci: $(CI_TARGETS)
+
+# SYNTHESIS
+synth-slice: $(SLICE_NETLIST) build/gcu_slice/synth_vt.txt
+synth-top: $(TOP_NETLIST) build/gcu_top/synth_vt.txt
+
+build/%/synth_vt.txt: build/%/synth.v scripts/vt_share.py
+	@$(STAMP) --log $@ $@ $^ -- $(PYTHON) scripts/vt_share.py $<
+
+# The SLVT check must reject a netlist above the limit.
+vt-share-check:
+	@if $(PYTHON) scripts/vt_share.py tests/cases/vt_share_over_limit.v >/dev/null 2>&1; then \
+	  echo "vt_share.py passed a netlist that is 40% SLVT"; exit 1; \
+	else echo "vt_share.py rejects a netlist that is 40% SLVT"; fi
+
+# BENCH
+# The slice is tested where it stands in the top's bench, so both levels share one set of runs.
+bench: build/gcu_top/bench.log build/gcu_slice/bench.log
+
+build/gcu_top/bench.log: $(TOP_RTL) $(BENCH_FILES) $(BENCH_DATA) $(MODEL_FILES) $(TOP_CONFIG)
+	@mkdir -p $(@D)
+	@$(STAMP) --log $@ $@ $^ -- signoff run signoff/gcu_top.toml --only lock,design,bench
+
+build/gcu_slice/bench.log: $(TOP_RTL) $(BENCH_FILES) $(BENCH_DATA) $(MODEL_FILES) $(SLICE_CONFIG)
+	@mkdir -p $(@D)
+	@$(STAMP) --log $@ $@ $^ -- signoff run signoff/gcu_slice.toml --only lock,design,bench
+
+# EARLY CHECKS
+early-slice: build/gcu_slice/early.log
+early-top: build/gcu_top/early.log
+
+build/gcu_slice/early.log: $(SLICE_EARLY_INPUT) constraints/gcu_slice.func.sdc constraints/gcu_slice.shift.sdc $(SLICE_CONFIG)
+	@$(STAMP) --log $@ $@ $^ -- signoff run signoff/gcu_slice.toml --early $<
+
+build/gcu_top/early.log: $(TOP_EARLY_INPUT) constraints/gcu_top.func.sdc constraints/gcu_top.shift.sdc $(TOP_CONFIG)
+	@$(STAMP) --log $@ $@ $^ -- signoff run signoff/gcu_top.toml --early $<
+
+# SIGN-OFF
+# Every level is rebuilt to its GDS, the slice is judged first and the top then reads its verdict.
+signoff: $(SIGNOFF_BUILD)
+	signoff run signoff/gcu_slice.toml
+	signoff run signoff/gcu_top.toml
