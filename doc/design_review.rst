@@ -233,9 +233,10 @@ not exist yet.
        nearest to 194,000 is then seven or six, which lowers the throughput
        from four records a cycle to 3.5 or 3.
      - medium
-     - Open. The plan's size estimate now counts the queues. The slice count is
-       decided together with the throughput target and the limits, and the RTL
-       keeps eight slices until they are revised.
+     - The plan's size estimate now counts the queues. As placed, eight slices
+       give 202,546 cells (+4.4%) and seven about 180,000 (-7.4%), so
+       ``SLICES`` stays at eight; the block is counted again once routed,
+       where the tree and hold buffers may take it further over.
      - *Trial synthesis and the slice count*, and ``+test=workload`` at the
        chosen count.
    * - P5
