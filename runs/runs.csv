@@ -5,3 +5,4 @@ slice_place_gather_region,gcu_slice,3_place,71.9,0.0,0.6,,,6416,gcu_slice_place.
 top_place_standin_slew_repair,gcu_top,3_place,-60.5,-124.1,-8.1,,,,gcu_top_place.rst
 top_place_standin,gcu_top,3_place,19.4,0.0,-8.1,,,,gcu_top_place.rst
 top_place,gcu_top,3_place,47.7,0.0,-10.9,,,124591,gcu_top_place.rst
+slice_place_gather_recheck,gcu_slice,3_place,41.0,0.0,-3.6,,,6425,gcu_slice_gather_recheck.rst
