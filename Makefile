@@ -40,6 +40,7 @@ TOP_EARLY_INPUT ?= $(TOP_NETLIST)
 all: synth-slice synth-top eq-slice
 
 ci: $(CI_TARGETS)
+	@echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
 
 # SYNTHESIS
 synth-slice: $(SLICE_NETLIST) build/gcu_slice/synth_vt.txt
