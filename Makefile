@@ -61,11 +61,11 @@ bench: build/gcu_top/bench.log build/gcu_slice/bench.log
 
 build/gcu_top/bench.log: $(TOP_RTL) $(BENCH_FILES) $(BENCH_DATA) $(MODEL_FILES) $(TOP_CONFIG)
 	@mkdir -p $(@D)
-	@$(STAMP) --log $@ $@ $^ -- signoff run signoff/gcu_top.toml --only lock,design,bench
+	@$(STAMP) --log $@ $@ $^ -- signoff run signoff/gcu_top.toml --only lock,design,bench,coverage,mutants -j 8
 
 build/gcu_slice/bench.log: $(TOP_RTL) $(BENCH_FILES) $(BENCH_DATA) $(MODEL_FILES) $(SLICE_CONFIG)
 	@mkdir -p $(@D)
-	@$(STAMP) --log $@ $@ $^ -- signoff run signoff/gcu_slice.toml --only lock,design,bench
+	@$(STAMP) --log $@ $@ $^ -- signoff run signoff/gcu_slice.toml --only lock,design,bench,coverage,mutants -j 8
 
 # EARLY CHECKS
 early-slice: build/gcu_slice/early.log

@@ -58,7 +58,8 @@ run the same cycles.
 - ``clk`` takes its period from ``+period_ns``. ``axi_clk`` toggles on every
   rising edge of ``clk``, so its rising edges fall on every other one.
 - The vertex and index drivers present beats up to a stop point that the test
-  moves, with a chosen share of idle cycles. A valid beat is held until it is
+  moves, with a chosen share of idle cycles. The vertex driver can also keep a
+  fixed number of idle cycles between beats. A valid beat is held until it is
   taken.
 - The record sink drives ``rec_ready`` high in a chosen share of cycles.
 - The AXI master keeps at most one write and one read outstanding. Each can
@@ -114,15 +115,17 @@ Runs
        255, meshlets without vertices or triangles, NaN, infinities, denormals,
        zeros and clamp edges on every axis, overlong meshlets on each stream
        and both, and grids with shifts of -128, 127 and origins at both ends of
-       their range. One group has its last index beat held back for 40 cycles,
-       so the fourth triangle of a beat learns its last bit late. The slot
-       reuse case follows.
+       their range. Every special value and every value of the grid cases on
+       each axis of both vertices of a beat, once in every slice. One group has its last index beat held back
+       for 40 cycles, so the fourth triangle of a beat learns its last bit
+       late. The slot reuse, full write queue and late vertex cases follow.
      - S1
    * - ``+test=config``
      - Grids committed inside a meshlet (``CTRL.COMMIT`` and
        ``STATUS.COMMIT_PENDING`` must read 1 while the port is held there),
        between meshlets, and written twice. ``RUN`` and ``ENABLE`` are then
-       switched under traffic. The short-meshlet commit case follows.
+       switched under traffic. The short-meshlet commit case and the single
+       slice sweep follow.
      - R5, S2
    * - ``+test=backpressure``
      - ``rec_ready`` low for 2,500 cycles with both streams valid, then high,
@@ -134,9 +137,11 @@ Runs
    * - ``+test=latency``
      - Twelve meshlets, each on an idle block, with all vertices taken at least
        64 cycles before the first index beat, index beats one at a time, and
-       the three indices of every triangle in three different banks. Every
-       record must leave within 22 cycles. The worst case is printed as
-       ``FIGURE latency_cycles``.
+       the three indices of every triangle in three different banks. Sixteen
+       full meshlets follow, two in each slice, in which the four triangles of
+       a beat share one vertex, so that every local index is shared once in
+       every slice. Every record must leave within 22 cycles. The worst case
+       is printed as ``FIGURE latency_cycles``.
      - R4
    * - ``+test=reset_core``
      - Epochs of four meshlets. Two run to the end and are checked with the
@@ -189,6 +194,35 @@ Directed cases
   cycles. It cannot see the slots themselves.
 - Lane fairness and the write buffer (S3, S4), in ``+test=workload``, by the
   measured rate and the readies.
+- Special values in every slice, in ``+test=edges``. Eight meshlets in a row,
+  one for each slice, hold each special value (NaN of both signs, infinities,
+  denormals, zeros, the largest finite values) in all three axes of an even
+  and of an odd vertex, and each vertex has a triangle of its own. Each slice
+  quantizes with its own six lanes, so a lane is tested only where its slice
+  takes such a meshlet.
+- Full write queue met by one-beat meshlets, in ``+test=edges``. Only slice 0
+  is enabled. Meshlet A's 128 triangles each read three vertices of one bank,
+  the first of them the bank's last three, so once A is written the gather
+  holds that bank for about 380 cycles. Meshlet B of 47 vertices is sent 30
+  cycles after A and puts twelve writes into that bank's queue, which fills
+  it. Pairs of one-beat meshlets follow back to back, the first of each pair
+  without a vertex for that bank and the second with one, so ``vtx_ready``
+  must fall for a beat whose own keep, not the keep of the beat before it,
+  needs the full queue. The case runs for bank 1 and for bank 0.
+- Late vertices, in ``+test=edges``. All slices are enabled, the index stream
+  runs ahead, and six idle cycles are kept between vertex beats. Each of 128
+  full meshlets has one triangle on each even vertex (first 64 meshlets) or
+  on each odd vertex (last 64), so every triangle waits at the head of the
+  gather for a vertex of a later beat. Each slice takes eight meshlets a
+  pass, one in each window slot, so a written mark set before its vertex
+  lands, for any slot and local index, reads the slot's old contents.
+- Shared vertices, in ``+test=latency``. A check that holds one vertex back
+  for a cycle or two delays each of the four triangles that share it, which
+  adds up past the 22-cycle bound.
+- Single slice sweep, in ``+test=config``. Only one slice is enabled at a
+  time, and one meshlet is sent and must finish before the next. The order
+  of the enabled slices takes every slice after every slice (65 meshlets),
+  so the dealer must find the next enabled slice at every distance.
 
 Rules the bench applies
 -----------------------
@@ -215,6 +249,11 @@ bench applies these rules to them.
 - With ``RUN`` at 0 or no slice enabled, at most two meshlets beyond those
   already started may start on either port, since the input registers can
   hold a first beat.
+- The 22-cycle latency bound is checked with each index beat sent once the
+  records of the beat before it have left. The gather takes one triangle a
+  cycle, so with beats of four triangles sent back to back each beat waits
+  three cycles more than the one before, and the bound cannot hold beyond
+  the second beat.
 
 Running
 -------
@@ -269,6 +308,146 @@ a second implementation. Faults were then put into the stand-in one at a time.
    * - a counter clear that drops the increment of its own cycle
      - not caught, as stated above
 
+Mutants
+-------
+
+The sign-off's mutant check (``signoff run signoff/NAME.toml --only mutants
+-j 4``) draws 30 mutants over all the RTL and 20 more in control logic, and
+the bench must catch 26 and 14 of them. The slice's mutants sit in
+``dut.gen_slice[0].u_slice`` and the top's in any instance, so a directed case
+that a mutant in one slice needs is run in every slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - caught before
+     - caught now
+   * - ``gcu_top``
+     - all
+     - 25 of 30 (one more proved equivalent)
+     - 27 of 30 (one more proved equivalent)
+   * - ``gcu_top``
+     - control
+     - 17 of 20
+     - 17 of 20
+   * - ``gcu_slice``
+     - all
+     - 25 of 30
+     - 27 of 30
+   * - ``gcu_slice``
+     - control
+     - 18 of 20
+     - 18 of 20
+
+These survivors were answered with new cases, and each case was seen to fail
+on the mutant that it answers (the check's ``mutants/mutants.csv`` names the
+run that caught it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - answered by
+   * - quantizer lane 3 of slice 1 never sees an exponent of 255, so a
+       positive NaN reads 65535
+     - special values in every slice
+   * - one bit of the written marks stuck at 0 in the check of a newly
+       loaded triangle, which then waits two cycles more
+     - shared vertices in ``+test=latency``
+   * - a written mark set by every other write to its bank, and not by its
+       own
+     - late vertices
+   * - ``vtx_ready`` judged by the keep of the beat in stage 1 instead of
+       the beat behind it
+     - full write queue met by one-beat meshlets
+   * - bit 5 of the quantizer's scale stuck at 1, caught only while the
+       random values of the grid cases happened to reach that lane
+     - each grid's values on every lane of every slice
+
+The remaining survivors change nothing that the ports show, or only what the
+interface leaves open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - why no run can catch it
+   * - top
+     - reset value of the turn flag of column 3's two queues inverted
+     - it decides which of two queues with equal counts goes first after
+       reset, and the interface leaves the order between meshlets free
+   * - top
+     - clock of one record queue entry's clock gate inverted
+     - the entry is written half a cycle early with the same data, and an
+       entry is never read in the cycle in which it is written, since the
+       slice needs a credit for it. This is a timing fault, which a
+       zero-delay simulation cannot show.
+   * - top
+     - the dealer's search from the slice being assigned misses slices six
+       to eight steps on
+     - the search from the last assignment finds the slice one cycle later,
+       so at most one meshlet is dealt a cycle late, which no bound of the
+       interface sees
+   * - top (control)
+     - reset term of the gather register's clock gate, and of one record
+       queue entry's gate, stuck inactive
+     - the gated registers hold data only and have no reset, so opening
+       them in reset changes nothing read later
+   * - top (control)
+     - bypass from the index input register to h0 lost
+     - every beat that finds the queue empty passes the staging register,
+       one cycle more, and the worst latency stays within the 22 cycles
+       that the interface allows
+   * - slice
+     - bit 6 of the pending queue's fill count stuck at 1
+     - equivalent: only counts below 64 change, and they stay below the
+       limit of 127
+   * - slice
+     - bank 2 enabled in every cycle
+     - the extra reads return data that no vertex register takes
+   * - slice
+     - the slice's ``vtx_ready`` not cleared by reset
+     - it shows only at the slice pins during reset, where the top never
+       offers a beat, since its own readies stay low until every slice
+       reports ``sts_reset_done``
+   * - slice (control)
+     - the collect read registers' clock gate always open
+     - they load in cycles whose data nothing uses, which costs only power
+   * - slice (control)
+     - ownership of the slot taken as given in the check of a newly loaded
+       triangle
+     - not answered. The next slot's marks are cleared while it is free, so
+       the mutant shows only if a triangle of meshlet m + 8 reaches the
+       gather while writes of meshlet m are still queued. We found no case
+       that reaches it from the ports.
+
+Coverage
+--------
+
+The sign-off's coverage check (``signoff run signoff/NAME.toml --only
+coverage``) counts the lines and branches of the RTL that the eleven runs
+reach, each module's instances as one. It needs no exclusion at either level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - ``gcu_top``
+     - 100% (772 of 772)
+     - 100% (329 of 329)
+   * - ``gcu_slice``
+     - 100% (377 of 377)
+     - 100% (167 of 167)
+
+The CI bench rule (``make bench``) runs the bench, coverage and mutant checks
+at both levels. From a clean build folder it took 13 minutes on a loaded
+machine, 10.5 of them in the mutant check of ``gcu_top``.
+
 Not covered
 -----------
 
@@ -280,61 +459,62 @@ Not covered
   ready is not checked, because readiness inside the block is not seen.
 - ``STATUS.BUSY`` is checked only with records held and when idle.
 - Only the default ``SLICES`` of 8 is run.
-- Scan shift, gate-level runs and coverage are left to sign-off and the
-  project's scan script.
+- Scan shift and gate-level runs are left to sign-off and the project's scan
+  script.
 - Only ``+test=reset_both`` starts from a random state. The other runs start
   with both resets asserted at time zero.
 
 Results
 -------
 
-The current RTL was run with ``make sim-verilator`` and ``make sim``. Verilator
-and the simulator give the same cycles and figures. Times are those of the runs
-alone. The Verilator build takes about 50 s on four threads. The sign-off's own
-bench check (``signoff run signoff/gcu_top.toml --only design,bench``) also
-passed every run.
+The figures below come from the runs without a mutant inside the sign-off's
+mutant check of ``gcu_top`` (``signoff run signoff/gcu_top.toml --only
+mutants -j 4``), which builds the bench in Verilator and starts every run with
+all registers at ones. The mutant check of ``gcu_slice`` passed the same runs
+without a mutant, and so did the sign-off's bench check of ``gcu_slice``
+(``--only design,bench``). The simulator was not run again after the cases for the
+mutants were added, so its figures are not given here.
 
 .. list-table::
    :header-rows: 1
 
    * - run
+     - cycles
      - Verilator
-     - simulator
      - figures
    * - ``+test=workload``
-     - pass, 0.17 s
-     - pass, 0.62 s
-     - 3.9942 triangles a cycle (target 4.0), strip-ordered 4.0000
+     - 5,975
+     - pass, 0.50 s
+     - 4.0000 triangles a cycle, strip-ordered 4.0000
    * - ``+test=random +seed=1``, ``+seed=2``
-     - pass, 0.14 s and 0.11 s
-     - pass, 0.38 s and 0.32 s
+     - 4,215 and 3,213
+     - pass, 0.22 s and 0.25 s
      -
    * - ``+test=edges``
-     - pass, 0.08 s
-     - pass, 0.19 s
+     - 32,891
+     - pass, 1.95 s
      -
    * - ``+test=config``
-     - pass, 0.12 s
+     - 5,415
      - pass, 0.24 s
      - dealer stopped 4 times under traffic
    * - ``+test=backpressure``
-     - pass, 0.27 s
-     - pass, 0.48 s
+     - 7,833
+     - pass, 0.52 s
      - 4.0000 after the hold and after the idle return
    * - ``+test=latency``
-     - pass, 0.05 s
-     - pass, 0.09 s
-     - worst latency 19 cycles
+     - 15,415
+     - pass, 0.63 s
+     - worst latency 20 cycles
    * - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_both``
-     - pass, about 0.09 s each
-     - pass, about 0.17 s each
+     - 2,963, 2,401 and 2,993
+     - pass, 0.12 to 0.20 s
      - resets swept over 9 cycles of each transfer
    * - ``+test=axi``
-     - pass, 0.11 s
-     - pass, 0.20 s
+     - 3,599
+     - pass, 0.16 s
      -
 
-The workload misses 4.0 records a cycle by a few records in a thousand while
-both readies stay high. Moving the window gives 3.993 to 3.999, so the output
-loses a record now and then without the inputs ever stalling. The sign-off goal
-of 4.0 fails on this figure until that is mended.
+All eleven runs take about 5 s together on a loaded machine, well inside the
+40 s allowed. The mutant check took 638 s for ``gcu_top`` and 130 s for
+``gcu_slice``, both with four jobs.

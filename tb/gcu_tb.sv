@@ -253,6 +253,8 @@ module gcu_tb;
   int          vertex_next = 0;            // beat presented, or the next to present
   int          vertex_stop = 0;            // beats below this one may be sent
   int          vertex_gap = 0;             // percent of cycles left idle
+  int          vertex_spacing = 0;         // idle cycles at least between beats
+  int          vertex_wait = 0;
   bit          vertex_restart = 1'b0;
   int          vertex_restart_beat = 0;
   bit          vertex_noise = 1'b0;
@@ -279,11 +281,13 @@ module gcu_tb;
       next = vertex_restart_beat;
       vertex_restart = 1'b0;
     end else if (!vtx_valid || accepted) begin
-      if (next < vertex_stop && vertex_random % 100 >= vertex_gap) begin
+      if (next < vertex_stop && vertex_random % 100 >= vertex_gap && vertex_wait == 0) begin
         vtx_valid <= 1'b1;
         {vtx_last, vtx_keep, vtx_data} <= vertex_beats[next][258:0];
+        vertex_wait = vertex_spacing;
       end else begin
         vtx_valid <= 1'b0;
+        if (vertex_wait > 0) vertex_wait--;
       end
     end
     vertex_next = next;
@@ -921,7 +925,7 @@ module gcu_tb;
   endtask
 
   task automatic test_edges();
-    cycle_limit = 8000;
+    cycle_limit = 40000;
     power_on();
     start_epoch(0);
     vertex_gap = 10;
@@ -965,10 +969,27 @@ module gcu_tb;
       vertex_stop = vertex_first[first + 9];
       wait_records(first, first + 9);
     end
+
+    // Write queues filled by the gather while one-beat meshlets arrive back to back. B waits until
+    // A is written and its triangles hold the bank.
+    for (int group = marks[5]; group < marks[2]; group += 8) begin
+      send_to(vertex_first[group + 1], index_first[group + 8]);
+      wait_vertex(vertex_first[group + 1]);
+      wait_cycles(30);
+      vertex_stop = vertex_first[group + 8];
+      wait_records(group, group + 8);
+    end
     axi_write(REG_ENABLE, 32'hFFFF_FFFF >> (32 - slices));
 
+    send_to(vertex_first[marks[4]], index_first[marks[4]]);
+    wait_records(marks[2], marks[4]);
+
+    // Late vertices: the index stream runs ahead with six idle cycles between vertex beats, so a
+    // written mark set too early reads the slot's old contents.
+    vertex_spacing = 6;
     send_to(vertex_beat_total, index_beat_total);
-    wait_records(marks[2], meshlet_total);
+    wait_records(marks[4], meshlet_total);
+    vertex_spacing = 0;
     expect_counters(0, meshlet_total);
     expect_idle();
   endtask
@@ -1048,13 +1069,37 @@ module gcu_tb;
     end
     wait_vertex(vertex_first[marks[2] + 1]);
     fork
-      send_vertices_with_commits(meshlet_total);
+      send_vertices_with_commits(marks[3]);
       begin
         wait_cycles(200);
-        index_stop = index_beat_total;
+        index_stop = index_first[marks[3]];
       end
     join
-    wait_records(marks[1], meshlet_total);
+    wait_records(marks[1], marks[3]);
+
+    // One slice enabled at a time, each meshlet after one dealt to the slice before it in the
+    // sequence, so that every slice is sought from every slice. Each must be dealt and finished.
+    begin
+      bit taken [8][8];
+      int previous;
+      previous = 0;
+      for (int m = marks[3]; m < meshlet_total; m++) begin
+        int enabled;
+        enabled = previous;
+        if (m > marks[3]) begin
+          enabled = -1;
+          for (int s = slices - 1; s >= 0 && enabled < 0; s--) if (!taken[previous][s]) enabled = s;
+          if (enabled < 0) break;
+          taken[previous][enabled] = 1'b1;
+        end
+        axi_write(REG_ENABLE, 32'h1 << enabled);
+        send_to(vertex_first[m + 1], index_first[m + 1]);
+        wait_records(m, m + 1);
+        previous = enabled;
+      end
+    end
+    send_to(vertex_beat_total, index_beat_total);
+    wait_records(marks[3], meshlet_total);
     axi_write(REG_ENABLE, all_slices);
     expect_counters(0, meshlet_total);
     expect_idle();
@@ -1100,7 +1145,7 @@ module gcu_tb;
   endtask
 
   task automatic test_latency();
-    cycle_limit = 5000;
+    cycle_limit = 24000;
     power_on();
     start_epoch(0);
     latency_check = 1'b1;

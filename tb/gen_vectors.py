@@ -312,6 +312,12 @@ def edges(run):
         triangles = [(i, i, i) for i in range(len(chunk))] + [run.random_triangle(len(chunk)) for _ in range(40)]
         run.add(chunk, triangles)
 
+    # Every special value on each axis of both vertices of a beat, once in every slice, since each
+    # slice quantizes with its own six lanes
+    for _ in range(8):
+        specials = [(special,) * 3 for special in SPECIAL_VALUES for _ in range(2)]
+        run.add(specials, [(i, i, i) for i in range(len(specials))])
+
     # Overlong meshlets on each stream and on both
     run.add(in_grid(64), [run.random_triangle(64) for _ in range(128)], vertex_extra=1)
     run.add(in_grid(64), [run.random_triangle(64) for _ in range(128)], index_extra=3)
@@ -340,11 +346,14 @@ def edges(run):
         [float_bits(v) for v in (12345 * 2 ** 20, 12344 * 2 ** 20, 12345.5 * 2 ** 20, 78000 * 2 ** 20,
                                  -54321 * 2 ** 20, -54322 * 2 ** 20, 0.0, 1e-20)],
     ]
+    # Each grid's values on every axis of both vertices of a beat, in every slice, then mixed
     for config, scene in zip(grids, scenes):
         run.commit(config)
-        for _ in range(2):
-            vertices = [tuple(rng.choice(scene) for _ in range(3)) for _ in range(rng.randint(8, 24))]
-            triangles = [run.random_triangle(len(vertices)) for _ in range(rng.randint(20, 40))]
+        for _ in range(8):
+            vertices = [(value,) * 3 for value in scene for _ in range(2)]
+            vertices += [tuple(rng.choice(scene) for _ in range(3)) for _ in range(rng.randint(4, 16))]
+            triangles = [(i, i, i) for i in range(2 * len(scene))]
+            triangles += [run.random_triangle(len(vertices)) for _ in range(rng.randint(8, 24))]
             run.add(vertices, triangles)
     run.commit(RESET)
 
@@ -368,9 +377,32 @@ def edges(run):
             count = rng.randint(3, 6)
             run.add(in_grid(count), [run.random_triangle(count)] if round_number == 0 else [])
         run.add(in_grid(64), [(10, 20, 30), (3, 40, 63), (61, 62, 63)])
+
+    # A full write queue met by one-beat meshlets, with slice 0 alone enabled. Meshlet A's triangles
+    # read one bank three times each, the first of them on the bank's last three vertices, so the
+    # gather holds that bank once A is written while meshlet B's twelve writes to it fill its queue.
+    # B ends on a single vertex. Pairs of one-beat meshlets follow back to back, the first of each
+    # pair bringing nothing for that bank and the second a vertex for it.
+    run.marks[5] = len(run.rows)
+    for bank, sizes in ((1, (1, 2)), (0, (0, 1))):
+        in_bank = list(range(bank, 64, 4))
+        run.add(in_grid(64), [tuple(in_bank[-3:])] + [tuple(rng.sample(in_bank, 3)) for _ in range(127)])
+        run.add(in_grid(47), [run.random_triangle(47) for _ in range(8)])
+        for count in sizes * 3:
+            run.add(in_grid(count), [run.random_triangle(max(count, 1))])
+
     run.marks[2] = len(run.rows)
     for _ in range(4):
         run.add(in_grid(8), [run.random_triangle(8) for _ in range(8)])
+
+    # Vertices that land after their triangles: the bench spaces the vertex beats while the index
+    # stream runs ahead, so each triangle waits for its one vertex of the newest beat. Each slice
+    # takes eight meshlets a pass, one in each window slot, even vertices in the first pass and odd
+    # ones in the second.
+    run.marks[4] = len(run.rows)
+    for parity in range(2):
+        for _ in range(64):
+            run.add(in_grid(64), [(i, i, i) for i in range(parity, 64, 2)])
 
 
 def _thermometer(keep):
@@ -422,6 +454,12 @@ def configuration(run):
     for _ in range(4):
         medium()
 
+    # One slice enabled at a time, one small meshlet each, in an order that takes every slice after
+    # every slice
+    run.marks[3] = len(run.rows)
+    for _ in range(65):
+        run.random_meshlet(2, 1, -500.0, 500.0, 30.0)
+
 
 def backpressure(run):
     run.commit(WORKLOAD)
@@ -445,6 +483,19 @@ def latency(run):
             triangles.append(tuple(rng.choice(range(bank, vertex_count, 4)) for bank in banks))
         centre = [rng.uniform(4000.0, 61000.0) for _ in range(3)]
         run.add(run.cluster(vertex_count, centre, 3000.0), triangles)
+
+    # The four triangles of each beat share one vertex, so a check that holds any one vertex back
+    # delays the whole beat. Two passes give every local index in every slice.
+    for half in range(2):
+        for _ in range(8):
+            triangles = []
+            for vertex in range(32 * half, 32 * half + 32):
+                for _ in range(4):
+                    banks = rng.sample([b for b in range(4) if b != vertex % 4], 2)
+                    others = [rng.choice(range(bank, 64, 4)) for bank in banks]
+                    triangles.append(tuple([vertex] + others))
+            centre = [rng.uniform(4000.0, 61000.0) for _ in range(3)]
+            run.add(run.cluster(64, centre, 3000.0), triangles)
 
 
 def resets(run, epochs):
