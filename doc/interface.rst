@@ -277,12 +277,16 @@ about 3,000 cycles from an empty block. Until then the easternmost column,
 which alone may fill its own lane, leaves a place empty whenever both of its
 slices are between meshlets.
 
-With the block otherwise idle, a meshlet whose vertices have all been received
-at least 64 cycles earlier, index beats sent back to back, and triangles whose
-three local indices fall in three different banks (index modulo 4), each record
-leaves the top at most 22 cycles after its index beat was accepted: at most 3 from the ``idx_`` ports to
-the slice pins, 12 inside the slice, and 7 from the slice pins to the ``rec_``
-ports.
+The latency bound holds for a triangle that meets no queue. Its meshlet's
+vertices have all been received at least 64 cycles earlier, its three local
+indices fall in three different banks (index modulo 4), its slice holds no
+earlier triangle, and, unless its beat is the meshlet's last, the next index
+beat follows within one cycle (the fourth triangle of a beat waits for that
+beat, which tells whether it is the meshlet's last). Such a record leaves the
+top at most 22 cycles after its index beat was accepted: at most 3 from the
+``idx_`` ports to the slice pins, 12 inside the slice, and 7 from the slice
+pins to the ``rec_`` ports. Beats that arrive faster than the slice gathers,
+one triangle a cycle, queue in the slice, and their records wait accordingly.
 
 Registers
 ---------
