@@ -1,0 +1,88 @@
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+
+# INPUTS
+# Every file must be there, and each SPEF must be written for its level,
+# before anything is loaded.
+set faults {}
+foreach key {TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SDC_FILE} {
+  if {![info exists ::env($key)] || ![file readable $::env($key)]} {
+    lappend faults "missing input $key ([expr {[info exists ::env($key)] ? $::env($key) : {unset}}])"
+  }
+}
+foreach {key design} {TOP_SPEF gcu_top SLICE_SPEF gcu_slice} {
+  if {![file readable $::env($key)]} {
+    continue
+  }
+  set handle [open $::env($key)]
+  set header [read $handle 4096]
+  close $handle
+  if {![regexp {\*DESIGN\s+"([^"]*)"} $header -> found]} {
+    lappend faults "$::env($key) has no SPEF header"
+  } elseif {$found ne $design} {
+    lappend faults "$::env($key) is the SPEF of $found, not of $design"
+  }
+}
+if {[llength $faults]} {
+  foreach fault $faults {
+    puts "FLAT TIMING FAIL: $fault"
+  }
+  exit 1
+}
+
+# LIBRARIES
+# The SRAMs have a typical view only, derated by the constraints.
+set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set pvt [dict get {slow SS fast FF} $corner]
+foreach flavor {RVT LVT SLVT} {
+  foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $libraries/asap7sc7p5t_${group}_${flavor}_${pvt}_nldm_$version.lib.gz
+  }
+  read_liberty $libraries/asap7sc7p5t_SEQ_${flavor}_${pvt}_nldm_220123.lib
+}
+foreach macro {fakeram7_128x64 fakeram7_64x256} {
+  read_liberty $libraries/$macro.lib
+}
+
+# DESIGN
+read_verilog $::env(SLICE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design gcu_top
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+read_spef $::env(TOP_SPEF)
+set slices [get_cells -filter "ref_name == gcu_slice" *]
+if {![llength $slices]} {
+  puts "FLAT TIMING FAIL: the top netlist has no slice"
+  exit 1
+}
+foreach slice $slices {
+  read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
+}
+set annotation $::env(FLAT_DIR)/annotation_${mode}_$corner.txt
+report_parasitic_annotation > $annotation
+set handle [open $annotation]
+set text [read $handle]
+close $handle
+puts $text
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] || $unannotated > 0} {
+  puts "FLAT TIMING FAIL: drivers without parasitics, see $annotation"
+  exit 1
+}
+
+# SLACK
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew capacitance} -digits 1
+report_checks -path_delay min -fields {slew capacitance} -digits 1
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "FIGURE flat_%s_%s_setup_ps %.1f" $mode $corner $setup]
+puts [format "FIGURE flat_%s_%s_hold_ps %.1f" $mode $corner $hold]
+if {$setup < 0 || $hold < 0} {
+  puts "FLAT TIMING FAIL: $mode at $corner, setup $setup ps, hold $hold ps, over [llength $slices] slices"
+  exit 1
+}
+puts "FLAT TIMING PASS: $mode at $corner, setup $setup ps, hold $hold ps, over [llength $slices] slices"
