@@ -1,0 +1,206 @@
+# PROJECT'S OWN CHECKS
+# Each check keeps its log under build/checks/ only when it passes.
+CHECKS := build/checks
+CHECK_THREADS := 4
+POPPY ?= poppy
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: checks check-scan check-scan-slice check-scan-top check-scan-cases check-xprop check-xprop-rtl check-xprop-cases \
+  check-idle-power check-idle-power-cases check-flat-timing check-flat-timing-cases check-spares-cases
+
+checks: check-scan check-xprop check-idle-power check-flat-timing
+
+CI_TARGETS += check-scan-cases check-scan-slice check-xprop-rtl check-xprop-cases check-idle-power-cases \
+  check-flat-timing-cases
+
+# CELL MODELS
+# The kit's models of its regular-Vt cells, renamed for the other two flavors. Every flop output
+# gets 10 ps: the clock tree is not built in a placed netlist, and a flop on a gated branch would
+# otherwise take its neighbour's new value in the same time step.
+CELL_MODELS := $(foreach flavor,R L SL,$(CHECKS)/cells/cells_$(flavor).v)
+
+$(CHECKS)/cells/cells_%.v: $(wildcard $(KIT_CELL_MODELS)/*.v)
+	@mkdir -p $(@D)
+	cat $(KIT_CELL_MODELS)/asap7sc7p5t_*.v $(KIT_CELL_MODELS)/empty.v | sed \
+	  -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
+	  -e 's/buf (Q\(N\?\), int_fwire_IQ/buf #(0.01) (Q\1, int_fwire_IQ/' > $@
+
+# SCAN SHIFT
+SCAN_SLICE_NETLIST ?= build/gcu_slice/3_place.v
+SCAN_TOP_NETLIST ?= build/gcu_top/3_place.v
+
+# The simulator runs the netlists in four states with the kit's models, so every chain must also
+# flush the unknown start state. $(1) level, $(2) folder, $(3) netlists; the log is kept only when
+# the check passes.
+define scan_shift
+$(2)/scan.log: checks/scan_shift.py $(3) $(CELL_MODELS) $(MODEL_FILES)
+	@mkdir -p $(2)
+	$(PYTHON) checks/scan_shift.py bench $(1) $(3) --out $(2)/scan_shift_tb.sv
+	$(POPPY) sim -nospecify $(2)/scan_shift_tb.sv $(3) $(MODEL_FILES) $(CELL_MODELS) --top scan_shift_tb \
+	  --seed 1 --cache $(2)/cache --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	  > $(2)/sim.log 2>&1 || { tail -n 5 $(2)/sim.log; exit 1; }
+	$(PYTHON) checks/scan_shift.py judge $(1) $(3) --log $(2)/sim.log > $(2)/judge.log; \
+	  status=$$$$?; cat $(2)/judge.log; [ $$$$status -eq 0 ] && cp $(2)/judge.log $$@
+endef
+
+check-scan: check-scan-slice check-scan-top
+check-scan-slice: $(CHECKS)/scan_slice/scan.log
+check-scan-top: $(CHECKS)/scan_top/scan.log
+
+$(eval $(call scan_shift,gcu_slice,$(CHECKS)/scan_slice,$(SCAN_SLICE_NETLIST)))
+$(eval $(call scan_shift,gcu_top,$(CHECKS)/scan_top,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)))
+
+# Each case is a small slice netlist with one chain fault, named in its first line, that the
+# check must report.
+check-scan-cases: $(CELL_MODELS)
+	@for case in tests/cases/scan_*.v; do \
+	  name=$$(basename $$case .v); folder=$(CHECKS)/cases/$$name; mkdir -p $$folder; \
+	  fault=$$(sed -n '1s/^\/\/ fails: //p' $$case); rm -f $$folder/scan.log; \
+	  $(MAKE) --no-print-directory -s $$folder/scan.log SCAN_CASE=$$case > $$folder/make.log 2>&1; \
+	  if [ -f $$folder/scan.log ]; then echo "$$name: the scan check passed a bad netlist"; exit 1; \
+	  elif ! grep '^FAIL' $$folder/judge.log | grep -qF "$$fault"; then \
+	    echo "$$name: the scan check failed, but not on '$$fault'"; tail -n 5 $$folder/make.log; exit 1; \
+	  else echo "$$name: fails on '$$fault', as it must"; fi; \
+	done
+
+ifdef SCAN_CASE
+$(eval $(call scan_shift,gcu_slice,$(CHECKS)/cases/$(basename $(notdir $(SCAN_CASE))),$(SCAN_CASE)))
+endif
+
+# FOUR-STATE RESET
+# From unknown registers, through reset, an idle spell, an AXI read and one meshlet.
+XPROP_FILES := $(MODEL_FILES) checks/xprop_tb.sv
+
+# $(1) log, $(2) RTL files
+define xprop
+	@mkdir -p $(dir $(1))
+	$(POPPY) sim $(2) $(XPROP_FILES) --top xprop_tb --seed 1 --cache $(CHECKS)/xprop/cache \
+	  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) > $(1).run 2>&1; \
+	  status=$$?; grep -i '^XPROP\|error' $(1).run | head -n 25; \
+	  [ $$status -eq 0 ] && grep -q '^XPROP PASS' $(1).run && mv $(1).run $(1)
+endef
+
+check-xprop: check-xprop-rtl $(CHECKS)/xprop/netlist.log
+check-xprop-rtl: $(CHECKS)/xprop/xprop.log
+
+$(CHECKS)/xprop/xprop.log: $(TOP_RTL) tb/cells/ICGx1_ASAP7_75t_R.sv $(XPROP_FILES)
+	$(call xprop,$@,$(TOP_RTL) tb/cells/ICGx1_ASAP7_75t_R.sv)
+
+# The placed netlists of both levels, with the kit's models, judged at the top's ports.
+$(CHECKS)/xprop/netlist.log: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) $(CELL_MODELS) $(XPROP_FILES)
+	$(call xprop,$@,-DNETLIST -nospecify $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) $(CELL_MODELS))
+
+# Each case is a sed script on one RTL file, named in its second line, that leaves a control
+# output unknown after reset; the check must name the output in its first line.
+check-xprop-cases:
+	@for case in tests/cases/xprop_*.sed; do \
+	  name=$$(basename $$case .sed); folder=$(CHECKS)/cases/$$name; mkdir -p $$folder/rtl; \
+	  fault=$$(sed -n '1s/^# fails: //p' $$case); target=$$(sed -n '2s/^# edits: //p' $$case); \
+	  sed -f $$case $$target > $$folder/$$target; \
+	  rm -f $$folder/xprop.log; \
+	  $(MAKE) --no-print-directory -s XPROP_CASE_LOG=$$folder/xprop.log \
+	    XPROP_CASE_RTL="$$(echo $(TOP_RTL) tb/cells/ICGx1_ASAP7_75t_R.sv | sed "s|$$target|$$folder/$$target|")" xprop-case > $$folder/make.log 2>&1; \
+	  if [ -f $$folder/xprop.log ]; then echo "$$name: the four-state check passed a bad design"; exit 1; \
+	  elif ! grep -q "XPROP: $$fault is" $$folder/xprop.log.run; then \
+	    echo "$$name: the four-state check failed, but not on $$fault"; tail -n 5 $$folder/make.log; exit 1; \
+	  else echo "$$name: fails on $$fault, as it must"; fi; \
+	done
+
+.PHONY: xprop-case
+xprop-case:
+	$(call xprop,$(XPROP_CASE_LOG),$(XPROP_CASE_RTL))
+
+# IDLE POWER
+# Standard-cell power of the placed netlists of both levels at the typical corner, from the
+# activity of an idle run against that of the workload's measurement window. The simulator
+# writes both VCD files, and OpenSTA reads both in one session.
+POWER_SLICE_NETLIST ?= build/gcu_slice/3_place.v
+POWER_TOP_NETLIST ?= build/gcu_top/3_place.v
+POWER_NETLISTS := $(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST)
+POWER_LIBS := $(foreach flavor,RVT LVT SLVT,\
+  $(foreach group,AO_$(flavor)_TT_nldm_211120 INVBUF_$(flavor)_TT_nldm_220122 OA_$(flavor)_TT_nldm_211120 \
+    SIMPLE_$(flavor)_TT_nldm_211120,$(KIT_LIBS)/asap7sc7p5t_$(group).lib.gz) \
+  $(KIT_LIBS)/asap7sc7p5t_SEQ_$(flavor)_TT_nldm_220123.lib) \
+  $(KIT_LIBS)/fakeram7_128x64.lib $(KIT_LIBS)/fakeram7_64x256.lib
+POWER := $(CHECKS)/power
+POWER_FILES := checks/power_window.sv $(BENCH_FILES) $(POWER_NETLISTS) $(CELL_MODELS) $(MODEL_FILES)
+
+check-idle-power: $(POWER)/idle_power.log
+
+$(POWER)/%/run.vcd: $(POWER_FILES) $(BENCH_DATA)
+	@mkdir -p $(@D)
+	$(POPPY) sim -nospecify $(POWER_FILES) --top power_window --seed 1 --cache $(POWER)/cache \
+	  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) +power=$* +test=workload +period_ns=0.943 \
+	  +dump=$@ > $(@D)/sim.log 2>&1 || { tail -n 5 $(@D)/sim.log; exit 1; }
+	@! grep -q 'FAIL' $(@D)/sim.log || { grep 'FAIL' $(@D)/sim.log; rm -f $@; exit 1; }
+	@grep -q '^POWER WINDOW END' $(@D)/sim.log || { echo "$(@D): the run ended before its window"; rm -f $@; exit 1; }
+
+$(POWER)/workload.rpt: $(POWER)/idle.rpt ;
+$(POWER)/idle.rpt: $(POWER)/idle/run.vcd $(POWER)/workload/run.vcd checks/power.tcl
+	env POWER_LIBS="$(POWER_LIBS)" TOP_NETLIST=$(POWER_TOP_NETLIST) SLICE_NETLIST=$(POWER_SLICE_NETLIST) \
+	  POWER_DIR=$(POWER) ACTIVITY_SCOPE=power_window/bench/dut \
+	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/power.tcl > $(POWER)/sta.log 2>&1 \
+	  || { tail -n 5 $(POWER)/sta.log; exit 1; }
+
+$(POWER)/idle_power.log: $(POWER)/idle.rpt $(POWER)/workload.rpt checks/idle_power.py
+	$(PYTHON) checks/idle_power.py $(wordlist 1,2,$^) > $@.run; status=$$?; cat $@.run; \
+	  [ $$status -eq 0 ] && mv $@.run $@
+
+# A pair of reports whose idle power is 20% of the load's must fail.
+check-idle-power-cases:
+	@if $(PYTHON) checks/idle_power.py tests/cases/idle_power_over.idle.rpt \
+	    tests/cases/idle_power_over.workload.rpt > $(CHECKS)/idle_power_over.log 2>&1; then \
+	  echo "idle_power_over: the idle power check passed a ratio of 20%"; exit 1; \
+	elif ! grep -q '^FIGURE idle_power_ratio 0.2000' $(CHECKS)/idle_power_over.log; then \
+	  echo "idle_power_over: the idle power check failed, but not on its ratio"; \
+	  cat $(CHECKS)/idle_power_over.log; exit 1; \
+	else echo "idle_power_over: fails at a ratio of 20%, as it must"; fi
+
+# FLAT TIMING
+# The routed top with each slice's routed netlist and parasitics, as the sign-off writes them for
+# each level, at both corners in both modes. Until both levels have been signed off whole, the
+# check fails on the missing files.
+FLAT := $(CHECKS)/flat
+FLAT_TOP ?= build/signoff/gcu_top
+FLAT_SLICE ?= build/signoff/gcu_slice
+flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_DIR=$(FLAT) SDC_FILE=constraints/gcu_top.$(1).sdc \
+  TOP_NETLIST=$(FLAT_TOP)/layout/final.v SLICE_NETLIST=$(FLAT_SLICE)/layout/final.v \
+  TOP_SPEF=$(FLAT_TOP)/parasitics/$(2).spef SLICE_SPEF=$(FLAT_SLICE)/parasitics/$(2).spef
+
+check-flat-timing: $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT)/$(mode)_$(corner).log))
+
+$(FLAT)/%.log: checks/flat_timing.tcl constraints/gcu_top.func.sdc constraints/gcu_top.shift.sdc
+	@mkdir -p $(@D)
+	env $(call flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
+	  $(PNR) -no_init -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl > $@.run 2>&1; \
+	  status=$$?; grep '^FLAT\|^FIGURE' $@.run; [ $$status -eq 0 ] && grep -q '^FLAT TIMING PASS' $@.run && mv $@.run $@
+
+# A SPEF written for another design, given for both levels, must be refused before anything loads.
+check-flat-timing-cases:
+	@mkdir -p $(FLAT)
+	@if env $(call flat_env,func,slow) TOP_SPEF=tests/cases/flat_timing_wrong_design.spef \
+	    SLICE_SPEF=tests/cases/flat_timing_wrong_design.spef \
+	    $(PNR) -no_init -threads 1 -exit checks/flat_timing.tcl > $(FLAT)/wrong_design.log 2>&1; then \
+	  echo "flat_timing_wrong_design: the flat timing check passed a wrong SPEF"; exit 1; \
+	elif ! grep -q 'FAIL: .*flat_timing_wrong_design.spef is the SPEF of' $(FLAT)/wrong_design.log; then \
+	  echo "flat_timing_wrong_design: the flat timing check failed, but not on the SPEF"; \
+	  cat $(FLAT)/wrong_design.log; exit 1; \
+	else echo "flat_timing_wrong_design: fails on the SPEF's design, as it must"; fi
+
+# SPARES AND CHANNELS OF THE TOP
+# The floorplan check already measures spare area, spare reach and the top's channel widths at
+# both levels. These cases edit the placed top's DEF, and each must fail on the rule named in its
+# first line.
+check-spares-cases:
+	@mkdir -p $(CHECKS)/cases/top
+	@for case in tests/cases/top_*.def.sed; do \
+	  name=$$(basename $$case .def.sed); rule=$$(sed -n '1s/^# fails: //p' $$case); \
+	  sed -f $$case build/gcu_top/3_place.def > $(CHECKS)/cases/top/$$name.def; \
+	  if $(PYTHON) checks/floorplan_check.py gcu_top $(CHECKS)/cases/top/$$name.def build/gcu_top/3_place.settings \
+	      $(CELL_LEFS) $(SLICE)/gcu_slice.lef > $(CHECKS)/cases/top/$$name.log; then \
+	    echo "$$name: the check passed a bad input"; exit 1; \
+	  elif ! grep -q "^FAIL  $$rule:" $(CHECKS)/cases/top/$$name.log; then \
+	    echo "$$name: the check failed, but not on $$rule"; exit 1; \
+	  else echo "$$name: fails on $$rule, as it must"; fi; \
+	done
