@@ -584,7 +584,7 @@ def check_slice(report, design, settings, library):
         gates = sum(not components[n]["master"].startswith(("SDF", "TIE")) for n in names)
         xs = [outline(components[n], library) for n in names]
         centre = sum((b[0] + b[2]) / 2 for b in xs) / len(xs)
-        if channel_x is not None and abs(centre - channel_x) < 12.5 and flops >= 4 and gates >= 20:
+        if channel_x is not None and abs(centre - channel_x) < 12.5 and flops >= 8 and gates >= 24:
             dense.append(group)
     report.check("spares/gather channel", bool(dense), f"dense groups in the channel: {dense}")
     west_groups = [g for g, names in groups.items()

@@ -9,16 +9,23 @@ FLOW_LIBRARY := flow/common/checks.tcl flow/common/report.tcl flow/common/scan.t
 
 SLICE := build/gcu_slice
 SLICE_SDC := constraints/gcu_slice.func.sdc
-SLICE_SETUP := flow/gcu_slice/setup.tcl $(FLOW_LIBRARY)
+SLICE_SETUP := flow/gcu_slice/setup.tcl flow/gcu_slice/stages.tcl $(FLOW_LIBRARY)
 SLICE_VIEWS := $(SLICE)/gcu_slice.lef $(foreach corner,slow typical fast,$(SLICE)/gcu_slice_$(corner).lib)
 
-.PHONY: floorplan-slice place-slice abstract-slice pictures-slice check-floorplan-slice check-floorplan-cases \
-  check-floorplan-top
+.PHONY: floorplan-slice place-slice clock-slice route-slice final-slice gds-slice abstract-slice signoff-slice \
+  pictures-slice check-floorplan-slice check-floorplan-cases check-floorplan-top
 
 floorplan-slice: $(SLICE)/2_floorplan.odb
 place-slice: $(SLICE)/3_place.odb
+clock-slice: $(SLICE)/4_cts.odb
+route-slice: $(SLICE)/5_3_fill.odb
+final-slice: $(SLICE)/6_final.odb
+gds-slice: $(SLICE)/6_final.gds
 abstract-slice: $(SLICE_VIEWS)
-pictures-slice: runs/gcu_slice_place.png
+signoff-slice: $(SLICE)/signoff.log
+pictures-slice: runs/gcu_slice_place.png runs/gcu_slice_route.png
+
+SIGNOFF_BUILD += gds-slice abstract-slice
 
 CI_TARGETS += place-slice check-floorplan-slice check-floorplan-cases
 
@@ -35,17 +42,47 @@ $(SLICE)/3_place.odb: flow/gcu_slice/place.tcl $(SLICE_SETUP) $(SLICE)/2_floorpl
 	$(STAMP) --log $(SLICE)/3_place.log $@ $^ -- env INPUT_DB=$(SLICE)/2_floorplan.odb SDC_FILE=$(SLICE_SDC) \
 	  RESULTS_DIR=$(SLICE) $(PNR_RUN) flow/gcu_slice/place.tcl
 
+$(SLICE)/4_cts.odb: flow/gcu_slice/clock.tcl $(SLICE_SETUP) $(SLICE)/3_place.odb $(SLICE_SDC)
+	$(STAMP) --log $(SLICE)/4_cts.log $@ $^ -- env INPUT_DB=$(SLICE)/3_place.odb SDC_FILE=$(SLICE_SDC) \
+	  RESULTS_DIR=$(SLICE) $(PNR_RUN) flow/gcu_slice/clock.tcl
+
+# One session writes the global route, the detailed route and the filled
+# database (5_1_grt, 5_2_route, 5_3_fill).
+$(SLICE)/5_3_fill.odb: flow/gcu_slice/route.tcl $(SLICE_SETUP) $(SLICE)/4_cts.odb $(SLICE_SDC)
+	$(STAMP) --log $(SLICE)/5_route.log $@ $^ -- env INPUT_DB=$(SLICE)/4_cts.odb SDC_FILE=$(SLICE_SDC) \
+	  RESULTS_DIR=$(SLICE) $(PNR_RUN) flow/gcu_slice/route.tcl
+
+$(SLICE)/6_final.odb: flow/gcu_slice/final.tcl $(SLICE_SETUP) $(SLICE)/5_3_fill.odb $(SLICE_SDC)
+	$(STAMP) --log $(SLICE)/6_final.log $@ $^ -- env INPUT_DB=$(SLICE)/5_3_fill.odb SDC_FILE=$(SLICE_SDC) \
+	  RESULTS_DIR=$(SLICE) $(PNR_RUN) flow/gcu_slice/final.tcl
+
 $(SLICE)/%.def $(SLICE)/%.settings: $(SLICE)/%.odb ;
+$(SLICE)/6_final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.odb ;
+
+# GDS
+# The SRAMs have no layout in the kit and stay empty cells. The pin shapes
+# (datatype 251 in the platform's layer map) are copied to the drawn metal
+# (datatype 0) for the top's wires.
+PYTHON_EXE ?= python3
+KIT_GDS := $(foreach flavor,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+KIT_LAYERS := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+$(SLICE)/6_final.gds: scripts/merge_gds.py $(SLICE)/6_final.def $(CELL_LEFS) $(SRAM_LEFS) $(KIT_GDS) $(KIT_LAYERS)
+	$(STAMP) --log $(SLICE)/6_final_gds.log $@ $^ -- $(PYTHON_EXE) scripts/merge_gds.py --def $(SLICE)/6_final.def \
+	  --top gcu_slice --layer-map $(KIT_LAYERS) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS)) \
+	  $(addprefix --gds ,$(KIT_GDS)) --allow-empty fakeram7_ --pin-datatype 251 --drawn-datatype 0 -o $@
 
 # VIEWS FOR THE TOP
-# Views are written from a copy of the constraints without set_driving_cell,
-# whose cell would otherwise be counted into every arc, one corner a session.
+# Views are written from the routed slice and a copy of the constraints
+# without set_driving_cell, whose cell would otherwise be counted into every
+# arc, one corner a session.
 $(SLICE)/abstract.sdc: $(SLICE_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
-$(SLICE)/gcu_slice_%.lib: flow/gcu_slice/abstract.tcl $(SLICE_SETUP) $(SLICE)/3_place.odb $(SLICE)/abstract.sdc
-	$(STAMP) --log $(SLICE)/abstract_$*.log $@ $^ -- env INPUT_DB=$(SLICE)/3_place.odb SDC_FILE=$(SLICE)/abstract.sdc \
-	  CORNER=$* RESULTS_DIR=$(SLICE) $(PNR_RUN) flow/gcu_slice/abstract.tcl
+$(SLICE)/gcu_slice_%.lib: flow/gcu_slice/abstract.tcl $(SLICE_SETUP) $(SLICE)/6_final.odb $(SLICE)/6_final.spef \
+    $(SLICE)/abstract.sdc
+	$(STAMP) --log $(SLICE)/abstract_$*.log $@ $^ -- env INPUT_DB=$(SLICE)/6_final.odb SPEF_FILE=$(SLICE)/6_final.spef \
+	  SDC_FILE=$(SLICE)/abstract.sdc CORNER=$* RESULTS_DIR=$(SLICE) $(PNR_RUN) flow/gcu_slice/abstract.tcl
 
 $(SLICE)/gcu_slice.lef: $(SLICE)/gcu_slice_slow.lib ;
 
@@ -78,5 +115,16 @@ check-floorplan-cases: $(SLICE)/3_place.def $(SLICE)/3_place.settings
 runs/gcu_slice_place.png: $(SLICE)/3_place.def flow/common/picture.tcl
 	env QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(SRAM_LEFS)" DEF_FILE=$< PNG_FILE=$@ \
 	  $(OPENROAD) -no_init -threads 4 -exit flow/common/picture.tcl
+
+runs/gcu_slice_route.png: $(SLICE)/6_final.gds scripts/gds_picture.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --layer-properties $(word 3,$^) \
+	  --layers 30/0,40/0,50/0,60/0 --width 800 -o $@
+
+# SIGN-OFF
+# The whole check of the slice, on the final DEF and GDS, against the
+# figures recorded in runs/signoff.csv.
+$(SLICE)/signoff.log: $(SLICE_CONFIG) runs/signoff.csv $(SLICE_NETLIST) $(SLICE)/6_final.def $(SLICE)/6_final.gds \
+    constraints/gcu_slice.func.sdc constraints/gcu_slice.shift.sdc $(SLICE_RTL) $(BENCH_FILES) $(BENCH_DATA) $(MODEL_FILES)
+	$(STAMP) --log $@ $@ $^ -- signoff run signoff/gcu_slice.toml
 
 -include flow/gcu_top/top.mk

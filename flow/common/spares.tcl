@@ -1,5 +1,6 @@
-# One group is the size of the gather change of revision B0 (two flops and
-# twelve gates), so a dense group of two sets holds that change with room left.
+# One set holds two flops and twelve gates. The gather change of revision B0
+# needs a wait count at each of the four write queue heads, about eight flops
+# and twenty-odd gates, so the dense group in the gather channel has four sets.
 set spare_set {
   SDFHx1 SDFHx1
   NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1
@@ -76,7 +77,7 @@ proc add_spare_group {block name x y copies flavor tie_net clock_net enable_net}
   return $cells
 }
 
-proc insert_spare_groups {targets dense_target share flavor clock_net enable_net} {
+proc insert_spare_groups {targets dense_target share flavor clock_net enable_net {dense_sets 2}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -84,7 +85,7 @@ proc insert_spare_groups {targets dense_target share flavor clock_net enable_net
 
   set needed [expr {$share * [standard_cell_area $block]}]
   set set_area [spare_set_area $flavor]
-  set groups [concat [list [list $dense_target 2]] [lmap target $targets { list $target 1 }]]
+  set groups [concat [list [list $dense_target $dense_sets]] [lmap target $targets { list $target 1 }]]
   set sets [tcl::mathop::+ {*}[lmap group $groups { lindex $group 1 }]]
   if {$sets * $set_area < $needed} {
     error "spares: $sets sets of $set_area um2 fall short of [format %.1f $needed] um2"

@@ -100,9 +100,12 @@ place_macro -macro_name [$pending getName] -orientation MY \
 lassign [master_size [lindex $banks 0]] bank_width bank_height
 set west_x [on_sites [expr {$pending_x + $pending_width + $pending_channel}]]
 set east_x [on_sites [expr {$west_x + $bank_width + $gather_channel}]]
+# One macro grid step between the stacked banks: abutted, the router's wire
+# onto an upper bank's rd_out[0] came 0.048 um from the lower bank's M4
+# obstruction, where wide metal needs 0.072.
 foreach inst $banks x [list $west_x $west_x $east_x $east_x] orient {MY MY R0 R0} level {1 2 1 2} {
   place_macro -macro_name [$inst getName] -orientation $orient \
-    -location [list $x [below_on_grid [expr {$core_top - $level * $bank_height}]]]
+    -location [list $x [below_on_grid [expr {$core_top - $level * $bank_height - ($level - 1) * $macro_grid}]]]
 }
 
 set east_rows [expr {$margin + $core_width - $east_x - $bank_width - $halo}]

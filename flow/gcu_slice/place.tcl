@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/stages.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -10,14 +11,15 @@ global_placement -density 0.6
 
 # SPARE CELLS
 # Groups lie on a grid of at most 30 um, finer where 2% of the cell area
-# needs more groups. A dense group of two sets stands in the middle of the
-# gather channel, where B0's gather change goes. Grid points over a macro
-# move to the nearest row.
+# needs more groups. A dense group of four sets (eight flops, 48 gates)
+# stands in the middle of the gather channel, where B0's gather change goes.
+# Grid points over a macro move to the nearest row.
 set core [$block getCoreArea]
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
 set share 0.02
-set sets [expr {int(ceil($share * [standard_cell_area $block] / [spare_set_area R])) - 2}]
+set dense_sets 4
+set sets [expr {int(ceil($share * [standard_cell_area $block] / [spare_set_area R])) - $dense_sets}]
 set pitch [expr {min(30.0, sqrt($core_width * $core_height / max($sets, 1)))}]
 set columns [expr {int(ceil($core_width / $pitch))}]
 set rows [expr {int(ceil($core_height / $pitch))}]
@@ -65,7 +67,7 @@ if {[llength $root_gates] != 1} {
 set gated_clock [[[lindex $root_gates 0] findITerm GCLK] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-set spares [insert_spare_groups $targets [list $channel_x $channel_y] $share R $gated_clock $scan_enable]
+set spares [insert_spare_groups $targets [list $channel_x $channel_y] $share R $gated_clock $scan_enable $dense_sets]
 global_connect
 detailed_placement
 lock_spares $spares
@@ -105,23 +107,7 @@ report_stage_timing 3_place fast
 report_checks -corner slow -path_delay max -group_path_count 5 -format end
 report_checks -corner slow -path_delay max -fields {fanout capacitance slew} -digits 1
 
-# The gather loop runs from the gather's registers to the banks' address,
-# enable and write pins and back into the pending mask (c_mask). It keeps
-# 150 ps of setup slack for B0's arbitration change.
-set registers [lmap cell [all_registers -cells] { get_full_name $cell }]
-set gather_registers [lsearch -all -inline -glob $registers u_gather.*]
-set pending_mask [lsearch -all -inline -glob $registers u_gather.c_mask*]
-if {![llength $gather_registers] || ![llength $pending_mask]} {
-  error "place: no gather registers or pending mask found"
-}
-set bank_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
-    lappend bank_pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "name =~ addr_in* || name == ce_in || name == we_in"]
-  }
-}
-report_path_group gather_loop slow [get_cells $gather_registers] \
-  [concat $bank_pins [get_pins -of_objects [get_cells $pending_mask] -filter "name == D"]]
+report_gather_loop
 
 report_design_area
 
