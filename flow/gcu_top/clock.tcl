@@ -1,11 +1,126 @@
 source [file dirname [info script]]/setup.tcl
 
-# The clock tree stage comes next and is not written yet. It will build one
-# tree for core_clk from the pin at the middle of the south edge, reaching
-# the spine's registers and the eight slice clock pins balanced to the
-# latency that the slices' views give, and a small tree for axi_clk. Spare
-# flops are sinks of ungated leaves, clock wires are priced on M5, and
-# scan_en gets a buffer tree. It will then set clock_tree_built, read the
-# constraints again for the port budgets, and repair setup and hold at both
-# corners before writing 4_cts.
-error "clock: the clock tree stage is not written yet"
+set block [ord::get_db_block]
+
+# TREES
+# One tree for core_clk reaches the spine's registers, the spare flops and
+# the eight slice clock pins, and a small one serves axi_clk. The builder
+# balances each slice pin to the insertion delay that the slice's view
+# states for it, and waits with the earlier tree where the two clocks meet,
+# so that the paths between them need no hold cells. The skew bound keeps it
+# from spending skew on data paths, which would move the port budgets.
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -root_buf BUFx12_ASAP7_75t_SL \
+  -max_skew 25 \
+  -max_slew 45
+
+# SLICE CLOCK PINS
+# The builder balances each slice pin to its view's insertion delay at the
+# slow corner. At the fast corner the slice's own tree is quicker than the
+# top's in proportion, so the record outputs reached the merge queues 17 ps
+# inside hold, and repair put a hold buffer on each of 10,400 queue bits.
+# Four buffers ahead of each slice pin delay it by about 25 ps at the fast
+# corner, which the record paths' setup slack of some 240 ps pays for.
+foreach pin [get_pins -of_objects [get_cells * -filter "ref_name == gcu_slice"] -filter "name == clk"] {
+  for {set stage 0} {$stage < 4} {incr stage} {
+    insert_buffer -load_pins [list $pin] -buffer_cell BUFx4_ASAP7_75t_SL \
+      -buffer_name slice_clock_delay -net_name slice_clock_delay
+  }
+}
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean clock arrival at the registers, so
+# the constraints are read again once the tree exists. The flow leaves
+# scan_en free, so that the shift paths get hold repair too.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_constraints $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+report_clock_skew
+report_stage_timing 4_cts_tree slow
+report_stage_timing 4_cts_tree fast
+
+# REPAIR
+# Hold is repaired 5 ps beyond the uncertainty, for extraction. A margin of
+# 10 ps took 7,900 hold buffers on the placed slice views, most of them on
+# the scan chains' short links.
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+global_connect
+detailed_placement
+check_placement -verbose
+check_macros
+check_supplies {VDD VSS}
+
+write_stage 4_cts
+
+# SPARE FLOPS
+# Every spare flop must hang on a leaf that no clock gate drives, so that a
+# flop taken into use in B0 sees every edge of the logic it joins.
+set gated 0
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_g* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr spare_flops
+  set net [[$inst findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      incr gated
+      break
+    }
+    set net [[lindex [lmap iterm [$driver getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0] getNet]
+  }
+}
+puts "clock: $spare_flops spare flops, $gated behind a clock gate"
+if {$gated || !$spare_flops} {
+  error "clock: $gated of $spare_flops spare flops are not on ungated leaves"
+}
+
+# SCAN ENABLE
+# scan_en is held by case analysis in both modes, so only its fanout shows
+# whether it has a tree.
+set widest 0
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  set widest [expr {max($widest, [llength $loads])}]
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]]} {
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+}
+puts "clock: scan_en tree, widest fanout $widest"
+if {$widest > 128} {
+  error "clock: scan_en drives $widest pins from one net"
+}
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency -include_internal_latency
+report_stage_timing 4_cts slow
+report_stage_timing 4_cts fast
+report_checks -corner slow -path_delay max -group_path_count 5 -format end
+report_checks -corner fast -path_delay min -group_path_count 5 -format end
+report_checks -corner slow -path_delay max -fields {fanout capacitance slew} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area

@@ -125,8 +125,11 @@ set middle_west [format %.3f [expr {$first_column + ($columns / 2 - 1) * $column
 set middle_east [format %.3f [expr {$first_column + ($columns / 2) * $column_pitch}]]
 set gap [expr {round((($middle_west + $middle_east) / 2 - $strap_offset) / $strap_pitch - 0.5)}]
 set middle [expr {0.012 + [snap_down [expr {$strap_offset + ($gap + 0.5) * $strap_pitch}] 0.048]}]
-place_pin -pin_name clk -layer M5 -location "$middle 0"
-place_pin -pin_name axi_clk -layer M5 -location "[expr {$middle + 0.768}] 0"
+# A pin is placed by its centre, so each clock pin's centre stands half its
+# length above the edge, or half of it lies outside the die.
+set clock_pin {0.024 0.084}
+place_pin -pin_name clk -layer M5 -location "$middle 0.042" -pin_size $clock_pin
+place_pin -pin_name axi_clk -layer M5 -location "[expr {$middle + 0.768}] 0.042" -pin_size $clock_pin
 
 set_io_pin_constraint -pin_names [get_ports {vtx_* idx_*}] -region "left:$spine_bottom-$spine_top"
 set_io_pin_constraint -pin_names [get_ports rec_*] -region "right:$spine_bottom-$spine_top"

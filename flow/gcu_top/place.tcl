@@ -182,11 +182,24 @@ set last [stitch_chain "scan_in\[16\]" [chain_order $axi_flops 1]]
 move_port_to_net $block "scan_out\[16\]" $last
 check_constraints
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, which repair leaves in
+# place. scan_en is held by case analysis and is left out.
+buffer_ports
+
 # TIMING-DRIVEN PLACEMENT
-# Repair buffers the long spine nets for slew only. A setup repair follows,
-# because the lone buffers that slew repair strings along a net of several
-# hundred um cost the paths to the far slices and ports about 80 ps.
-global_placement -incremental -timing_driven -density 0.6
+# The placer's own repair passes are turned off. Run at an overflow of 0.3,
+# they cut every spine net into 60 um pieces and kept the buffers, 3,200 to
+# 4,400 of them. Settings of the router's own for this stage come from its
+# hook folder (ROUTER_HOOKS), if one is given. Repair then buffers the long
+# spine nets for slew, and a setup repair follows, because the lone buffers
+# that slew repair strings along a net of several hundred um cost the far
+# paths about 80 ps.
+if {[info exists ::env(ROUTER_HOOKS)] && [file exists $::env(ROUTER_HOOKS)/gcu_top_place.tcl]} {
+  source $::env(ROUTER_HOOKS)/gcu_top_place.tcl
+}
+set_opt_config -disable_buffer_pruning 1
+global_placement -incremental -timing_driven -density 0.6 -keep_resize_below_overflow 0
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -34,12 +34,22 @@ if {[info exists ::env(INPUT_DB)]} {
   link_design gcu_top
 }
 
-# CONSTRAINTS
-# Uncertainty and the 5% derates come from the SDC itself.
-read_constraints $::env(SDC_FILE)
-
 # PARASITICS
+# The spine's long nets run on M4 to M7 and the clock on M5 and up, so
+# estimates price signal wires by M4 and M5 and clock wires by M5, not by the
+# platform's mean over all layers, which buffers them twice as densely.
 source $platform/setRC.tcl
+set_wire_rc -signal -layers {M4 M5}
+set_wire_rc -clock -layer M5
+
+# CONSTRAINTS
+# Uncertainty and the 5% derates come from the SDC itself. Behind a built
+# tree the port delays refer to the register nearest the mean clock arrival,
+# which is only found once the wires have parasitics, so a stage after the
+# tree sets ::constraints_later and reads the constraints itself.
+if {![info exists ::constraints_later]} {
+  read_constraints $::env(SDC_FILE)
+}
 
 # LAYERS
 # The top routes signals on M2 to M7, over the slices too. M1 carries only
