@@ -6,3 +6,27 @@ top_place_standin_slew_repair,gcu_top,3_place,-60.5,-124.1,-8.1,,,,gcu_top_place
 top_place_standin,gcu_top,3_place,19.4,0.0,-8.1,,,,gcu_top_place.rst
 top_place,gcu_top,3_place,47.7,0.0,-10.9,,,124591,gcu_top_place.rst
 slice_place_gather_recheck,gcu_slice,3_place,41.0,0.0,-3.6,,,6425,gcu_slice_gather_recheck.rst
+slice_place_dense_spares,gcu_slice,3_place,39.6,0.0,-3.8,,,6412,gcu_slice_route.rst
+slice_signoff_sram_on_leaf,gcu_slice,signoff,49.8,0.0,7.2,1,2,,gcu_slice_route.rst
+slice_grt_adjust_0.25,gcu_slice,5_1_grt,41.1,0.0,10.4,1,,,gcu_slice_route.rst
+slice_grt_adjust_0.15,gcu_slice,5_1_grt,41.3,0.0,10.4,0,,,gcu_slice_route.rst
+slice_route_bank_gap_trial,gcu_slice,5_2_route,25.9,0.0,10.9,0,0,,gcu_slice_route.rst
+slice_cts,gcu_slice,4_cts,7.4,0.0,10.0,,,6743,gcu_slice_route.rst
+slice_grt,gcu_slice,5_1_grt,18.4,0.0,10.4,0,,,gcu_slice_route.rst
+slice_route,gcu_slice,5_2_route,,,,0,2,,gcu_slice_route.rst
+slice_final,gcu_slice,6_final,24.3,0.0,7.3,0,2,6801,gcu_slice_route.rst
+top_place_repair_settings,gcu_top,3_place,43.0,0.0,-10.9,,,124049,gcu_top_place_repair.rst
+top_place_routed_views,gcu_top,3_place,60.5,0.0,-11.0,,,124021,gcu_top_place_repair.rst
+top_final_missing_spef,gcu_top,6_final,-27.7,-41.2,-33.5,0,0,,gcu_top_route.rst
+top_final_grt_hold,gcu_top,6_final,11.0,0.0,6.3,0,0,125625,gcu_top_route.rst
+top_place_inner_clock_pins,gcu_top,3_place,41.8,0.0,-11.1,,,124038,gcu_top_route.rst
+top_cts,gcu_top,4_cts,-18.4,-36.2,5.0,,,124941,gcu_top_route.rst
+top_grt,gcu_top,5_1_grt,-47.0,-117.8,-21.1,0,,,gcu_top_route.rst
+top_final,gcu_top,6_final,6.2,0.0,7.0,0,0,125299,gcu_top_route.rst
+slice_signoff,gcu_slice,signoff,35.2,0.0,6.9,0,2,6740,gcu_slice_route.rst
+slice_signoff_bank_gap_trial,gcu_slice,signoff,46.8,0.0,9.3,0,0,,gcu_slice_route.rst
+top_signoff_partial,gcu_top,signoff,1.4,0.0,5.9,0,0,125299,gcu_top_route.rst
+top_place_port_buffers,gcu_top,3_place,30.9,0.0,0.5,,,124076,gcu_top_route.rst
+top_cts_port_buffers,gcu_top,4_cts,-22.2,-31.4,5.2,,,124788,gcu_top_route.rst
+top_grt_port_buffers,gcu_top,5_1_grt,-26.0,-42.9,-18.0,0,,,gcu_top_route.rst
+top_final_port_buffers,gcu_top,6_final,9.6,0.0,7.8,0,0,124987,gcu_top_route.rst
