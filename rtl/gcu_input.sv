@@ -103,14 +103,19 @@ module gcu_input #(
   logic [ENTRY_BITS-1:0] skid_entry_q;
 
   logic drain;
-  logic main_load;
   logic skid_load;
   logic skid_valid_next;
+  logic main_open;
+  logic skid_open;
 
   assign drain           = !main_valid_q | out_ready;
-  assign main_load       = drain & (skid_valid_q | store);
   assign skid_load       = store & !drain;
   assign skid_valid_next = skid_valid_q ? !drain : skid_load;
+
+  // The clock gates open on ready rather than on a taken beat, so that the port's valid, which arrives
+  // 470 ps into the cycle, feeds no gate enable. An entry loaded without a beat is never marked valid.
+  assign main_open = drain & (skid_valid_q | ready_q);
+  assign skid_open = ready_q & !drain;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,14 +135,14 @@ module gcu_input #(
 
   gcu_clock_gate u_main_gate (
     .clk         (clk),
-    .enable      (main_load | !rst_n),
+    .enable      (main_open | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (main_clk)
   );
 
   gcu_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load | !rst_n),
+    .enable      (skid_open | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );

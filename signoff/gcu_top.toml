@@ -101,3 +101,32 @@ reason = "both resets are asserted asynchronously at the pins and released throu
 # POWER
 [power]
 workload = "test=workload"
+
+# PORT BITS THE FORMAT IGNORES
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every AXI response is OKAY, as the register map specifies"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "idx_data[24]", "idx_data[25]",
+  "idx_data[26]", "idx_data[27]", "idx_data[28]", "idx_data[29]", "idx_data[30]", "idx_data[31]",
+  "idx_data[56]", "idx_data[57]", "idx_data[58]", "idx_data[59]", "idx_data[60]", "idx_data[61]",
+  "idx_data[62]", "idx_data[63]", "idx_data[88]", "idx_data[89]", "idx_data[90]", "idx_data[91]",
+  "idx_data[92]", "idx_data[93]", "idx_data[94]", "idx_data[95]", "idx_data[120]", "idx_data[121]",
+  "idx_data[122]", "idx_data[123]", "idx_data[124]", "idx_data[125]", "idx_data[126]", "idx_data[127]",
+  "vtx_data[96]", "vtx_data[97]", "vtx_data[98]", "vtx_data[99]", "vtx_data[100]", "vtx_data[101]",
+  "vtx_data[102]", "vtx_data[103]", "vtx_data[104]", "vtx_data[105]", "vtx_data[106]", "vtx_data[107]",
+  "vtx_data[108]", "vtx_data[109]", "vtx_data[110]", "vtx_data[111]", "vtx_data[112]", "vtx_data[113]",
+  "vtx_data[114]", "vtx_data[115]", "vtx_data[116]", "vtx_data[117]", "vtx_data[118]", "vtx_data[119]",
+  "vtx_data[120]", "vtx_data[121]", "vtx_data[122]", "vtx_data[123]", "vtx_data[124]", "vtx_data[125]",
+  "vtx_data[126]", "vtx_data[127]", "vtx_data[224]", "vtx_data[225]", "vtx_data[226]", "vtx_data[227]",
+  "vtx_data[228]", "vtx_data[229]", "vtx_data[230]", "vtx_data[231]", "vtx_data[232]", "vtx_data[233]",
+  "vtx_data[234]", "vtx_data[235]", "vtx_data[236]", "vtx_data[237]", "vtx_data[238]", "vtx_data[239]",
+  "vtx_data[240]", "vtx_data[241]", "vtx_data[242]", "vtx_data[243]", "vtx_data[244]", "vtx_data[245]",
+  "vtx_data[246]", "vtx_data[247]", "vtx_data[248]", "vtx_data[249]", "vtx_data[250]", "vtx_data[251]",
+  "vtx_data[252]", "vtx_data[253]", "vtx_data[254]", "vtx_data[255]",
+]
+reason = "the interface ignores address bits 1:0, byte 3 of each triangle and bits 127:96 and 255:224 of a vertex beat"
