@@ -191,8 +191,9 @@ def judge(level, facts, log):
 
 
 def top_segments(facts, inputs, probes, lengths, faults):
-    """Each core chain c runs through the top's flops, then slice c // 2's
-    chains 2 * (c % 2) and 2 * (c % 2) + 1, and the AXI chain stays in the top."""
+    """Each core chain c runs through slice c // 2's chains 2 * (c % 2) and
+    2 * (c % 2) + 1 in that order, with the top's own flops before, between or
+    after them, and the AXI chain stays in the top."""
     per_slice = facts["slice_chains"]
     found = {}
     for index, name in enumerate(facts["slices"]):

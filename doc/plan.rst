@@ -352,15 +352,16 @@ Scan
 
 Each slice has four chains, and the top has sixteen core chains and one AXI
 chain, so no chain mixes clocks and no lockup latch is needed. Top chain ``c``
-passes the top's own flops and then chains ``2(c mod 2)`` and ``2(c mod 2) + 1``
-of slice ``c / 2`` in series. Flops are swapped for scan flops after the
+passes chains ``2(c mod 2)`` and ``2(c mod 2) + 1`` of slice ``c / 2`` in series
+and then the top's own flops, so that every slice scan input has the driver
+that the RTL gives it. Flops are swapped for scan flops after the
 floorplan and chains are stitched by location after a first placement, spare
 flops included. The synchronizers keep their asynchronous flops and stay out of
 the chains. Clock gate test enables are tied to ``scan_en``.
 
-In the first placements a slice chain holds 1,365 or 1,366 flops, spares
-included, and the top puts 1,284 or 1,285 of its own flops ahead of the slice
-chains in each core chain. A top core chain is then 1,285 + 2 x 1,366 = 4,017
+In the routed layouts a slice chain holds 1,365 or 1,366 flops, spares
+included, and the top puts 1,277 or 1,278 of its own flops after the slice
+chains in each core chain. A top core chain is then 1,278 + 2 x 1,366 = 4,010
 flops long, 40 us of shift at 100 MHz. The AXI chain holds the slave and its
 shadows, 216 flops.
 

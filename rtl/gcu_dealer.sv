@@ -289,49 +289,65 @@ module gcu_dealer #(
   logic idx_head_clk;
   logic idx_skid_clk;
 
+  // The gates open whenever a beat is on offer, and the head keeps its value unless it loads, so that the
+  // slices' readies, which cross the spine, feed data pins only and no gate enable.
+  logic vtx_head_open;
+  logic idx_head_open;
+  logic vtx_skid_open;
+  logic idx_skid_open;
+
+  assign vtx_head_open = vtx_go | vtx_skid_full;
+  assign idx_head_open = idx_go | idx_skid_full;
+  assign vtx_skid_open = vtx_go & vtx_head_full;
+  assign idx_skid_open = idx_go & idx_head_full;
+
   gcu_clock_gate u_vtx_head_gate (
     .clk         (clk),
-    .enable      (vtx_head_load | !rst_n),
+    .enable      (vtx_head_open | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (vtx_head_clk)
   );
 
   gcu_clock_gate u_vtx_skid_gate (
     .clk         (clk),
-    .enable      (vtx_skid_load | !rst_n),
+    .enable      (vtx_skid_open | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (vtx_skid_clk)
   );
 
   gcu_clock_gate u_idx_head_gate (
     .clk         (clk),
-    .enable      (idx_head_load | !rst_n),
+    .enable      (idx_head_open | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (idx_head_clk)
   );
 
   gcu_clock_gate u_idx_skid_gate (
     .clk         (clk),
-    .enable      (idx_skid_load | !rst_n),
+    .enable      (idx_skid_open | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (idx_skid_clk)
   );
 
   always_ff @(posedge vtx_head_clk) begin
-    if (vtx_skid_full)
-      {spine_vtx_last, spine_vtx_keep, spine_vtx_data} <= vtx_skid_q;
-    else
-      {spine_vtx_last, spine_vtx_keep, spine_vtx_data} <= {vtx_last, vtx_keep, vtx_data};
+    if (vtx_head_load) begin
+      if (vtx_skid_full)
+        {spine_vtx_last, spine_vtx_keep, spine_vtx_data} <= vtx_skid_q;
+      else
+        {spine_vtx_last, spine_vtx_keep, spine_vtx_data} <= {vtx_last, vtx_keep, vtx_data};
+    end
   end
 
   always_ff @(posedge vtx_skid_clk)
     vtx_skid_q <= {vtx_last, vtx_keep, vtx_data};
 
   always_ff @(posedge idx_head_clk) begin
-    if (idx_skid_full)
-      {spine_idx_meshlet, spine_idx_last, spine_idx_keep, spine_idx_data} <= idx_skid_q;
-    else
-      {spine_idx_meshlet, spine_idx_last, spine_idx_keep, spine_idx_data} <= {idx_sequence_q, idx_last, idx_keep, idx_data};
+    if (idx_head_load) begin
+      if (idx_skid_full)
+        {spine_idx_meshlet, spine_idx_last, spine_idx_keep, spine_idx_data} <= idx_skid_q;
+      else
+        {spine_idx_meshlet, spine_idx_last, spine_idx_keep, spine_idx_data} <= {idx_sequence_q, idx_last, idx_keep, idx_data};
+    end
   end
 
   always_ff @(posedge idx_skid_clk)

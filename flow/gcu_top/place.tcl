@@ -82,9 +82,11 @@ check_spare_coverage 25.0 gcu_slice
 
 # SCAN CHAINS
 # Chains 0 to 15 run on the core clock. Chain c enters at scan_in[c], runs
-# through its share of the top's core flops, spares included, and then goes
-# on into the slice pin that the RTL wires to scan_in[c], so that the top's
-# flops come ahead of the slices' own chains. Chain 16 holds the flops on
+# through the two slice chains that the RTL wires to it, and then through its
+# share of the top's core flops, spares included, to scan_out[c]. The top's
+# flops come after the slices' chains, so that every slice scan input keeps
+# the driver that the RTL gives it and the slices' inputs match the RTL in
+# functional mode. Chain 16 holds the flops on
 # axi_clk alone, from scan_in[16] to scan_out[16]. Flops are shared out by
 # halving the chains and the flops alike, along whichever axis the chains'
 # slice pins spread more, so that each chain takes the flops nearest its
@@ -118,8 +120,19 @@ proc chain_order {flops upwards} {
   lmap flop [lsort -integer -index 1 [lsort -real -index 2 $walk]] { lindex $flop 0 }
 }
 
+# The net that reaches a scan output is led through the flops' scan inputs,
+# and the output is moved to the last flop's net.
+proc stitch_tail {port flops} {
+  global block
+  set net [net_of_port $block $port]
+  set last [stitch_flops $net $flops]
+  move_port_to_net $block $port $last
+  puts "scan: [llength $flops] flops ahead of $port"
+  return $last
+}
+
 # The port's net is led through the flops' scan inputs, and whatever it fed
-# before, a slice pin or a scan output, is fed by the last flop instead.
+# before is fed by the last flop instead.
 proc stitch_chain {port flops} {
   global block
   set net [net_of_port $block $port]
@@ -164,19 +177,18 @@ if {[llength $core_flops] + [llength $axi_flops] != $scan_count} {
 
 set chains {}
 for {set chain 0} {$chain < 16} {incr chain} {
-  set port "scan_in\[$chain\]"
+  set port "scan_out\[$chain\]"
   set net [net_of_port $block $port]
-  set ends [concat [lmap iterm [$net getITerms] { $iterm getBBox }] \
-    [lmap bterm [$net getBTerms] { if {[$bterm getName] eq $port} continue; $bterm getBBox }]]
+  set ends [lmap iterm [$net getITerms] { $iterm getBBox }]
   if {[llength $ends] != 1} {
-    error "scan: $port feeds [llength $ends] pins, expected one"
+    error "scan: $port is reached from [llength $ends] pins, expected one slice pin"
   }
   set end [lindex $ends 0]
   lappend chains [list $port [microns [expr {([$end xMin] + [$end xMax]) / 2}]] [microns [expr {([$end yMin] + [$end yMax]) / 2}]]]
 }
 foreach {chain flops} [split_flops $core_flops $chains] {
   lassign $chain port x y
-  stitch_chain $port [chain_order $flops [expr {$y > $spine_top - 1.0}]]
+  stitch_tail $port [lreverse [chain_order $flops [expr {$y > $spine_top - 1.0}]]]
 }
 set last [stitch_chain "scan_in\[16\]" [chain_order $axi_flops 1]]
 move_port_to_net $block "scan_out\[16\]" $last
