@@ -167,6 +167,38 @@ eight slices 16% to 26% over 194,000. We count the block again after the
 first routed run and record it here. The top's spine buffers are the first
 place to recover cells, since 14,600 of them serve 2,600 spine wires.
 
+Routed count
+------------
+
+The first whole sign-off runs give the counts after the clock trees, hold
+repair and port buffers (figure ``placed_cells``, logic, tree, repair and
+spare cells without taps or fill): 22,939 for the slice and 59,620 for the
+top's own cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slices
+     - block as routed
+     - against 194,000
+   * - 8
+     - 243,132
+     - +25%
+   * - 7
+     - about 216,000
+     - +11%
+   * - 6
+     - about 189,000
+     - -3%
+
+Routed, six slices would come nearest, as the estimates above foresaw. We
+keep eight: six would give 30 SRAMs instead of the specification's 40 and
+at most 3.0 records a cycle against the locked 4.0, and most of the growth is
+repair that later work can recover (7,774 hold buffers on the top's scan
+links, about 6,000 repair buffers on the spine, and the slice's 6,300 cells
+of tree, hold and repair). The count is an open point for the architects of
+the plan.
+
 Slice port budgets
 ------------------
 
