@@ -79,6 +79,8 @@ build/gcu_top/early.log: $(TOP_EARLY_INPUT) constraints/gcu_top.func.sdc constra
 
 # SIGN-OFF
 # Every level is rebuilt to its GDS, the slice is judged first and the top then reads its verdict.
+# The project's own checks follow, since flat timing reads both runs' netlists and parasitics.
 signoff: $(SIGNOFF_BUILD)
 	signoff run signoff/gcu_slice.toml
 	signoff run signoff/gcu_top.toml
+	$(MAKE) checks check-floorplan-slice check-floorplan-top

@@ -125,6 +125,10 @@ proc chain_order {flops upwards} {
 proc stitch_tail {port flops} {
   global block
   set net [net_of_port $block $port]
+
+  # The net keeps the slice's pin and loses the port, so it takes a name of
+  # its own: written out under the port's name it would seem to drive the port.
+  $net rename [string map {[ _ ] {}} $port]_slices
   set last [stitch_flops $net $flops]
   move_port_to_net $block $port $last
   puts "scan: [llength $flops] flops ahead of $port"
