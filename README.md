@@ -10,31 +10,40 @@ builder on a 640-bit stream, four a cycle. It is built in ASAP7 at 943 ps
 and `gcu_top`, which holds the input, dealer, merge, output and AXI4-Lite
 register logic around the eight slices. The block has 40 SRAM macros.
 
-![Placed gcu_slice](runs/gcu_slice_place.png)
+![Placed gcu_top: eight slices around the spine](runs/gcu_top_place_layout.png)
 
-The design is **not signed off**: both levels are placed, and the clock tree,
-routing, GDS and the full sign-off run are the next stage.
+The design is **not signed off**. Both levels are routed to GDS with scan
+chains and clock trees. `gcu_slice` gives SIGNOFF PASS. `gcu_top`'s second
+whole run passed every check but one structure item, fixed since
+(runs/gcu_top_signoff.rst); the project's own open items are in
+`signoff/pending`. The RTL
+of revision A0 is frozen (runs/rtl_freeze.rst). Revision B0 is not started.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, slice | 943 ps, WNS -47 ps or better when placed | +41.0 ps (ideal clocks, estimate) | `make place-slice`, runs/gcu_slice_gather_recheck.rst |
-| core clock, top | 943 ps, WNS -47 ps or better when placed | +47.7 ps (ideal clocks, estimate) | `make place-top`, runs/gcu_top_place.rst |
-| gather loop setup slack | 150 ps or more (room for revision B0) | +184.2 ps | `make place-slice` |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, both modes, three corners | `make signoff-slice`, runs/gcu_slice_signoff.rst |
+| sign-off, top | SIGNOFF PASS | second whole run: 28 checks pass, structure fails on a net name since fixed; third run on the renamed netlist recorded in runs/gcu_top_signoff.rst | `signoff run signoff/gcu_top.toml` |
+| core clock, slice (SS, routed) | 943 ps | setup +46.9 ps, hold +9.9 ps at FF | slice sign-off |
+| core clock, top (routed) | 943 ps | setup +73.9 ps at SS, hold +6.0 ps at FF, both modes | top sign-off, runs/gcu_top_signoff.rst |
+| gather loop setup slack | 150 ps or more (room for revision B0) | +242.7 ps routed (flow's extraction) | `make final-slice`, runs/gcu_slice_route.rst |
 | sustained throughput | 4.0 records a cycle | 4.0000 | bench `+test=workload` |
-| latency, idle block | 22 cycles at the top ports | 19 | bench `+test=latency` |
-| SLVT share | 35% of cells at most | 4.8% slice, 1.4% top | `make synth-slice synth-top` |
-| slice outline | 1:2, 52% utilization | 164.16 x 82.08 um, 51.6% | `make place-slice` |
-| top channels | 10 um at most | 9.94 um | `make place-top` |
-| spare cells | 2% of cell area, every point within 25 um | slice 2.24%, 21.8 um; top 2.0%, 19.3 um | `make check-floorplan-slice`, `make place-top` |
-| static IR drop | 1% slice, 2% top | slice 0.63% (placed estimate); top not measured | `make place-slice` |
-| cells of the block as placed | about 194,000 | 202,546 (8 slices) | runs/synthesis.rst |
-| idle power | 15% of full-load standard-cell power | not measured yet | |
-| sign-off | SIGNOFF PASS at every level | not run: no routed layout yet | |
+| latency, idle block | 22 cycles at the top ports | 20 | bench `+test=latency` |
+| SLVT share | 35% of cells at most | 4.8% slice, 1.4% top (synthesis) | `make synth-slice synth-top` |
+| idle power | 15% of full-load standard-cell power | 5.8% (placed netlists, no wires or tree) | `make check-idle-power`, doc/checks.rst |
+| static IR drop | 1% slice, 2% top | slice 0.47%, top 1.33% | both sign-off runs |
+| slice outline | 1:2, 52% utilization | 164.16 x 82.08 um, 51.9% | slice sign-off |
+| top channels | 10 um at most | 9.99 um | `make check-floorplan-top` |
+| spare cells | 2% of cell area, every point within 25 um | slice 2.13%, 21.8 um; top 1.94% (miss), 19.3 um | `make check-floorplan-slice check-floorplan-top` |
+| scan | four chains a slice, sixteen core and one AXI chain at the top | all chains shift, every scan flop on a chain | `make check-scan`, doc/checks.rst |
+| no unknown control output after reset | none | none (RTL and placed netlists) | `make check-xprop` |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 27 of 30 and 17 or 18 of 20 | `make bench` |
+| cells of the block | about 194,000 | 202,546 placed, 243,132 routed (8 slices) | runs/synthesis.rst |
+| flat timing across the hierarchy | no negative slack | not run yet | `make check-flat-timing` |
 
-Timing figures before the clock tree rest on ideal clocks and on the SRAMs'
-typical-only views, so they are estimates.
+Timing of paths into the SRAMs rests on their typical-only views with a 10%
+derate, so those figures are estimates.
 
 ## Building and testing
 
@@ -44,12 +53,13 @@ needs. It runs the bench at both levels through the sign-off command
 placement of `gcu_slice`, equivalence of the placed slice with its RTL, the
 early sign-off checks of both levels, the model's unit tests, the vector
 check and the project's own floorplan and SLVT checks with their negative
-cases. It takes about four minutes. `make` redoes a stage only when the
-content of its inputs changes.
+cases. It also runs mutants and coverage at both levels, and takes about 14
+minutes. `make` redoes a stage only when the content of its inputs changes.
 
 Other targets: `make sim` and `make sim-verilator` run the bench in the
-simulator and in Verilator, `make place-top` places the top, and
-`make signoff` runs the full sign-off of each level.
+simulator and in Verilator, `make gds-slice` and `make gds-top` build each
+level to GDS, and `make signoff` rebuilds both levels from a clean checkout,
+runs the whole sign-off of each and then the project's own checks.
 
 Needed on the machine: the installed `signoff` command (the project's
 sign-off), the synthesis, layout, simulation and equivalence tools named in
