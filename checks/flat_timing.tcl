@@ -62,13 +62,40 @@ foreach slice $slices {
   read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
 }
 set annotation $::env(FLAT_DIR)/annotation_${mode}_$corner.txt
-report_parasitic_annotation > $annotation
+report_parasitic_annotation -report_unannotated > $annotation
 set handle [open $annotation]
 set text [read $handle]
 close $handle
-puts $text
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] || $unannotated > 0} {
-  puts "FLAT TIMING FAIL: drivers without parasitics, see $annotation"
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+  puts "FLAT TIMING FAIL: no annotation count in $annotation"
+  exit 1
+}
+
+# A driver whose net reaches no load has no wire and so no parasitics: unread
+# input bits, spare gates and unused SRAM outputs. So has a port buffer that
+# abuts its output pin, whose load is the SDC's. Any other is a fault.
+set loaded {}
+foreach line [lrange [split $text \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set driver [get_pins -quiet $name]
+  if {![llength $driver]} {
+    set driver [get_ports -quiet $name]
+  }
+  if {![llength $driver]} {
+    puts "FLAT TIMING FAIL: unannotated driver $name not found"
+    exit 1
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {![llength $net]} continue
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads]} {
+    lappend loaded $name
+  }
+}
+puts "flat: $unannotated drivers without parasitics, [llength $loaded] of them with loads"
+if {[llength $loaded]} {
+  puts "FLAT TIMING FAIL: drivers with loads but no parasitics: [lrange $loaded 0 9]"
   exit 1
 }
 

@@ -166,7 +166,11 @@ FLAT_TOP ?= build/signoff/gcu_top
 FLAT_SLICE ?= build/signoff/gcu_slice
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_DIR=$(FLAT) SDC_FILE=constraints/gcu_top.$(1).sdc \
   TOP_NETLIST=$(FLAT_TOP)/layout/final.v SLICE_NETLIST=$(FLAT_SLICE)/layout/final.v \
-  TOP_SPEF=$(FLAT_TOP)/parasitics/$(2).spef SLICE_SPEF=$(FLAT_SLICE)/parasitics/$(2).spef
+  TOP_SPEF=$(FLAT_TOP)/parasitics/$(FLAT_SPEF_$(2)).spef SLICE_SPEF=$(FLAT_SLICE)/parasitics/$(FLAT_SPEF_$(2)).spef
+
+# The sign-off names its parasitics after the kit's corners.
+FLAT_SPEF_slow := SS
+FLAT_SPEF_fast := FF
 
 check-flat-timing: $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT)/$(mode)_$(corner).log))
 
