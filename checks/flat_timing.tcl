@@ -61,6 +61,13 @@ if {![llength $slices]} {
 foreach slice $slices {
   read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
 }
+
+# The port budgets count from the mean clock arrival of the built tree, which
+# the constraints find only once the tree is marked built and the wires have
+# their parasitics, so they are read a second time here.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 set annotation $::env(FLAT_DIR)/annotation_${mode}_$corner.txt
 report_parasitic_annotation -report_unannotated > $annotation
 set handle [open $annotation]

@@ -51,8 +51,9 @@ Checks and latest figures
      - setup and hold of the routed top with each slice's routed netlist and
        parasitics, at the slow and fast corners in both modes
      - no negative slack
-     - not run: the top is not routed, and no level has had a whole sign-off
-       run
+     - pass: func setup +42.2 ps at slow, hold +6.0 ps at fast; shift setup
+       +840.4 ps, hold +6.0 ps (third whole run of the top, slice's last
+       whole run)
      - ``make check-flat-timing``
    * - spare area
      - spare cells as a share of each level's cell area

@@ -40,7 +40,7 @@ of revision A0 is frozen (runs/rtl_freeze.rst). Revision B0 is not started.
 | no unknown control output after reset | none | none (RTL and placed netlists) | `make check-xprop` |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 27 of 30 and 17 or 18 of 20 | `make bench` |
 | cells of the block | about 194,000 | 202,546 placed, 243,132 routed (8 slices) | runs/synthesis.rst |
-| flat timing across the hierarchy | no negative slack | not run yet | `make check-flat-timing` |
+| flat timing across the hierarchy | no negative slack | func: setup +42.2 ps (slow), hold +6.0 ps (fast); shift: +840.4 and +6.0 ps | `make check-flat-timing` on the third top run |
 
 Timing of paths into the SRAMs rests on their typical-only views with a 10%
 derate, so those figures are estimates.
