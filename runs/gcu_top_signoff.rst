@@ -84,3 +84,20 @@ DRC counts 165,549 markers in 14 rules that stock ASAP7 blocks break too,
 which the command does not judge. Macro timing rests on the slices' views
 and on the SRAMs' typical-only views, so those paths are estimates; flat
 timing across the hierarchy (``make check-flat-timing``) has not been run.
+
+Third run
+---------
+
+On the rebuilt layout with the renamed nets (``signoff run
+signoff/gcu_top.toml --record``)::
+
+  PASS  structure    7 of 7 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  routing      5 of 5 items passed
+  PASS  ir           2 of 2 items passed
+  SIGNOFF PASS gcu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal the second run's to the table above, and
+``runs/signoff.csv`` holds them. Flat timing of this layout with the
+slice's routed netlist and parasitics passes (``make check-flat-timing``).

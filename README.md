@@ -12,11 +12,10 @@ register logic around the eight slices. The block has 40 SRAM macros.
 
 ![Placed gcu_top: eight slices around the spine](runs/gcu_top_place_layout.png)
 
-The design is **not signed off**. Both levels are routed to GDS with scan
-chains and clock trees. `gcu_slice` gives SIGNOFF PASS. `gcu_top`'s second
-whole run passed every check but one structure item, fixed since
-(runs/gcu_top_signoff.rst); the project's own open items are in
-`signoff/pending`. The RTL
+The design is **not signed off** yet. Both levels are routed to GDS with scan
+chains and clock trees, and the sign-off command gives SIGNOFF PASS at both
+levels. One of the project's own checks still misses (the top's spare cells,
+1.93% of its cell area against 2%), listed in `signoff/pending`. The RTL
 of revision A0 is frozen (runs/rtl_freeze.rst). Revision B0 is not started.
 
 ## Targets and results
@@ -24,7 +23,7 @@ of revision A0 is frozen (runs/rtl_freeze.rst). Revision B0 is not started.
 | target | specification | measured | from |
 |---|---|---|---|
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, both modes, three corners | `make signoff-slice`, runs/gcu_slice_signoff.rst |
-| sign-off, top | SIGNOFF PASS | second whole run: 28 checks pass, structure fails on a net name since fixed; third run on the renamed netlist recorded in runs/gcu_top_signoff.rst | `signoff run signoff/gcu_top.toml` |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, both modes, three corners (third whole run) | `signoff run signoff/gcu_top.toml`, runs/gcu_top_signoff.rst |
 | core clock, slice (SS, routed) | 943 ps | setup +46.9 ps, hold +9.9 ps at FF | slice sign-off |
 | core clock, top (routed) | 943 ps | setup +73.9 ps at SS, hold +6.0 ps at FF, both modes | top sign-off, runs/gcu_top_signoff.rst |
 | gather loop setup slack | 150 ps or more (room for revision B0) | +242.7 ps routed (flow's extraction) | `make final-slice`, runs/gcu_slice_route.rst |
