@@ -30,9 +30,10 @@ Checks and latest figures
      - the same through the placed top with the placed slice in all eight
        places
      - 16 core chains through the slices and one AXI chain
-     - 16 chains of 4,008 to 4,010 flops (two slice chains, then 1,277 or
-       1,278 of the top's), AXI chain of 216, 20,656 of 20,656 top flops,
-       pass
+     - 16 chains of 4,008 to 4,010 flops, AXI chain of 216, 20,656 of
+       20,656 top flops, pass, on the earlier placement whose top flops came
+       ahead of the slice chains; not run again since the top's flops moved
+       behind them
      - ``make check-scan-top``
    * - four-state reset
      - unknown values on control outputs after reset, in the RTL and in the
