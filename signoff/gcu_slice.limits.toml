@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: a 1:2 die at 52% utilization of the core.
+[[goal]]
+figure = "die_area_um2"
+max = 14200

@@ -52,3 +52,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_triangles_per_cycle"
 min = 4.0
+
+# Outline at RTL freeze: two rows of four slices, channels of 10 um at most, the spine between.
+[[goal]]
+figure = "die_area_um2"
+max = 160000
