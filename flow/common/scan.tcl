@@ -187,3 +187,171 @@ proc stitch_flops {net flops} {
   }
   return $net
 }
+
+# RESTITCH BY CLOCK LEAF
+# Chains stitched by place before the tree join flops on different leaves,
+# whose clock paths part high up, so most links need a hold cell at the
+# fast corner. Once the tree is built, each chain segment is walked again one
+# leaf at a time: neighbours then share their clock path to the leaf, and
+# only the links between leaves can miss hold.
+
+# The flop or pin that feeds a net, seen through buffers and inverters.
+proc scan_source {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return [list [expr {[llength [$net getBTerms]] ? "port" : "none"}] $net]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      return [list flop $inst]
+    }
+    if {[[$inst getMaster] isBlock] || ![regexp {^(BUF|INV)} $master]} {
+      return [list pin $net]
+    }
+    set input [[lindex [lmap input [$inst getITerms] { if {![$input isInputSignal]} continue; set input }] 0] getNet]
+    if {$input ne "NULL" && [llength [$input getBTerms]]} {
+      return [list port $net]
+    }
+    set net $input
+  }
+  return [list none NULL]
+}
+
+# The flops from a chain's last top-level stretch, in chain order, and the
+# net that feeds the first of them.
+proc scan_segment {block last_net} {
+  set flops {}
+  lassign [scan_source $last_net] kind found
+  while {$kind eq "flop"} {
+    set flops [linsert $flops 0 $found]
+    lassign [scan_source [[$found findITerm SI] getNet]] kind found
+  }
+  if {$kind ni {port pin} || ![llength $flops]} {
+    error "scan: the chain that ends on [$last_net getName] has no scan flop or no source"
+  }
+  list $found $flops
+}
+
+proc clock_leaf {inst} {
+  [[$inst findITerm CLK] getNet] getName
+}
+
+# Leaves are visited nearest first from the segment's start, and the flops
+# of a leaf nearest first from the last one taken.
+proc order_by_leaf {flops x y} {
+  set leaves [dict create]
+  foreach inst $flops {
+    set box [$inst getBBox]
+    dict lappend leaves [clock_leaf $inst] [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set ordered {}
+  while {[dict size $leaves]} {
+    set best {}
+    dict for {leaf members} $leaves {
+      foreach member $members {
+        set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $leaf]
+        }
+      }
+    }
+    set members [dict get $leaves [lindex $best 1]]
+    dict unset leaves [lindex $best 1]
+    while {[llength $members]} {
+      set nearest 0
+      set shortest {}
+      set index 0
+      foreach member $members {
+        set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
+        if {$shortest eq "" || $distance < $shortest} {
+          set shortest $distance
+          set nearest $index
+        }
+        incr index
+      }
+      lassign [lindex $members $nearest] inst x y
+      lappend ordered $inst
+      set members [lreplace $members $nearest $nearest]
+    }
+  }
+  return $ordered
+}
+
+# Buffers and inverters left driving nothing once the scan inputs are moved.
+proc remove_dangling_buffers {block} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
+        continue
+      }
+      set output [lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+      set net [$output getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# Restitches the top-level stretch that ends at a scan output and returns
+# the number of leaves it crosses.
+proc restitch_by_leaf {block port_name} {
+  set bterm [$block findBTerm $port_name]
+  set port_net [$bterm getNet]
+  set last_net $port_net
+  set port_buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set port_buffer [$iterm getInst]
+      set input [lindex [lmap i [$port_buffer getITerms] { if {![$i isInputSignal]} continue; set i }] 0]
+      set last_net [$input getNet]
+    }
+  }
+  lassign [scan_segment $block $last_net] start flops
+
+  # The walk starts where the segment's source lies.
+  set anchor ""
+  foreach iterm [$start getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set anchor [$iterm getBBox]
+    }
+  }
+  if {$anchor eq ""} {
+    set anchor [[lindex $flops 0] getBBox]
+  }
+  set x [expr {([$anchor xMin] + [$anchor xMax]) / 2}]
+  set y [expr {([$anchor yMin] + [$anchor yMax]) / 2}]
+
+  set ordered [order_by_leaf $flops $x $y]
+  foreach inst $flops {
+    [$inst findITerm SI] disconnect
+  }
+  set last [stitch_flops $start $ordered]
+  if {$port_buffer ne ""} {
+    $input disconnect
+    $input connect $last
+  } else {
+    $bterm disconnect
+    $bterm connect $last
+  }
+  set leaves [llength [lsort -unique [lmap inst $ordered { clock_leaf $inst }]]]
+  puts "scan: $port_name restitched through [llength $ordered] flops on $leaves leaves"
+  return $leaves
+}
