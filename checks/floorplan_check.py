@@ -4,7 +4,7 @@ import re
 import sys
 from collections import defaultdict
 
-USAGE = "usage: floorplan_check.py gcu_slice|gcu_top DEF SETTINGS LEF..."
+USAGE = "usage: floorplan_check.py [--spares-only] gcu_slice|gcu_top DEF SETTINGS LEF..."
 TURNS = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
     "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
@@ -576,6 +576,23 @@ def check_slice(report, design, settings, library):
     trace_chains(report, design, library, [f"scan_in[{k}]" for k in range(4)],
                  [f"scan_out[{k}]" for k in range(4)], balance=True)
 
+    slice_spares(report, design, library, core, boxes, west, east, block)
+
+
+# A routed layout is held to the spare targets alone, against its cell area
+# with the tree, hold and repair cells in it.
+def slice_spares(report, design, library, core, boxes=None, west=None, east=None, block=None):
+    components = design["components"]
+    if boxes is None:
+        banks = [name for name, c in components.items() if c["master"] == "fakeram7_128x64"]
+        pending = [name for name, c in components.items() if c["master"] == "fakeram7_64x256"]
+        if len(banks) != 4 or len(pending) != 1:
+            raise Unreadable(f"{len(banks)} banks and {len(pending)} pending SRAMs, 4 and 1 wanted")
+        boxes = {name: outline(components[name], library) for name in banks + pending}
+        edges = {name: pin_edge(components[name], library) for name in banks}
+        west = [name for name in banks if edges[name] == "east"]
+        east = [name for name in banks if edges[name] == "west"]
+        block = boxes[pending[0]]
     groups = check_spares(report, design, library, core, 25.0, 0.02, lambda x, y: True)
     channel_x = (max(boxes[n][2] for n in west) + min(boxes[n][0] for n in east)) / 2 if west and east else None
     dense = []
@@ -645,13 +662,23 @@ def check_top(report, design, settings, library):
     outs = sorted((p for p in design["pins"] if p.startswith("scan_out[")), key=lambda p: int(p[9:-1]))
     trace_chains(report, design, library, ins, outs, balance=False)
 
-    slice_boxes = list(boxes.values())
+    top_spares(report, design, library, core)
+
+
+def top_spares(report, design, library, core):
+    components = design["components"]
+    slice_boxes = [outline(c, library) for c in components.values() if c["master"] == "gcu_slice"]
+    if not slice_boxes:
+        raise Unreadable("no slice in the top")
     groups = check_spares(report, design, library, core, 25.0, 0.02,
                           lambda x, y: not any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in slice_boxes))
     check_spare_clocks(report, design, library, groups, 0)
 
 
 def main(argv):
+    spares_only = argv[:1] == ["--spares-only"]
+    if spares_only:
+        argv = argv[1:]
     if len(argv) < 4 or argv[0] not in ("gcu_slice", "gcu_top"):
         print(USAGE, file=sys.stderr)
         return 2
@@ -673,14 +700,17 @@ def main(argv):
             for instance, pin in pins:
                 if instance != "PIN" and instance not in design["components"]:
                     raise Unreadable(f"net {net} names no component {instance}")
-        (check_slice if level == "gcu_slice" else check_top)(report, design, settings, library)
+        if spares_only:
+            (slice_spares if level == "gcu_slice" else top_spares)(report, design, library, core_of(design, library))
+        else:
+            (check_slice if level == "gcu_slice" else check_top)(report, design, settings, library)
     except (OSError, Unreadable, ValueError, IndexError, KeyError) as fault:
         print(f"FAIL  read: {type(fault).__name__}: {fault}")
         return 1
     if report.faults:
-        print(f"floorplan check of {level}: {len(report.faults)} faults ({', '.join(report.faults)})")
+        print(f"{'spare' if spares_only else 'floorplan'} check of {level}: {len(report.faults)} faults ({', '.join(report.faults)})")
         return 1
-    print(f"floorplan check of {level}: every target met")
+    print(f"{'spare' if spares_only else 'floorplan'} check of {level}: every target met")
     return 0
 
 

@@ -11,13 +11,15 @@ global_placement -density 0.6
 
 # SPARE CELLS
 # Groups lie on a grid of at most 30 um, finer where 2% of the cell area
-# needs more groups. A dense group of four sets (eight flops, 48 gates)
+# needs more groups. The area is the routed one: the tree, hold and repair
+# cells added 14% to the placed cell area, so the sets are sized for 2.4% of
+# it. A dense group of four sets (eight flops, 48 gates)
 # stands in the middle of the gather channel, where B0's gather change goes.
 # Grid points over a macro move to the nearest row.
 set core [$block getCoreArea]
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
-set share 0.02
+set share 0.024
 set dense_sets 4
 set sets [expr {int(ceil($share * [standard_cell_area $block] / [spare_set_area R])) - $dense_sets}]
 set pitch [expr {min(30.0, sqrt($core_width * $core_height / max($sets, 1)))}]

@@ -23,9 +23,11 @@ global_placement -density 0.6
 # three quarters of the spine's height, 30 um apart, reach every spine point
 # within 21 um. Each channel between two slices or a slice and the die edge
 # gets groups at a sixth, a half and five sixths of its length. Points get
-# a second set in turn until the sets make up 2% of the top's cell area. The dense group
-# of two sets stands beside the registers, where B0's status change goes.
-set share 0.02
+# a second set in turn until the sets make up 2% of the top's cell area once
+# routed. The tree, hold and repair cells added 11% to the placed cell area,
+# so the sets are sized for 2.4% of it. The dense group of two sets stands
+# beside the registers, where B0's status change goes.
+set share 0.024
 set spine_bottom [tcl::mathfunc::min {*}[lmap inst $slices { microns [[$inst getBBox] yMax] }]]
 set spine_top [tcl::mathfunc::max {*}[lmap inst $slices { microns [[$inst getBBox] yMin] }]]
 set spine_height [expr {$spine_top - $spine_bottom}]
