@@ -127,6 +127,33 @@ foreach gate [$block getInsts] {
     [mean_clock_arrival_of $registers]]
 }
 
+# AXI CLOCK
+# The register block's shadow registers on axi_clk feed the active
+# configuration on core_clk. The builder left the axi_clk tree about 60 ps
+# shorter than the core tree at those registers, and repair put up to ten
+# hold cells on each configuration bit. Small buffers ahead of the axi_clk
+# root bring its registers to within 20 ps of the mean arrival of the core
+# registers they feed. At 10 ps the counters' clear paths from the register
+# block lost 30 ps of setup.
+set axi_registers [lmap pin [all_registers -clock axi_clk -edge_triggered -clock_pins] { $pin instance }]
+set meeting [lmap register [get_cells -filter "is_sequential" u_regs_core.*] {
+  if {![string match SDF* [get_property $register ref_name]]} continue
+  set register
+}]
+set core_mean [mean_clock_arrival_of $meeting]
+set axi_root_loads [lmap iterm [[[$block findBTerm axi_clk] getNet] getITerms] { set iterm }]
+for {set stage 0} {$stage < 16} {incr stage} {
+  if {[mean_clock_arrival_of $axi_registers] >= $core_mean - 20.0} {
+    break
+  }
+  insert_buffer -load_pins [lmap iterm $axi_root_loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }] \
+    -buffer_cell BUFx2_ASAP7_75t_SL -buffer_name axi_clock_delay -net_name axi_clock_delay
+  set axi_root_loads [lmap iterm [[[$block findBTerm axi_clk] getNet] getITerms] { set iterm }]
+  estimate_parasitics -placement
+}
+puts [format "clock: %d buffers ahead of the axi_clk tree, its registers at %.1f ps, the core registers they feed at %.1f ps" \
+  $stage [mean_clock_arrival_of $axi_registers] $core_mean]
+
 # SCAN CHAINS BY LEAF
 set leaves 0
 for {set chain 0} {$chain <= 16} {incr chain} {
