@@ -1,0 +1,434 @@
+Aster-GCU integration notes
+===========================
+
+The geometry capture unit is handed off as one hard block, ``gcu_top``, which
+holds eight copies of the hardened ``gcu_slice`` around a spine. The die is
+723.654 x 220.86 um in ASAP7. The block routes signals on M2 to M7, its supply
+pins are M7 straps over the whole die, and its abstract blocks M1 to M7 over
+that area, so the chip routes across it on M8 and M9. Streams enter on the west
+edge, records leave on the east edge, and AXI4-Lite, clocks, resets and scan
+enter on the south edge through the middle channel. What is seen at the ports
+and registers is specified in *Aster-GCU interface*. These notes collect what
+the chip needs around it.
+
+Revision A0 is routed to GDS at both levels, and the sign-off command passes
+at both. The block is not signed off, because the top's spare cells are 1.93%
+of its cell area against 2%, an item still open in the sign-off's pending
+list. Revision B0 is not built yet.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into
+``build/handoff/REVISION/LEVEL/``. A0 is taken from the routed databases under
+``build/gcu_LEVEL/``. B0 is added once its routed databases stand under
+``build/b0/gcu_LEVEL/``, and the same rules then write its own set. Every view
+is written again from the routed database of its revision, so that a set never
+mixes two databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - source
+   * - layout
+     - ``LEVEL.gds``
+     - copy of the merged GDS of the routed level; the top's holds the
+       slice's GDS as a cell, and the SRAMs are empty cells
+   * - abstract
+     - ``LEVEL.lef``
+     - written from the routed database; pins, supply straps and a blockage
+       over every layer that the level uses
+   * - timing
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - written from the routed database with its parasitics, one corner a
+       session, in functional mode; the top reads the slice's view of the same
+       corner
+   * - netlist
+     - ``LEVEL.v``
+     - routed Verilog; the top's netlist instantiates ``gcu_slice`` eight
+       times, and that module is in the slice's netlist
+   * - parasitics
+     - ``LEVEL_rc0.spef``
+     - the layout flow's extraction of the routed level
+   * - constraints
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the level's constraints of each mode
+
+The corners are the kit's SS (slow), TT (typical) and FF (fast) Liberty. The
+timing views are written from the functional constraints without
+``set_driving_cell``, because the driving cell would otherwise be counted into
+every arc. Each comes from a session with only its own corner loaded, since a
+view written with several corners takes the slow clock-to-output.
+
+The kit's extraction rules define one RC model (model 0), and no minimum or
+maximum RC set. We therefore hand off one SPEF a level, named ``rc0`` after
+that model, and it serves the slow, typical and fast corners alike. The
+sign-off command also extracts once with the same rules and times the slow
+and fast corners on that single extraction.
+
+The constraints source the sign-off command's SDC procedures for port delays
+(``at_mean_arrival``), which refer each port budget to the register nearest
+the mean clock arrival once the clock tree is built. A tool that reads them
+needs those procedures, or the reference pin written out.
+
+Ports and budgets
+-----------------
+
+Budgets are the delay outside the block, counted from the mean clock arrival
+at the block's own registers and not from the clock pin. Every minimum delay
+is 0. Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and
+outputs with a 4 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - budget outside the block (func)
+   * - vertex stream
+     - ``vtx_valid``, ``vtx_ready``, ``vtx_data[255:0]``, ``vtx_keep[1:0]``,
+       ``vtx_last``
+     - ``core_clk``
+     - 470 ps, both directions
+   * - index stream
+     - ``idx_valid``, ``idx_ready``, ``idx_data[127:0]``, ``idx_keep[3:0]``,
+       ``idx_last``
+     - ``core_clk``
+     - 470 ps, both directions
+   * - record stream
+     - ``rec_valid``, ``rec_ready``, ``rec_data[639:0]``, ``rec_keep[3:0]``
+     - ``core_clk``
+     - 380 ps, both directions
+   * - AXI4-Lite slave
+     - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - ``axi_clk``
+     - 1,000 ps
+   * - scan, core chains
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``core_clk``
+     - 250 ps (3,000 ps in shift mode)
+   * - scan, AXI chain
+     - ``scan_in[16]``, ``scan_out[16]``
+     - ``axi_clk``
+     - 1,000 ps (3,000 ps in shift mode)
+   * - scan enable
+     - ``scan_en``
+     - 
+     - held by case analysis in each mode
+   * - resets
+     - ``rst_n``, ``axi_rst_n``
+     - none
+     - asynchronous; inside the block at most 943 ps from the pin to the
+       synchronizers
+
+A core scan port also carries a slice's chain, whose own budget is 450 ps
+outside the slice, so only 250 ps are left outside the block.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - use
+   * - ``core_clk``
+     - ``clk``
+     - 943 ps
+     - streams, slices, the core half of the registers, scan chains 0 to 15
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 1,886 ps
+     - AXI4-Lite slave, shadow registers, ``ENABLE`` and ``CTRL.RUN``, scan
+       chain 16
+   * - shift
+     - ``clk`` and ``axi_clk``
+     - 10 ns
+     - scan shift, both pins in phase
+
+``axi_clk`` is ``clk`` divided by two outside the block. Its rising edges must
+fall on every other rising edge of ``clk`` at the pins, and the block times the
+two as synchronous clocks with one core period for every path between them,
+so no synchronizer sits between the domains. The block budgets no skew between
+the two pins. The chip must bring their edges to the pins aligned within the
+hold uncertainty of 8 ps. Setup uncertainty is 28 ps in every mode.
+
+The top's clock tree has a latency of 442 ps (*Top sign-off*, second run).
+Because the budgets count from the registers' mean clock arrival, the chip's
+tree must reach ``clk`` and ``axi_clk`` about that much ahead of its own
+registers on these interfaces. The timing views carry the latency in their
+arcs.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released inside the
+block through two-flop synchronizers, so the chip may release them at any
+time. Each must stay low for its minimum length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - effect of this reset alone
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - drops every meshlet, triangle and record in the block and resets the
+       core half of the registers; ``vtx_ready``, ``idx_ready`` and
+       ``rec_valid`` stay low until every slice reports that it has left
+       reset; AXI accesses to core-domain registers stall until then
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+     - drops outstanding AXI transfers and resets ``ENABLE``, ``CTRL.RUN`` and
+       the shadows; the streams and counters are not affected
+
+The minimum lengths hold for each reset alone and for both together. While a
+reset is low the ports behind it accept no transfer. *Aster-GCU interface*,
+section "Resets", gives the full effect of each.
+
+Scan
+----
+
+The block has 17 chains of scan flops (``SDFH``), stitched by the layout flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - contents
+     - length (routed A0)
+   * - 0 to 15
+     - ``clk``
+     - slice ``c / 2`` chains ``2 (c mod 2)`` and ``2 (c mod 2) + 1``, then the
+       top's own ``clk`` flops
+     - up to 4,010 flops
+   * - 16
+     - ``axi_clk``
+     - the AXI slave and its shadows
+     - 216 flops
+
+``scan_en`` selects the scan input of every scan flop and is also the test
+enable of every clock gate, so every gate is open while it is high. In the
+``shift`` mode it is held at 1 and both clocks run at 10 ns. A full load of
+4,010 flops takes about 40 us. The kit's scan flop has only an inverted
+output, so a chain inverts its data when its length is odd, and the pattern
+tool must take each chain's length and inversion from the netlist. The reset synchronizers keep their
+asynchronous flops and are on no chain. Both resets must be held high during
+shift, as in our shift simulation. The lengths come from *Aster-GCU design
+plan*, section "Scan". The shift simulation of the whole top (*Aster-GCU own
+checks*, "Scan shift") last ran on a placement that stitched the top's flops
+ahead of the slices, and has not been run on the routed layout.
+
+Capture is timed only as the functional mode, with ``scan_en`` low. The block
+has no ATPG patterns.
+
+Supplies and IR drop
+--------------------
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at the slow corner.
+The top's supply pins are M7 straps running the height of the die, ``VDD`` and
+``VSS`` alternating at a pitch of 10.8 um. The slices' supply pins are M6
+straps at 5.4 um, which the top joins from M7.
+
+The static drop of 3% on each rail is split between the levels, because
+their drops add: 1% inside the slice and 2% in the top, with every SRAM counted
+at 1.5 mW. The sign-off feeds each level along its supply pins on their top
+layer. The top's figure therefore assumes that the chip's grid drops onto every
+M7 strap along its length, and the chip's own drop above the M7 pins comes on
+top of the block's 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the drop
+     - static drop
+     - run
+   * - ``gcu_slice``
+     - 1% (6.3 mV)
+     - 0.47% (3.3 mV)
+     - *Slice sign-off*, whole run
+   * - ``gcu_top``
+     - 2% (12.6 mV)
+     - 1.33%
+     - *Top sign-off*, second run (the third gave the same)
+   * - block, from the top's pins to a slice's cells
+     - 3%
+     - 1.80%
+     - sum of the two
+
+Power on the sustained workload is 239.0 mW for the whole block, eight slices
+included (*Top sign-off*, second run).
+
+SRAM views
+----------
+
+Each slice holds four ``fakeram7_128x64`` window banks and one
+``fakeram7_64x256`` pending queue, 40 macros in the block. The kit gives them
+an abstract and a typical Liberty view only, with no layout and an empty
+stub as model. The
+GDS therefore holds them as empty cells of the abstract's size, and the chip
+must merge a real layout of the same outline and pins before tape-out.
+
+At every corner the typical view stands in, with a derate of 10% (0.90 early,
+1.10 late) on the macros' cell delays. The following rest on those views and
+are estimates:
+
+- the slack of every path into and out of the SRAMs, among them the gather
+  loop and the 150 ps that it keeps for revision B0
+- the slices' timing views, and through them the top's own timing, its
+  timing views and the flat timing across both levels
+- the hold repair at the SRAM pins
+
+Their power in the sign-off's figures is that of the typical view with 1.5 mW
+added to each macro. The kit has no LVS deck in the sign-off command. Its LVS
+check traced the GDS's metal and vias to the cells' pins, and no device was
+extracted.
+
+Revisions A0 and B0
+-------------------
+
+Both revisions ship. B0 is a metal-only respin made by ECO scripts on A0's
+routed databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0
+     - B0
+   * - gather arbitration in every slice
+     - a gather takes every bank it asks for, and a queued vertex write waits
+     - a vertex write that has waited two cycles takes its bank ahead of the
+       gather
+   * - clamped status
+     - the ``CLAMPED`` counter only
+     - also a sticky bit in ``STATUS``, set by any record that leaves clamped
+       and cleared by writing 1
+   * - base layers through M1
+     - 
+     - the same as A0, shown by layer XOR
+   * - cells and clock tree
+     - 
+     - no cell added, moved or resized, and the tree frozen; new flops come
+       from spare cells on existing clock leaves and scan chains
+   * - views
+     - set A0
+     - set B0, with A0's outline
+
+The B0 section of *Aster-GCU interface* gives the register name, bit and
+exact timing of the sticky bit, and this part must be completed from it. In
+the B0 change as it stands, the bit is ``STATUS`` bit 3, cleared by a write
+with bit 3 set in byte lane 0, and ``ID`` reads the same in both revisions.
+
+B0's driver
+~~~~~~~~~~~
+
+- The bit is set by every record that leaves the block with its clamped bit,
+  the same events that ``CLAMPED`` counts, and it is cleared by the core
+  reset.
+- A write of 1 to the bit clears it. The write reaches the core as a pulse
+  exactly one core cycle long, so it clears once. Writing 0 leaves it.
+- A set wins over a clear in the same core cycle. A clamped record that leaves
+  while the clear acts keeps the bit set, so no clamp is lost, and the driver
+  must read the bit again after clearing rather than assume it is 0.
+- A0 reads the bit as 0 and ignores the write. A driver that serves both
+  revisions can use ``CLAMPED``, which both have, since no register tells
+  them apart.
+
+Layer XOR
+~~~~~~~~~
+
+``make check-xor-slice`` and ``make check-xor-top`` compare B0's GDS of each
+level (``build/b0/gcu_LEVEL/6_final.gds``) with A0's
+(``build/gcu_LEVEL/6_final.gds``), and fail with "no B0 GDS" until it exists.
+``checks/layer_xor.py`` reads the kit's KLayout layer properties and compares
+every layer that is not a metal or via above M1. It takes the whole hierarchy
+under the named top cell, every datatype of those layers and every polygon,
+box and path, in KLayout's deep mode.
+
+- Compared, and required in at least one of the two files: well 1, fin 2,
+  Gate 7, GCut 10, Active 11, Nselect 12, Pselect 13, LIG 16, LISD 17, V0 18,
+  M1 19 and SDT 88.
+- Compared where either file has them: P_SUB 3, Dummy 8, SLVT 97, LVT 98,
+  SRAMDRC 99, BOUNDARY 100, TEXT 101, SRAMVT 110 and the die area 235. The
+  cell boundary and die area are no masks, but a change there means a moved
+  cell or outline. Pin shapes on a base layer (M1 19/251 at the top) are
+  compared too.
+- Left out: V1 21, M2 20 and every metal and via above, which B0 may change,
+  and text objects on every layer. The texts are no mask data, and on the base
+  layers they are the kit cells' pin and well labels, which move only with a
+  cell.
+
+A layer that is in neither file, a layer that the layer map does not name, a
+missing file and a top cell of another name fail, and so does any difference,
+with its count and the first five places. ``make check-xor-cases`` shows each
+of these on A0's slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - result
+   * - A0 slice against itself
+     - pass, 16 layers equal, 15 s
+   * - A0 slice with its lowest M1 rail moved 36 nm north
+     - fails on M1 19/0 only, 519 difference polygons
+   * - A0 slice without its well shapes, against itself
+     - fails on well 1, in neither file
+   * - a missing file, and the slice named as ``gcu_top``
+     - fail on reading
+   * - A0 slice with one box on layer 234, which the map does not name
+     - fails on 234/0
+   * - A0 top against itself
+     - pass, 17 layers equal, 96 s, 1.7 GB
+   * - A0 top with one M1 shape moved inside the slice cell
+     - fails on M1 19/0 only, 4,152 polygons, 112 s
+   * - A0 top with one ``NAND2x1`` moved 36 nm east
+     - fails on 13 base layers, 196 s
+   * - A0 top with one M2 wire moved
+     - pass, 105 s
+
+The last four ran the script by hand on copies of the routed A0 top, and the
+rest ran through ``make check-xor-cases``. All ran on a frozen copy of the
+routed A0 databases, on four threads, which deep mode used as about one core.
+No B0 GDS exists yet, so no B0 XOR has run.
+
+What was run
+------------
+
+``make handoff`` ran on a frozen copy of the routed A0 databases and wrote
+every view of both levels in 21 s with two jobs. The sessions that wrote the
+timing views reported, with the layout flow's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup WNS, slow
+     - setup WNS, typical
+     - setup WNS, fast
+     - hold WNS, fast
+   * - ``gcu_slice``
+     - +35.1 ps
+     - +208.6 ps
+     - +279.2 ps
+     - +7.8 ps
+   * - ``gcu_top``
+     - +71.4 ps
+     - +190.9 ps
+     - +231.5 ps
+     - +5.1 ps
+
+OpenROAD read the LEF and the three Liberty views of both levels back. Each
+LEF has the die size above (168.48 x 84.24 um for the slice), and its signal
+pins match those of the Liberty views in number, 1,187 at the top and 604 at
+the slice. Nothing else in the views has been checked against the layouts.
+B0's set has not been built, because B0 has no routed database.
