@@ -136,10 +136,11 @@ Runs
      - R1, R3
    * - ``+test=latency``
      - Twelve meshlets, each on an idle block, with all vertices taken at least
-       64 cycles before the first index beat, index beats one at a time, and
-       the three indices of every triangle in three different banks. Sixteen
-       full meshlets follow, two in each slice, in which the four triangles of
-       a beat share one vertex, so that every local index is shared once in
+       64 cycles before the first index beat, and the three indices of every
+       triangle in three different banks. The first two index beats of a
+       meshlet go back to back and later beats one at a time. Sixteen full
+       meshlets follow, two in each slice, in which the four triangles of a
+       beat share one vertex, so that every local index is shared once in
        every slice. Every record must leave within 22 cycles. The worst case
        is printed as ``FIGURE latency_cycles``.
      - R4
@@ -249,11 +250,114 @@ bench applies these rules to them.
 - With ``RUN`` at 0 or no slice enabled, at most two meshlets beyond those
   already started may start on either port, since the input registers can
   hold a first beat.
-- The 22-cycle latency bound is checked with each index beat sent once the
-  records of the beat before it have left. The gather takes one triangle a
+- The 22-cycle latency bound is checked with the first two index beats of a
+  meshlet sent back to back and each later beat sent once the records of the
+  beat before it have left. The gather takes one triangle a
   cycle, so with beats of four triangles sent back to back each beat waits
   three cycles more than the one before, and the bound cannot hold beyond
   the second beat.
+
+Latency at the slice pins
+-------------------------
+
+*Aster-GCU capture slice*, section "Index path", bounds the latency inside the
+slice at 12 cycles from an index beat at the slice pins to the record of each
+of its triangles, counting the cycle of the beat as the first. An isolated beat
+gives 8 cycles for its first triangle and 11 for its fourth. The bench checks
+this bound with a monitor, ``gcu_tb_slice_latency``, bound to the module
+``gcu_slice`` so that one instance watches the pins of every slice. It reads
+only the slice's ports. Each triangle of an index beat accepted at the
+``idx_`` pins waits in a queue for its record at the ``rec_`` pins, and the
+records must leave in the order their triangles arrived.
+
+A triangle is judged only when the conditions of the bound hold. We read them
+from the pins as follows and take the safe side wherever the pins do not tell.
+
+- Its three local indices name vertices of its meshlet that were accepted at
+  the slice's ``vtx_`` pins at least 64 cycles before the beat, the lead that
+  *Aster-GCU interface*, section "Throughput and latency", gives at the top.
+- The three indices fall in three different banks (index modulo 4).
+- Every earlier triangle of the same beat meets both conditions above, since a
+  triangle that waits or reads twice delays the rest of its beat.
+- ``sts_write_wait`` stays low from 64 cycles before the beat until the record
+  leaves. A pulse means that a queued write lost its bank to a gather, and in
+  revision B0 such a write later takes its bank ahead of the gather. Without a
+  loss for 64 cycles the write queues have drained.
+- Every triangle of earlier beats has left as a record, and no beat without
+  triangles arrived in the 12 cycles before, since an empty meshlet passes the
+  gather as an entry of its own.
+- At least four credits are left at the beat. The count is 12, less the
+  records sent, plus the ``rec_credit`` pulses except those of the last two
+  cycles, which the slice has not yet counted.
+
+The fourth triangle of a beat that is not its meshlet's last is counted from
+its own beat when the next beat arrives in the following cycle, and from the
+next beat otherwise, as the 22-cycle check at the top does. Triangles that miss
+a condition are counted but not judged. Each run prints
+``FIGURE slice_latency_judged`` and, when that is not zero,
+``FIGURE slice_latency_max``. ``+test=latency`` fails if it judges no triangle.
+``+slice_latency_bound=N`` replaces the bound for runs by hand.
+
+The sign-off's bench may not reach inside the design, and a bind does. Its
+design check failed on the bind (``bench/inside``), so the monitor and the bind
+are compiled only where ``GCU_TB_SLICE_PINS`` is defined. The sign-off's bench
+check, ``make sim`` and ``make sim-verilator`` leave them out and print
+``NOTE: slice latency not checked``. The check is run by building the bench as
+``make sim-verilator`` does with ``-DGCU_TB_SLICE_PINS`` added, and the
+simulator takes the same define.
+
+A beat that arrives while the fourth triangle of its meshlet's previous beat
+still waits is not judged, because the slice holds an earlier triangle. We
+measured such a beat by judging it in a scratch copy of the monitor. The
+waiting triangle takes the gather first and the beat misses the bypass, so its
+records leave two cycles later than an isolated beat's, the fourth after 13
+cycles (``+test=latency``, first at meshlet 11, triangle 15).
+
+.. list-table:: Runs with ``GCU_TB_SLICE_PINS`` in Verilator, without mutants
+   :header-rows: 1
+
+   * - run
+     - triangles judged
+     - worst latency, cycles
+   * - ``+test=latency``
+     - 109 of 2,141
+     - 11
+   * - ``+test=random +seed=2``
+     - 14 of 4,835
+     - 11
+   * - ``+test=edges``
+     - 7 of 8,046
+     - 10
+   * - ``+test=axi``
+     - 1 of 3,644
+     - 8
+   * - the other seven runs
+     - 0
+     -
+
+The simulator gave the same figures for all eleven runs. The triangles judged
+in ``+test=latency`` are those of the first beat of each of its 28 meshlets,
+and in every meshlet the first to fourth of them took 8, 9, 10 and 11 cycles,
+the count of the capture slice notes.
+
+The check was seen to fail on these inputs, each run by hand on a scratch copy
+of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - ``+slice_latency_bound=10``, RTL as it stands
+     - ``+test=latency`` fails at meshlet 0, triangle 3, after 11 cycles
+   * - two extra register stages ahead of the record output register
+     - ``+test=latency`` and ``+test=random +seed=2`` fail with 13 cycles.
+       With the slice bound lifted, ``+test=latency`` passes the 22-cycle
+       check at the top with exactly 22, so only the slice check catches it.
+   * - one extra register stage
+     - all runs pass with a worst case of 12 cycles, inside the bound
+   * - bit 0 of the triangle number inverted at the record output
+     - ``+test=latency`` fails at the first record, out of order
 
 Running
 -------
@@ -463,6 +567,9 @@ Not covered
   script.
 - Only ``+test=reset_both`` starts from a random state. The other runs start
   with both resets asserted at time zero.
+- The 12-cycle bound at the slice pins is checked only in builds with
+  ``GCU_TB_SLICE_PINS``, which no make target or sign-off check sets, so the
+  bench runs of CI, the mutant checks and coverage do not include it.
 
 Results
 -------
@@ -473,7 +580,9 @@ mutants -j 4``), which builds the bench in Verilator and starts every run with
 all registers at ones. The mutant check of ``gcu_slice`` passed the same runs
 without a mutant, and so did the sign-off's bench check of ``gcu_slice``
 (``--only design,bench``). The simulator was not run again after the cases for the
-mutants were added, so its figures are not given here.
+mutants were added, so its figures are not given here. The row of
+``+test=latency`` comes from a later run of the same check, after its first two
+beats were sent back to back.
 
 .. list-table::
    :header-rows: 1
@@ -503,8 +612,8 @@ mutants were added, so its figures are not given here.
      - pass, 0.52 s
      - 4.0000 after the hold and after the idle return
    * - ``+test=latency``
-     - 15,415
-     - pass, 0.63 s
+     - 14,925
+     - pass, 0.56 s
      - worst latency 20 cycles
    * - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_both``
      - 2,963, 2,401 and 2,993

@@ -1,4 +1,15 @@
 // Self-checking testbench of gcu_top against the reference model's records.
+
+// SLICE LATENCY RESULTS
+// The slice monitors are bound into gcu_slice, so their results reach the bench through this package.
+package gcu_tb_latency_pkg;
+  int monitors = 0;
+  int judged = 0;
+  int skipped = 0;
+  int worst = 0;
+  bit failed = 1'b0;
+endpackage
+
 module gcu_tb;
 
   timeunit 1ns;
@@ -1153,11 +1164,14 @@ module gcu_tb;
       vertex_stop = vertex_first[m + 1];
       wait_vertex(vertex_first[m + 1]);
       wait_cycles(70);
-      for (int b = index_first[m]; b < index_first[m + 1]; b++) begin
+      // The first two beats go back to back, so the first beat's fourth triangle learns at once that
+      // it is not the meshlet's last. Later beats go one at a time.
+      for (int b = index_first[m]; b < index_first[m + 1];) begin
         int last_triangle;
-        index_stop = b + 1;
-        wait_index(b + 1);
-        last_triangle = 4 * (b - index_first[m] + 1) - (b + 1 < index_first[m + 1] ? 1 : 0);
+        b += b == index_first[m] && b + 1 < index_first[m + 1] ? 2 : 1;
+        index_stop = b;
+        wait_index(b);
+        last_triangle = 4 * (b - index_first[m]) - (b < index_first[m + 1] ? 1 : 0);
         wait_triangles(m, last_triangle < record_count[m] ? last_triangle : record_count[m]);
         wait_cycles(4);
       end
@@ -1553,6 +1567,25 @@ module gcu_tb;
              phases, in_traffic, 2 * phases);
   endtask
 
+  // SLICE LATENCY SUMMARY
+  // No monitor is bound without GCU_TB_SLICE_PINS, or where gcu_top is flattened. A partial binding
+  // fails.
+  function automatic void report_slice_latency();
+    int judged;
+    judged = gcu_tb_latency_pkg::judged;
+    if (gcu_tb_latency_pkg::monitors == 0) begin
+      $display("NOTE: slice latency not checked, no monitor at the slice pins in this build");
+      return;
+    end
+    if (gcu_tb_latency_pkg::monitors != slices)
+      fail($sformatf("slice latency monitored in %0d slices of %0d", gcu_tb_latency_pkg::monitors, slices));
+    $display("FIGURE slice_latency_judged %0d", judged);
+    if (judged > 0) $display("FIGURE slice_latency_max %0d", gcu_tb_latency_pkg::worst);
+    $display("NOTE: slice latency judged for %0d of %0d triangles in %0d slices, worst %0d cycles", judged,
+             judged + gcu_tb_latency_pkg::skipped, gcu_tb_latency_pkg::monitors, gcu_tb_latency_pkg::worst);
+    if (test_name == "latency" && judged == 0) fail("no triangle of the latency run met the slice latency conditions");
+  endfunction
+
   // MAIN
   initial begin
     string folder;
@@ -1580,9 +1613,259 @@ module gcu_tb;
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
+    report_slice_latency();
     $display("FIGURE cycles %0d", cycle);
-    if (!failed) $display("BENCH PASS");
+    if (!failed && !gcu_tb_latency_pkg::failed) $display("BENCH PASS");
     $finish;
   end
 
 endmodule
+
+// SLICE PIN MONITOR
+// The sign-off's bench may not reach inside the design, and a bind does. The monitor is therefore
+// compiled only where GCU_TB_SLICE_PINS is defined, which the sign-off never does.
+`ifdef GCU_TB_SLICE_PINS
+
+// Latency of each triangle from its index beat to its record, seen at the pins of one slice.
+module gcu_tb_slice_latency (
+  input logic         clk,
+  input logic         rst_n,
+  input logic         vtx_valid,
+  input logic         vtx_ready,
+  input logic [1:0]   vtx_keep,
+  input logic         vtx_last,
+  input logic         idx_valid,
+  input logic         idx_ready,
+  input logic [95:0]  idx_data,
+  input logic [3:0]   idx_keep,
+  input logic         idx_last,
+  input logic [23:0]  idx_meshlet,
+  input logic         rec_valid,
+  input logic [159:0] rec_data,
+  input logic         rec_credit,
+  input logic         sts_write_wait
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int BOUND          = 12;    // cycles, the beat's own cycle counted as the first
+  localparam int CREDITS        = 12;
+  localparam int CREDITS_NEEDED = 4;     // one for each triangle of the beat
+  localparam int VERTEX_LEAD    = 64;    // cycles from a vertex beat to an index beat that reads it
+  localparam int SLOTS          = 32;    // meshlets remembered on the vertex side
+  localparam int PENDING_MAX    = 1024;
+
+  string name;
+  int    bound = BOUND;
+  bit    armed = 1'b0;
+  int    cycle = 0;
+
+  initial begin
+    name = $sformatf("%m");
+    if (!$value$plusargs("slice_latency_bound=%d", bound)) bound = BOUND;
+    gcu_tb_latency_pkg::monitors++;
+  end
+
+  function automatic void fail(input string message);
+    if (!gcu_tb_latency_pkg::failed) $display("BENCH FAIL: slice latency at %s: %s (cycle %0d)", name, message, cycle);
+    gcu_tb_latency_pkg::failed = 1'b1;
+    $finish;
+  endfunction
+
+  // VERTEX SIDE
+  int vertex_ordinal;
+  int vertex_beat;
+  int vertex_tag [SLOTS];
+  int vertex_cycle [SLOTS][64];
+
+  // INDEX SIDE
+  int index_ordinal;
+  int index_beat;
+  int last_empty_cycle;
+  int last_wait_cycle;
+  int records_sent;
+  int credits_returned;
+  bit credit_now;
+  bit credit_before;
+
+  // OUTSTANDING TRIANGLES
+  int          head;
+  int          count;
+  logic [23:0] pending_meshlet [PENDING_MAX];
+  logic [6:0]  pending_triangle [PENDING_MAX];
+  int          pending_beat_cycle [PENDING_MAX];
+  int          pending_reference [PENDING_MAX];
+  bit          pending_judged [PENDING_MAX];
+  bit          held;
+  int          held_entry;
+
+  function automatic int triangles_in(input logic [3:0] keep, input logic last);
+    int number = 0;
+    if (!last) return 4;
+    while (number < 4 && keep[number]) number++;
+    return number;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 || (armed && rst_n !== 1'b1)) begin
+      armed = 1'b1;
+      vertex_ordinal = 0;
+      vertex_beat = 0;
+      for (int s = 0; s < SLOTS; s++) vertex_tag[s] = -1;
+      index_ordinal = 0;
+      index_beat = 0;
+      last_empty_cycle = -1000;
+      last_wait_cycle = -1000;
+      records_sent = 0;
+      credits_returned = 0;
+      credit_now = 1'b0;
+      credit_before = 1'b0;
+      head = 0;
+      count = 0;
+      held = 1'b0;
+    end else if (armed) begin
+
+      // records leave in the order their triangles arrived
+      if (rec_valid === 1'b1) begin
+        int latency;
+        if (count == 0) fail("a record left with no triangle outstanding");
+        if (rec_data[159:136] !== pending_meshlet[head] || rec_data[134:128] !== pending_triangle[head])
+          fail($sformatf("record of meshlet %0d triangle %0d left where meshlet %0d triangle %0d was due",
+                         rec_data[159:136], rec_data[134:128], pending_meshlet[head], pending_triangle[head]));
+        latency = cycle - pending_reference[head] + 1;
+        if (pending_judged[head]) begin
+          gcu_tb_latency_pkg::judged++;
+          if (latency > gcu_tb_latency_pkg::worst) gcu_tb_latency_pkg::worst = latency;
+          if (latency > bound)
+            fail($sformatf("meshlet %0d triangle %0d took %0d cycles from its index beat (at most %0d)",
+                           pending_meshlet[head], pending_triangle[head], latency, bound));
+        end else begin
+          gcu_tb_latency_pkg::skipped++;
+        end
+        if (held && held_entry == head) held = 1'b0;
+        head = (head + 1) % PENDING_MAX;
+        count--;
+        records_sent++;
+      end
+
+      // A write that lost its bank is contention. In revision B0 such a write later wins its bank
+      // ahead of the gather, so no triangle outstanding at that time is judged.
+      if (sts_write_wait === 1'b1) begin
+        last_wait_cycle = cycle;
+        for (int k = 0; k < count; k++) pending_judged[(head + k) % PENDING_MAX] = 1'b0;
+      end
+
+      // A returned credit is registered and then counted, so the last two are not yet usable
+      credit_before = credit_now;
+      credit_now = rec_credit === 1'b1;
+      credits_returned += int'(credit_now);
+
+      if (vtx_valid === 1'b1 && vtx_ready === 1'b1) begin
+        int slot;
+        slot = vertex_ordinal % SLOTS;
+        if (vertex_beat == 0) begin
+          vertex_tag[slot] = vertex_ordinal;
+          for (int v = 0; v < 64; v++) vertex_cycle[slot][v] = -1;
+        end
+        if (vertex_beat < 32) begin
+          if (!vtx_last || vtx_keep[0]) vertex_cycle[slot][2 * vertex_beat] = cycle;
+          if (!vtx_last || vtx_keep == 2'b11) vertex_cycle[slot][2 * vertex_beat + 1] = cycle;
+        end
+        if (vtx_last) begin
+          vertex_ordinal++;
+          vertex_beat = 0;
+        end else begin
+          vertex_beat++;
+        end
+      end
+
+      if (idx_valid === 1'b1 && idx_ready === 1'b1) begin
+        int  triangles;
+        int  slot;
+        int  usable;
+        bit  eligible;
+        triangles = triangles_in(idx_keep, idx_last);
+        slot = index_ordinal % SLOTS;
+
+        // The fourth triangle of the previous beat waited for this one to learn whether it was the
+        // meshlet's last. Arriving later than the next cycle, this beat becomes its reference.
+        if (held && cycle - pending_beat_cycle[held_entry] > 1) begin
+          pending_reference[held_entry] = cycle;
+          if (count > 1) pending_judged[held_entry] = 1'b0;
+        end
+        held = 1'b0;
+
+        // An empty meshlet passes the gather as an entry of its own, so it counts as earlier work
+        // for as long as the bound. No lost write in the lead time means the write queues are empty.
+        usable = CREDITS - records_sent + credits_returned - int'(credit_now) - int'(credit_before);
+        eligible = count == 0 && usable >= CREDITS_NEEDED && cycle - last_empty_cycle > BOUND &&
+                   cycle - last_wait_cycle > VERTEX_LEAD && vertex_tag[slot] == index_ordinal;
+
+        // A triangle that waits or has a bank conflict also delays the rest of its beat.
+
+        for (int j = 0; j < triangles; j++) begin
+          int  tail;
+          int  vertex [3];
+          bit  written;
+          bit  distinct;
+          if (count == PENDING_MAX) fail("more triangles outstanding than the monitor holds");
+          written = 1'b1;
+          for (int k = 0; k < 3; k++) begin
+            vertex[k] = idx_data[24 * j + 8 * k +: 8];
+            if (vertex[k] >= 64) written = 1'b0;
+            else if (vertex_tag[slot] != index_ordinal || vertex_cycle[slot][vertex[k]] < 0 ||
+                     cycle - vertex_cycle[slot][vertex[k]] < VERTEX_LEAD) written = 1'b0;
+          end
+          distinct = vertex[0] % 4 != vertex[1] % 4 && vertex[0] % 4 != vertex[2] % 4 &&
+                     vertex[1] % 4 != vertex[2] % 4;
+          tail = (head + count) % PENDING_MAX;
+          pending_meshlet[tail] = idx_meshlet;
+          pending_triangle[tail] = 7'(4 * index_beat + j);
+          pending_beat_cycle[tail] = cycle;
+          pending_reference[tail] = cycle;
+          eligible = eligible && written && distinct;
+          pending_judged[tail] = eligible;
+          count++;
+          if (j == 3 && !idx_last) begin
+            held = 1'b1;
+            held_entry = tail;
+          end
+        end
+        if (triangles == 0) last_empty_cycle = cycle;
+
+        if (idx_last) begin
+          index_ordinal++;
+          index_beat = 0;
+        end else begin
+          index_beat++;
+        end
+      end
+    end
+    cycle++;
+  end
+
+endmodule
+
+// Bound to the module rather than reached by name, the monitor finds every slice in the RTL and
+// in the slice's netlist alike, since instance names change in the top's netlist.
+bind gcu_slice gcu_tb_slice_latency u_latency_monitor (
+  .clk            (clk),
+  .rst_n          (rst_n),
+  .vtx_valid      (vtx_valid),
+  .vtx_ready      (vtx_ready),
+  .vtx_keep       (vtx_keep),
+  .vtx_last       (vtx_last),
+  .idx_valid      (idx_valid),
+  .idx_ready      (idx_ready),
+  .idx_data       (idx_data),
+  .idx_keep       (idx_keep),
+  .idx_last       (idx_last),
+  .idx_meshlet    (idx_meshlet),
+  .rec_valid      (rec_valid),
+  .rec_data       (rec_data),
+  .rec_credit     (rec_credit),
+  .sts_write_wait (sts_write_wait)
+);
+
+`endif
