@@ -71,3 +71,22 @@ vectors-check:
 	@echo "tests/cases matches tb/gen_vectors.py"
 
 CI_TARGETS += model-test vectors-check
+
+# SLICE LATENCY AT THE SLICE PINS
+# The monitor binds into every slice, which the sign-off's bench check refuses, so it is built
+# only here. It must also fail the latency run once its bound is one cycle under the measured worst.
+.PHONY: sim-slice-latency
+sim-slice-latency: build/sim/verilator_pins/gcu_tb build/sim/runs.txt $(BENCH_DATA)
+	$(call run_bench,build/sim/verilator_pins/gcu_tb,build/sim/verilator_pins/logs)
+	@grep -h '^FIGURE slice_latency' build/sim/verilator_pins/logs/*.log | sort | uniq -c
+	@if build/sim/verilator_pins/gcu_tb +test=latency +slice_latency_bound=10 +period_ns=$(SIM_PERIOD_NS) \
+	    > build/sim/verilator_pins/bound_10.log 2>&1 && grep -q '^BENCH PASS' build/sim/verilator_pins/bound_10.log; then \
+	  echo "the slice latency monitor passed a bound of 10 cycles"; exit 1; \
+	else echo "the slice latency monitor fails a bound of 10 cycles, as it must"; fi
+
+build/sim/verilator_pins/gcu_tb: $(SIM_FILES)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) --top-module gcu_tb \
+	  -DGCU_TB_SLICE_PINS -Mdir $(@D)/obj -o ../gcu_tb $(SIM_FILES) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+CI_TARGETS += sim-slice-latency
