@@ -30,6 +30,7 @@ SIGNOFF_BUILD :=
 include $(sort $(wildcard tools/*.mk))
 -include flow/layout.mk
 -include flow/handoff.mk
+-include flow/b0.mk
 
 # The early checks take the placed DEF once the layout names one.
 SLICE_EARLY_INPUT ?= $(SLICE_NETLIST)

@@ -333,6 +333,14 @@ write to a counter clears it whatever the data and strobes.
      - 
      - bit 0 ``BUSY`` (a meshlet or record is anywhere in the block), bit 1
        ``RESET_DONE`` (every slice has left reset), bit 2 ``COMMIT_PENDING``
+   * - 0x00C, bit 3
+     - ``STATUS.CLAMPED_SEEN``
+     - W1C
+     - core
+     - 0
+     - revision B0 only: a record has left with its clamped bit set since the
+       bit was last cleared; writing 1 to bit 3 with ``axi_wstrb[0]`` set
+       clears it. In A0 the bit reads 0 and writes to ``STATUS`` are ignored
    * - 0x010, 0x014, 0x018
      - ``ORIGIN_X``, ``_Y``, ``_Z``
      - RW
@@ -434,6 +442,12 @@ Requests that meet
      - one commit, applied once
    * - a gather and a vertex write on one bank in one cycle (revision A0)
      - the gather takes the bank; the write waits in the slice's write queue
+   * - a gather and a vertex write on one bank in one cycle (revision B0)
+     - as in A0, unless the write has lost the bank in each of the two cycles
+       before; then the write takes it (see *Revision B0*)
+   * - a clamped record and a clearing write of ``STATUS.CLAMPED_SEEN`` in the
+       same core cycle (revision B0)
+     - the bit stays 1: the set wins
    * - two or three vertices of a triangle at one window address
      - one bank read serves them all
 
@@ -566,3 +580,105 @@ takes one for each record that it will send, and never sends a record without
 one. ``rec_credit`` returns one. ``cfg_*`` are sampled in the same cycle as the
 first vertex beat of a meshlet at the slice pins, so the top changes them only
 when no first beat is in flight.
+
+Revision B0
+-----------
+
+Revision B0 changes the gather's bank arbitration in every slice and adds
+``STATUS.CLAMPED_SEEN``. Records, their order, the counters and every other
+rule on this page are the same as in A0. The sustained rate stays 4.0 records a
+cycle.
+
+Write priority
+~~~~~~~~~~~~~~
+
+Each bank of a slice has its own vertex write queue. A cycle in which the
+queue's head is valid and does not get its bank is a lost cycle for that head.
+A head that has lost the two cycles before takes its bank in the current cycle
+ahead of the gather. In every other cycle the gather keeps the bank, as in A0,
+and a bank the gather does not ask for goes to the write.
+
+Each head has a wait count of 0, 1 or 2:
+
+- the count rises by one in each lost cycle, from 0 in the first lost cycle of
+  the head
+- it returns to 0 in any cycle that is not lost, that is, when the write is
+  granted (the only way the head changes) and when the queue is empty
+- it never passes 2, because a head at 2 is granted in that cycle
+- ``rst_n`` empties the queues, so every count is 0 from the second ``clk``
+  edge of the slice's reset on
+
+In a cycle where a write takes the bank ahead of the gather, the gather's
+vertex in that bank is not read. It stays pending in the triangle and asks
+again in the next cycle, and so does any vertex of the triangle at the same
+window address. The triangle's vertices in other banks are read as usual, and
+the triangle is done only once all of its vertices have been read.
+
+These bounds follow, for one slice:
+
+- a write loses at most two cycles at the head of its queue, so it is written
+  in the third cycle at the latest (in A0 it waits as long as the gather asks
+  for the bank)
+- a bank is taken from the gather at most once in any three consecutive
+  cycles, because the count restarts at 0 after the forced write
+- a triangle finishes within ``n + ceil(n / 2)`` cycles instead of ``n``,
+  where ``n`` (1 to 3) is the largest number of reads it needs in one bank,
+  so within two cycles when its vertices lie in three different banks and
+  within five at most
+
+``WRITE_WAITS`` and ``sts_write_wait`` keep their meaning: they count the lost
+cycles (a slice cycle in which some head lost its bank to a gather). A cycle in
+which a write takes its bank ahead of the gather is not a lost cycle.
+
+The latency bound of *Throughput and latency* holds in B0 only when, in
+addition, the slice's vertex write queues are empty while the beat's triangles
+are gathered, because a waiting write can delay a read by one cycle.
+
+Clamped status bit
+~~~~~~~~~~~~~~~~~~
+
+``STATUS.CLAMPED_SEEN`` (bit 3) is set by every record that leaves on the
+record stream with its clamped bit, which is the event that ``CLAMPED``
+counts. It is cleared by an AXI write to ``STATUS`` with ``axi_wstrb[0]`` high
+and data bit 3 at 1. Other bits of the write are ignored, and a write with bit
+3 at 0 or ``axi_wstrb[0]`` low changes nothing. Every write to ``STATUS``
+receives OKAY, as in A0.
+
+Timing, counted in ``clk`` edges (one ``axi_clk`` edge is every second
+``clk`` edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - a clamped record transferred on the ``rec_`` port at edge ``T``
+     - the bit is 1 from edge ``T + 1``, the edge at which ``CLAMPED`` counts
+       the record
+   * - a clearing write whose ``axi_bvalid`` rises at edge ``B``
+     - the bit is cleared at edge ``B + 1``, the edge at which a write to a
+       counter clears it; a response held back by ``axi_bready`` does not
+       repeat the clear
+   * - a clamped record transferred at edge ``B``
+     - the set and the clear meet at ``B + 1`` and the set wins, so the bit
+       stays 1
+   * - a clamped record transferred at edge ``B - 1`` or earlier
+     - the clear at ``B + 1`` removes it
+   * - a read whose ``axi_rvalid`` rises at edge ``R``
+     - returns the bit as it stood after edge ``R - 1``
+
+It follows that a read returns 1 for a clamped record transferred at edge
+``R - 2`` or earlier, and that a read issued after the clearing write's
+response has been taken returns the cleared value, unless a clamped record has
+left since edge ``B``. A read whose ``axi_rvalid`` rises at the same edge as
+the clearing write's ``axi_bvalid`` returns the value from before the clear.
+
+``rst_n`` clears the bit. The bit is cleared synchronously by the top's
+registered core reset at the first ``clk`` edge after it falls, well within the
+8-cycle minimum of ``rst_n``. During ``rst_n`` reads of ``STATUS`` stall, as in
+A0, and afterwards the bit reads 0 until a clamped record leaves.
+``axi_rst_n`` alone does not change the bit. A clearing write that
+``axi_rst_n`` drops before its ``axi_bvalid`` rises does not clear it, and one
+whose ``axi_bvalid`` has risen clears it even if the reset then hides the
+response.
+

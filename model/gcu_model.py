@@ -1,3 +1,4 @@
+from collections import deque
 from dataclasses import dataclass, field
 
 GRID_MAX = 65535
@@ -5,6 +6,16 @@ VERTICES_MAX = 64
 TRIANGLES_MAX = 128
 BEATS_MAX = 32
 SEQUENCE_MASK = (1 << 24) - 1
+
+# Revision B0 changes the gather's bank arbitration and adds STATUS.CLAMPED_SEEN. Arbitration moves only
+# the cycle in which a vertex is read, so records and counters are the same in both revisions.
+REVISIONS = ("A0", "B0")
+
+
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"revision {revision!r} is not one of {', '.join(REVISIONS)}")
+    return revision
 
 
 @dataclass(frozen=True)
@@ -124,8 +135,9 @@ def meshlet_records(meshlet, config, sequence):
     return records
 
 
-def stream_records(meshlets, configs, first_sequence=0):
+def stream_records(meshlets, configs, first_sequence=0, revision="A0"):
     """Records of a run of meshlets, each with its own configuration."""
+    check_revision(revision)
     if len(configs) != len(meshlets):
         raise ValueError("one configuration per meshlet")
     records = []
@@ -223,3 +235,133 @@ def counters(meshlets, records):
         "INDEX_ERRORS": sum((r >> 127) & 1 for r in records),
         "OVERLONG": sum(int(m.vertex_overlong) + int(m.index_overlong) for m in meshlets),
     }
+
+
+# STATUS
+
+STATUS_BUSY = 1 << 0
+STATUS_RESET_DONE = 1 << 1
+STATUS_COMMIT_PENDING = 1 << 2
+STATUS_CLAMPED_SEEN = 1 << 3        # B0 only
+
+
+class Status:
+    """STATUS core cycle by core cycle. In A0 bit 3 reads 0 and a write to STATUS changes nothing."""
+
+    def __init__(self, revision="A0"):
+        self.revision = check_revision(revision)
+        self.clamped_seen = False
+
+    def reset(self):
+        self.clamped_seen = False
+
+    @staticmethod
+    def clears(data, strobe=0xF):
+        """Whether a write to STATUS asks for CLAMPED_SEEN to be cleared."""
+        return bool(strobe & 1) and bool(data & STATUS_CLAMPED_SEEN)
+
+    def cycle(self, clamped_records=0, clear=False):
+        """One core cycle in which CLAMPED counts clamped_records and a clearing write acts if clear."""
+        if self.revision == "B0":
+            self.clamped_seen = clamped_records > 0 or (self.clamped_seen and not clear)
+
+    def send(self, records):
+        """Records that leave with no clear among them."""
+        self.cycle(sum((r >> 126) & 1 for r in records))
+
+    def read(self, busy=False, reset_done=True, commit_pending=False):
+        value = (STATUS_BUSY if busy else 0) | (STATUS_RESET_DONE if reset_done else 0)
+        value |= STATUS_COMMIT_PENDING if commit_pending else 0
+        if self.clamped_seen:
+            value |= STATUS_CLAMPED_SEEN
+        return value
+
+
+# GATHER ARBITRATION
+# A cycle-approximate model of one slice's gather and its four write queue heads. It keeps the rules that
+# decide who takes a bank in a cycle. It leaves out when a triangle or a write becomes ready: every vertex
+# counts as written, a triangle starts in the cycle after the last one is done, credits never run out,
+# and a write stands in its queue from the cycle given.
+
+BANKS = 4
+FORCE_AFTER = 2                     # cycles a queued write loses its bank before B0 forces it
+
+
+@dataclass(frozen=True)
+class BankCycle:
+    grant: tuple                    # per vertex, read in this cycle
+    write: tuple                    # per bank, the queued write takes the bank
+    lost: tuple                     # per bank, the queued write lost the bank to a gather
+
+
+class GatherArbiter:
+    def __init__(self, revision="A0"):
+        self.revision = check_revision(revision)
+        self.waited = [0] * BANKS
+
+    def cycle(self, requests, head_valid):
+        """requests: per vertex its local index, or None once read; head_valid: per bank."""
+        forced = [self.revision == "B0" and waited >= FORCE_AFTER for waited in self.waited]
+
+        # One read serves every vertex at its address, and the lowest vertex wins inside the triangle.
+        owner = {}
+        live = []
+        for vertex, index in enumerate(requests):
+            live.append(index is not None and index not in owner)
+            if live[-1]:
+                owner[index] = vertex
+        grant = []
+        for vertex, index in enumerate(requests):
+            if index is None:
+                grant.append(False)
+            elif not live[vertex]:
+                grant.append(grant[owner[index]])
+            else:
+                bank = index % BANKS
+                claim = not any(live[other] and requests[other] % BANKS == bank for other in range(vertex))
+                grant.append(claim and not forced[bank])
+
+        request = [any(live[vertex] and requests[vertex] % BANKS == bank for vertex in range(len(requests)))
+                   for bank in range(BANKS)]
+        contest = [request[bank] and not forced[bank] for bank in range(BANKS)]
+        write = tuple(bool(head_valid[bank]) and not contest[bank] for bank in range(BANKS))
+        lost = tuple(bool(head_valid[bank]) and contest[bank] for bank in range(BANKS))
+        self.waited = [self.waited[bank] + 1 if lost[bank] else 0 for bank in range(BANKS)]
+        return BankCycle(tuple(grant), write, lost)
+
+
+def run_gather(triangles, writes, revision="A0", cycle_limit=100000):
+    """Gather triangles (local index triples) while vertex writes (cycle, bank) enter their queues.
+
+    Returns the cycle in which each triangle was done, the cycle in which each write took its bank,
+    the cycles lost by each write, and WRITE_WAITS (cycles in which some write lost its bank)."""
+    arbiter = GatherArbiter(revision)
+    queues = [deque() for _ in range(BANKS)]
+    arrivals = sorted((cycle, bank, number) for number, (cycle, bank) in enumerate(writes))
+    done = []
+    written = [None] * len(writes)
+    lost = [0] * len(writes)
+    write_waits = 0
+    pending = list(triangles[0]) if triangles else None
+    cycle = 0
+    while len(done) < len(triangles) or any(queues) or arrivals:
+        if cycle >= cycle_limit:
+            raise RuntimeError(f"no progress after {cycle_limit} cycles")
+        while arrivals and arrivals[0][0] <= cycle:
+            _, bank, number = arrivals.pop(0)
+            queues[bank].append(number)
+        requests = pending if pending is not None else [None] * 3
+        result = arbiter.cycle(requests, [bool(queue) for queue in queues])
+        for bank in range(BANKS):
+            if result.write[bank]:
+                written[queues[bank].popleft()] = cycle
+            elif result.lost[bank]:
+                lost[queues[bank][0]] += 1
+        write_waits += any(result.lost)
+        if pending is not None:
+            pending = [None if granted else index for index, granted in zip(pending, result.grant)]
+            if all(index is None for index in pending):
+                done.append(cycle)
+                pending = list(triangles[len(done)]) if len(done) < len(triangles) else None
+        cycle += 1
+    return {"done": done, "written": written, "lost": lost, "write_waits": write_waits}

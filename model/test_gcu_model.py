@@ -1,7 +1,8 @@
 import pytest
 
-from gcu_model import (Config, Meshlet, index_meshlet, meshlet_records, meshlets_from_streams, morton,
-                       quantize_axis, stream_records, unpack_record, vertex_meshlet)
+from gcu_model import (BANKS, STATUS_CLAMPED_SEEN, STATUS_RESET_DONE, Config, GatherArbiter, Meshlet, Status,
+                       index_meshlet, meshlet_records, meshlets_from_streams, morton, quantize_axis, run_gather,
+                       stream_records, unpack_record, vertex_meshlet)
 
 ONE = 0x3F800000
 TWO = 0x40000000
@@ -213,3 +214,139 @@ def test_streams_pair_meshlets():
     assert [len(m.triangles) for m in meshlets] == [1, 0]
     with pytest.raises(ValueError):
         meshlets_from_streams([(beat, 0b01, True)], [])
+
+
+# REVISION B0
+
+CLAMPED_MESHLET = Meshlet([(ONE, ONE, ONE), (PLUS_INFINITY, ONE, ONE), (TWO, TWO, TWO)], [(0, 2, 2), (0, 1, 2)])
+
+
+def test_records_same_in_both_revisions():
+    meshlets = [CLAMPED_MESHLET, Meshlet([(ONE, TWO, THREE)], [(0, 0, 0), (0, 0, 9)])]
+    configs = [Config(), Config(shift=-2)]
+    assert stream_records(meshlets, configs, 5, revision="B0") == stream_records(meshlets, configs, 5)
+    with pytest.raises(ValueError):
+        stream_records(meshlets, configs, revision="C0")
+
+
+def test_status_a0_has_no_clamped_bit():
+    status = Status()
+    status.send(meshlet_records(CLAMPED_MESHLET, Config(), 0))
+    assert status.read() == STATUS_RESET_DONE
+    status.cycle(clear=Status.clears(0xFFFFFFFF))
+    assert status.read(busy=True, commit_pending=True) == 0x7
+
+
+def test_status_b0_sticky_bit():
+    status = Status("B0")
+    records = meshlet_records(CLAMPED_MESHLET, Config(), 0)
+    assert [unpack_record(r)["clamped"] for r in records] == [0, 1]
+    status.send(records[:1])
+    assert status.read() == 0x2
+    status.send(records)
+    assert status.read() == 0xA
+    status.send(records[:1])
+    assert status.read() == 0xA                 # sticky
+    status.cycle()
+    assert status.read(busy=True) == 0xB
+
+
+@pytest.mark.parametrize("data, strobe, cleared", [
+    (0x8, 0xF, True),
+    (0xFFFFFFFF, 0x1, True),
+    (0x7, 0xF, False),                          # bit 3 written 0
+    (0xFFFFFFFF, 0xE, False),                   # byte 0 not written
+    (0x800, 0xF, False),
+])
+def test_status_b0_write_one_to_clear(data, strobe, cleared):
+    status = Status("B0")
+    status.cycle(clamped_records=1)
+    status.cycle(clear=Status.clears(data, strobe))
+    assert bool(status.read() & STATUS_CLAMPED_SEEN) != cleared
+
+
+def test_status_b0_set_wins_over_clear():
+    status = Status("B0")
+    status.cycle(clamped_records=2, clear=True)
+    assert status.read() & STATUS_CLAMPED_SEEN
+    status.cycle(clear=True)
+    assert not status.read() & STATUS_CLAMPED_SEEN
+    status.cycle(clamped_records=1, clear=True)
+    assert status.read() & STATUS_CLAMPED_SEEN
+    status.reset()
+    assert status.read() == 0x2
+
+
+def test_arbitration_without_conflicts_is_the_same():
+    triangles = [(0, 1, 2), (4, 5, 6), (8, 9, 10)]
+    writes = [(0, 3), (1, 3), (1, 3)]
+    for revision in ("A0", "B0"):
+        result = run_gather(triangles, writes, revision)
+        assert result["done"] == [0, 1, 2]
+        assert result["written"] == [0, 1, 2]
+        assert result["write_waits"] == 0
+
+
+def test_shared_address_is_one_read():
+    result = run_gather([(5, 5, 5), (1, 6, 1), (1, 5, 1)], [], "B0")
+    assert result["done"] == [0, 1, 3]        # 1 and 5 share bank 1
+
+
+def test_same_bank_takes_a_cycle_each():
+    result = run_gather([(0, 4, 8), (12, 13, 12)], [], "B0")
+    assert result["done"] == [2, 3]
+
+
+def test_a0_gathers_hold_off_a_write():
+    triangles = [(4 * n, 1, 2) for n in range(10)]
+    result = run_gather(triangles, [(0, 0)], "A0")
+    assert result["written"] == [10]
+    assert result["lost"] == [10] and result["write_waits"] == 10
+    assert result["done"] == list(range(10))
+
+
+def test_b0_write_takes_its_bank_in_the_third_cycle():
+    triangles = [(4 * n, 1, 2) for n in range(10)]
+    result = run_gather(triangles, [(0, 0)], "B0")
+    assert result["written"] == [2]
+    assert result["lost"] == [2] and result["write_waits"] == 2
+    # The triangle of cycle 2 keeps vertex 0 pending and reads it in cycle 3.
+    assert result["done"] == [0, 1, 3, 4, 5, 6, 7, 8, 9, 10]
+
+
+def test_b0_blocked_vertex_alone_waits():
+    arbiter = GatherArbiter("B0")
+    for _ in range(2):
+        assert arbiter.cycle([0, 1, 6], [True, False, False, False]).lost == (True, False, False, False)
+    result = arbiter.cycle([0, 1, 6], [True, False, False, False])
+    assert result.grant == (False, True, True)
+    assert result.write == (True, False, False, False) and result.lost == (False,) * 4
+
+
+def test_b0_gather_wins_two_of_three_cycles_against_a_full_queue():
+    triangles = [(4 * n % 64, 1, 2) for n in range(60)]
+    writes = [(cycle, 0) for cycle in range(100)]
+    result = run_gather(triangles, writes, "B0")
+    gaps = [later - earlier for earlier, later in zip(result["done"], result["done"][1:])]
+    assert max(gaps) == 2 and gaps.count(2) >= 19
+    assert max(result["lost"]) == 2
+
+
+@pytest.mark.parametrize("seed", range(8))
+def test_b0_bounds_under_random_traffic(seed):
+    import random
+    rng = random.Random(seed)
+    triangles = [tuple(rng.randrange(64) for _ in range(3)) for _ in range(300)]
+    writes = [(rng.randrange(400), rng.randrange(BANKS)) for _ in range(300)]
+    result = run_gather(triangles, writes, "B0")
+    assert len(result["done"]) == 300 and None not in result["written"]
+    assert max(result["lost"]) <= 2
+    a0 = run_gather(triangles, writes, "A0")
+    assert a0["write_waits"] >= result["write_waits"]
+
+
+def test_arbiter_revision_checked():
+    with pytest.raises(ValueError):
+        GatherArbiter("b0")
+    with pytest.raises(ValueError):
+        Status("")
