@@ -30,14 +30,7 @@ foreach pin [get_pins -of_objects [get_cells * -filter "ref_name == gcu_slice"] 
   }
 }
 
-# STREAM INPUT REGISTERS
-# The input stage's registers hang below its clock gates, whose branches the
-# builder leaves deeper than the free ones, so they were clocked after the
-# mean arrival of the port registers, from which the stream budgets count.
-# With 5% derates on a 290 ps fast-corner latency, repair then buffered every
-# input bit. Each such gate is fed one level higher in the tree until its
-# registers arrive no later than that mean at the slow corner. Going on to
-# 15 ps before it moved the hold cells onto the dealer's paths instead.
+# CLOCK ARRIVALS
 proc mean_clock_arrival_of {registers} {
   set sum 0.0
   foreach register $registers {
@@ -46,86 +39,8 @@ proc mean_clock_arrival_of {registers} {
   expr {$sum / [llength $registers]}
 }
 
-proc gate_registers {gate} {
-  set registers {}
-  set pending [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match SDF* [[$inst getMaster] getName]]} {
-        lappend registers [sta::db_inst_to_sta $inst]
-      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            lappend pending [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $registers
-}
-
-# Registers that a port reaches, or that reach a port, through logic alone.
-proc port_register_insts {block skipped} {
-  set found [dict create]
-  set seen [dict create]
-  set pending {}
-  foreach bterm [$block getBTerms] {
-    if {[regsub {\[.*} [$bterm getName] {}] in $skipped || [$bterm getNet] eq "NULL"} continue
-    lappend pending [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "back"}]]
-  }
-  while {[llength $pending]} {
-    set pending [lassign $pending item]
-    lassign $item net way
-    if {[dict exists $seen "[$net getName] $way"]} continue
-    dict set seen "[$net getName] $way" 1
-    foreach iterm [$net getITerms] {
-      if {($way eq "forward") == [$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[string match SDF* [$master getName]]} {
-        dict set found [$inst getName] $inst
-        continue
-      }
-      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-      foreach other [$inst getITerms] {
-        if {[$other getNet] eq "NULL" || [$other isOutputSignal] == ($way ne "forward")} continue
-        if {[[$other getMTerm] getSigType] in {POWER GROUND}} continue
-        lappend pending [list [$other getNet] $way]
-      }
-    }
-  }
-  dict values $found
-}
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set port_registers [lmap inst [port_register_insts $block {clk axi_clk rst_n axi_rst_n scan_en}] { sta::db_inst_to_sta $inst }]
-set port_mean [mean_clock_arrival_of $port_registers]
-puts [format "clock: %d port registers, mean arrival %.1f ps" [llength $port_registers] $port_mean]
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]] || ![regexp {^u_(vtx|idx)_input\.} [$gate getName]]} {
-    continue
-  }
-  set registers [gate_registers $gate]
-  for {set level 0} {$level < 3} {incr level} {
-    set arrival [mean_clock_arrival_of $registers]
-    if {$arrival <= $port_mean} {
-      break
-    }
-    set clock_pin [$gate findITerm CLK]
-    set driver [lindex [lmap iterm [[$clock_pin getNet] getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }] 0]
-    set upper [[lindex [lmap iterm [$driver getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $upper
-    estimate_parasitics -placement
-  }
-  puts [format "clock: %s, %d registers, %d levels up, arrival %.1f ps" [$gate getName] [llength $registers] $level \
-    [mean_clock_arrival_of $registers]]
-}
 
 # AXI CLOCK
 # The register block's shadow registers on axi_clk feed the active
