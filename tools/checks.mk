@@ -6,12 +6,12 @@ POPPY ?= poppy
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: checks check-scan check-scan-slice check-scan-top check-scan-cases check-xprop check-xprop-rtl check-xprop-cases \
+.PHONY: checks check-scan check-scan-slice check-scan-top check-scan-slice-placed check-scan-cases check-xprop check-xprop-rtl check-xprop-cases \
   check-idle-power check-idle-power-cases check-flat-timing check-flat-timing-cases check-spares-cases
 
 checks: check-scan check-xprop check-idle-power check-flat-timing
 
-CI_TARGETS += check-scan-cases check-scan-slice check-xprop-rtl check-xprop-cases check-idle-power-cases \
+CI_TARGETS += check-scan-cases check-scan-slice-placed check-xprop-rtl check-xprop-cases check-idle-power-cases \
   check-flat-timing-cases
 
 # CELL MODELS
@@ -27,8 +27,10 @@ $(CHECKS)/cells/cells_%.v: $(wildcard $(KIT_CELL_MODELS)/*.v)
 	  -e 's/buf (Q\(N\?\), int_fwire_IQ/buf #(0.01) (Q\1, int_fwire_IQ/' > $@
 
 # SCAN SHIFT
-SCAN_SLICE_NETLIST ?= build/gcu_slice/3_place.v
-SCAN_TOP_NETLIST ?= build/gcu_top/3_place.v
+# The top's chains are stitched again after the tree, so the check reads the routed netlists. CI,
+# which places the slice only, shifts through the placed slice.
+SCAN_SLICE_NETLIST ?= build/gcu_slice/6_final.v
+SCAN_TOP_NETLIST ?= build/gcu_top/6_final.v
 
 # The simulator runs the netlists in four states with the kit's models, so every chain must also
 # flush the unknown start state. $(1) level, $(2) folder, $(3) netlists; the log is kept only when
@@ -47,9 +49,11 @@ endef
 check-scan: check-scan-slice check-scan-top
 check-scan-slice: $(CHECKS)/scan_slice/scan.log
 check-scan-top: $(CHECKS)/scan_top/scan.log
+check-scan-slice-placed: $(CHECKS)/scan_slice_placed/scan.log
 
 $(eval $(call scan_shift,gcu_slice,$(CHECKS)/scan_slice,$(SCAN_SLICE_NETLIST)))
 $(eval $(call scan_shift,gcu_top,$(CHECKS)/scan_top,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)))
+$(eval $(call scan_shift,gcu_slice,$(CHECKS)/scan_slice_placed,build/gcu_slice/3_place.v))
 
 # Each case is a small slice netlist with one chain fault, named in its first line, that the
 # check must report.
@@ -112,11 +116,15 @@ xprop-case:
 	$(call xprop,$(XPROP_CASE_LOG),$(XPROP_CASE_RTL))
 
 # IDLE POWER
-# Standard-cell power of the placed netlists of both levels at the typical corner, from the
-# activity of an idle run against that of the workload's measurement window. The simulator
-# writes both VCD files, and OpenSTA reads both in one session.
-POWER_SLICE_NETLIST ?= build/gcu_slice/3_place.v
-POWER_TOP_NETLIST ?= build/gcu_top/3_place.v
+# Standard-cell power of the routed netlists of both levels at the typical corner, with their clock
+# trees and the flow's extracted parasitics, from the activity of an idle run against that of the
+# workload's measurement window. The simulator writes both VCD files, and OpenSTA reads both in
+# one session.
+POWER_SLICE_NETLIST ?= build/gcu_slice/6_final.v
+POWER_TOP_NETLIST ?= build/gcu_top/6_final.v
+POWER_SLICE_SPEF ?= build/gcu_slice/6_final.spef
+POWER_TOP_SPEF ?= build/gcu_top/6_final.spef
+POWER_SDC := constraints/gcu_top.func.sdc
 POWER_NETLISTS := $(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST)
 POWER_LIBS := $(foreach flavor,RVT LVT SLVT,\
   $(foreach group,AO_$(flavor)_TT_nldm_211120 INVBUF_$(flavor)_TT_nldm_220122 OA_$(flavor)_TT_nldm_211120 \
@@ -125,6 +133,8 @@ POWER_LIBS := $(foreach flavor,RVT LVT SLVT,\
   $(KIT_LIBS)/fakeram7_128x64.lib $(KIT_LIBS)/fakeram7_64x256.lib
 POWER := $(CHECKS)/power
 POWER_FILES := checks/power_window.sv $(BENCH_FILES) $(POWER_NETLISTS) $(CELL_MODELS) $(MODEL_FILES)
+power_env = POWER_LIBS="$(POWER_LIBS)" TOP_NETLIST=$(POWER_TOP_NETLIST) SLICE_NETLIST=$(POWER_SLICE_NETLIST) \
+  TOP_SPEF=$(1) SLICE_SPEF=$(2) SDC_FILE=$(POWER_SDC) POWER_DIR=$(3) ACTIVITY_SCOPE=power_window/bench/dut
 
 check-idle-power: $(POWER)/idle_power.log
 
@@ -136,26 +146,39 @@ $(POWER)/%/run.vcd: $(POWER_FILES) $(BENCH_DATA)
 	@! grep -q 'FAIL' $(@D)/sim.log || { grep 'FAIL' $(@D)/sim.log; rm -f $@; exit 1; }
 	@grep -q '^POWER WINDOW END' $(@D)/sim.log || { echo "$(@D): the run ended before its window"; rm -f $@; exit 1; }
 
+# The session also writes each run's power per instance, the clock pin activity and the loads of
+# every clock driver for the breakdown. A failed session leaves no report behind.
 $(POWER)/workload.rpt: $(POWER)/idle.rpt ;
-$(POWER)/idle.rpt: $(POWER)/idle/run.vcd $(POWER)/workload/run.vcd checks/power.tcl
-	env POWER_LIBS="$(POWER_LIBS)" TOP_NETLIST=$(POWER_TOP_NETLIST) SLICE_NETLIST=$(POWER_SLICE_NETLIST) \
-	  POWER_DIR=$(POWER) ACTIVITY_SCOPE=power_window/bench/dut \
+$(POWER)/idle.rpt: $(POWER)/idle/run.vcd $(POWER)/workload/run.vcd checks/power.tcl $(POWER_SDC) \
+    $(POWER_TOP_SPEF) $(POWER_SLICE_SPEF)
+	@rm -f $(POWER)/idle.rpt $(POWER)/workload.rpt
+	env $(call power_env,$(POWER_TOP_SPEF),$(POWER_SLICE_SPEF),$(POWER)) \
 	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/power.tcl > $(POWER)/sta.log 2>&1 \
-	  || { tail -n 5 $(POWER)/sta.log; exit 1; }
+	  || { grep 'FAIL' $(POWER)/sta.log || tail -n 5 $(POWER)/sta.log; rm -f $(POWER)/idle.rpt $(POWER)/workload.rpt; exit 1; }
 
 $(POWER)/idle_power.log: $(POWER)/idle.rpt $(POWER)/workload.rpt checks/idle_power.py
-	$(PYTHON) checks/idle_power.py $(wordlist 1,2,$^) > $@.run; status=$$?; cat $@.run; \
-	  [ $$status -eq 0 ] && mv $@.run $@
+	$(PYTHON) checks/idle_power.py $(wordlist 1,2,$^) --breakdown $(POWER)/breakdown.txt > $@.run; \
+	  status=$$?; cat $@.run; [ $$status -eq 0 ] && mv $@.run $@
 
-# A pair of reports whose idle power is 20% of the load's must fail.
+# Each report pair must fail on the fault named in its first line. A SPEF of another design must
+# be refused before anything loads.
 check-idle-power-cases:
-	@if $(PYTHON) checks/idle_power.py tests/cases/idle_power_over.idle.rpt \
-	    tests/cases/idle_power_over.workload.rpt > $(CHECKS)/idle_power_over.log 2>&1; then \
-	  echo "idle_power_over: the idle power check passed a ratio of 20%"; exit 1; \
-	elif ! grep -q '^FIGURE idle_power_ratio 0.2000' $(CHECKS)/idle_power_over.log; then \
-	  echo "idle_power_over: the idle power check failed, but not on its ratio"; \
-	  cat $(CHECKS)/idle_power_over.log; exit 1; \
-	else echo "idle_power_over: fails at a ratio of 20%, as it must"; fi
+	@mkdir -p $(CHECKS)/cases/power
+	@for case in tests/cases/idle_power_*.idle.rpt; do \
+	  name=$$(basename $$case .idle.rpt); fault=$$(sed -n '1s/^# fails: //p' $$case); \
+	  if $(PYTHON) checks/idle_power.py $$case tests/cases/$$name.workload.rpt > $(CHECKS)/cases/power/$$name.log 2>&1; then \
+	    echo "$$name: the idle power check passed a bad report"; exit 1; \
+	  elif ! grep -qF "$$fault" $(CHECKS)/cases/power/$$name.log; then \
+	    echo "$$name: the idle power check failed, but not on '$$fault'"; cat $(CHECKS)/cases/power/$$name.log; exit 1; \
+	  else echo "$$name: fails on '$$fault', as it must"; fi; \
+	done
+	@if env $(call power_env,tests/cases/flat_timing_wrong_design.spef,tests/cases/flat_timing_wrong_design.spef,$(CHECKS)/cases/power) \
+	    sta -no_init -no_splash -threads 1 -exit checks/power.tcl > $(CHECKS)/cases/power/wrong_design.log 2>&1; then \
+	  echo "idle_power_wrong_design: the idle power check passed a wrong SPEF"; exit 1; \
+	elif ! grep -q 'FAIL: .*flat_timing_wrong_design.spef is the SPEF of' $(CHECKS)/cases/power/wrong_design.log; then \
+	  echo "idle_power_wrong_design: the idle power check failed, but not on the SPEF"; \
+	  cat $(CHECKS)/cases/power/wrong_design.log; exit 1; \
+	else echo "idle_power_wrong_design: fails on the SPEF's design, as it must"; fi
 
 # FLAT TIMING
 # The routed top with each slice's routed netlist and parasitics, as the sign-off writes them for

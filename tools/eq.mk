@@ -6,13 +6,13 @@ eq-slice: build/gcu_slice/eq_synth/eq.log
 
 # The equivalence checker refuses inputs in its working folder and paths through a link, so
 # each job runs in the real folder of build/ with its inputs in in/.
-# $(1) job folder, $(2) netlist, $(3) synthesis report folder (stages and libraries)
+# $(1) job folder, $(2) netlist, $(3) synthesis report folder (stages and libraries), $(4) RTL
 define eq_slice_job
-$(1)/in/ref.v: $(SLICE_RTL) $(3)/libraries.txt
+$(1)/in/ref.v: $(4) $(3)/libraries.txt
 	@mkdir -p $(1)/in
 	@$$(STAMP) --log $(1)/ref.log $$@ $$^ -- $$(SYNTH) ref --top gcu_slice \
 	  $$(addprefix --lib ,$$(shell cat $(3)/libraries.txt)) \
-	  --remove-port scan_out --findings $(1)/in/findings.txt -o $$@ $(SLICE_RTL)
+	  --remove-port scan_out --findings $(1)/in/findings.txt -o $$@ $(4)
 
 $(1)/in/net.v: $(2) scripts/drop_ports.py
 	@mkdir -p $(1)/in
@@ -45,7 +45,7 @@ $(1)/eq.log: $(1)/in/ref.v $(1)/in/net.v $(1)/job.yaml $(2)
 	@$$(STAMP) --log $$@ $$@ $$^ -- sh -c 'cd "$$$$(realpath $(1))" && exec $$(EQCHECK) --config job.yaml'
 endef
 
-$(eval $(call eq_slice_job,build/gcu_slice/eq_synth,$(SLICE_NETLIST),build/gcu_slice/synthesis))
+$(eval $(call eq_slice_job,build/gcu_slice/eq_synth,$(SLICE_NETLIST),build/gcu_slice/synthesis,$(SLICE_RTL)))
 
 # The placed slice, with its scan chains stitched, against the same RTL.
 .PHONY: eq-slice-placed
@@ -56,4 +56,12 @@ CI_TARGETS += eq-slice-placed
 # Written by the placement stage beside its database.
 build/gcu_slice/3_place.v: build/gcu_slice/3_place.odb
 
-$(eval $(call eq_slice_job,build/gcu_slice/eq_place,build/gcu_slice/3_place.v,build/gcu_slice/synthesis))
+$(eval $(call eq_slice_job,build/gcu_slice/eq_place,build/gcu_slice/3_place.v,build/gcu_slice/synthesis,$(SLICE_RTL)))
+
+# REVISION B0
+# The slice after its ECO against the patched RTL. The A0 synthesis stages still name the registers
+# that the ECO left in place.
+.PHONY: eq-slice-b0
+eq-slice-b0: build/b0/gcu_slice/eq_final/eq.log
+
+$(eval $(call eq_slice_job,build/b0/gcu_slice/eq_final,build/b0/gcu_slice/6_final.v,build/gcu_slice/synthesis,$(call json_list,designs/gcu_slice_b0.json,d["files"])))
