@@ -31,12 +31,13 @@ include $(sort $(wildcard tools/*.mk))
 -include flow/layout.mk
 -include flow/handoff.mk
 -include flow/b0.mk
+-include flow/b0_layout.mk
 
 # The early checks take the placed DEF once the layout names one.
 SLICE_EARLY_INPUT ?= $(SLICE_NETLIST)
 TOP_EARLY_INPUT ?= $(TOP_NETLIST)
 
-.PHONY: all ci synth-slice synth-top bench early-slice early-top signoff vt-share-check
+.PHONY: all ci synth-slice synth-top bench early-slice early-top signoff vt-share-check check-vt-routed
 .DEFAULT_GOAL := all
 
 all: synth-slice synth-top eq-slice
@@ -51,11 +52,27 @@ synth-top: $(TOP_NETLIST) build/gcu_top/synth_vt.txt
 build/%/synth_vt.txt: build/%/synth.v scripts/vt_share.py
 	@$(STAMP) --log $@ $@ $^ -- $(PYTHON) scripts/vt_share.py $<
 
-# The SLVT check must reject a netlist above the limit.
+# The SLVT check must reject a netlist above the limit, and a block whose slices take it above the
+# limit only when each copy is counted and fill is left out.
 vt-share-check:
 	@if $(PYTHON) scripts/vt_share.py tests/cases/vt_share_over_limit.v >/dev/null 2>&1; then \
 	  echo "vt_share.py passed a netlist that is 40% SLVT"; exit 1; \
 	else echo "vt_share.py rejects a netlist that is 40% SLVT"; fi
+	@if $(PYTHON) scripts/vt_share.py tests/cases/vt_share_block_over_limit.v --top gcu_top 2>&1 >/dev/null \
+	    | grep -q 'SLVT is 35.3% of cells'; then \
+	  echo "vt_share.py rejects a block that is 35.3% SLVT"; \
+	else echo "vt_share.py did not reject a block that is 35.3% SLVT"; exit 1; fi
+
+# SLVT ON THE ROUTED NETLISTS
+# Repair and the clock tree add cells after synthesis, so the share is counted again on the final
+# netlists: each level, and the block as the top with every slice.
+VT_SLICE_NETLIST ?= build/gcu_slice/6_final.v
+VT_TOP_NETLIST ?= build/gcu_top/6_final.v
+
+check-vt-routed: $(VT_SLICE_NETLIST) $(VT_TOP_NETLIST) scripts/vt_share.py
+	$(PYTHON) scripts/vt_share.py $(VT_SLICE_NETLIST) --name slice
+	$(PYTHON) scripts/vt_share.py $(VT_TOP_NETLIST) --name top
+	$(PYTHON) scripts/vt_share.py $(VT_TOP_NETLIST) $(VT_SLICE_NETLIST) --top gcu_top --name block
 
 # BENCH
 # The slice is tested where it stands in the top's bench, so both levels share one set of runs.

@@ -4,10 +4,11 @@ Aster-GCU own checks
 The sign-off command judges timing, layout, power and function on each level
 alone. A few targets of the statement of work fall outside it: the scan chains,
 unknown values after reset, idle power, timing across the boundary between the
-top and its eight slices, and the spare and channel rules of the floorplan. We
-cover these with short scripts of our own in ``checks/``, run by make targets in
-``tools/checks.mk``. Each script fails when it cannot read or run its input, and
-each has a bad input under ``tests/cases/`` on which it must fail.
+top and its eight slices, the SLVT share of the whole block, and the spare and
+channel rules of the floorplan. We cover these with short scripts of our own in
+``checks/`` and ``scripts/``, run by make targets. Each script fails when it
+cannot read or run its input, and each has a bad input under ``tests/cases/`` on
+which it must fail.
 
 Checks and latest figures
 -------------------------
@@ -43,11 +44,19 @@ Checks and latest figures
      - ``make check-xprop``
    * - idle power
      - standard-cell power with the clocks running and nothing queued, against
-       the workload's measurement window
+       the workload's measurement window, on the routed netlists with their
+       clock trees and extracted wires
      - 15%
-     - 5.8% (1.78 mW idle against 30.9 mW under load, placed netlists,
-       typical corner, pass)
+     - 7.4% (5.16 mW idle against 69.4 mW under load, routed A0 netlists of
+       commit 97c9d92, typical corner, pass)
      - ``make check-idle-power``
+   * - SLVT share after layout
+     - SLVT cells as a share of the logic cells of the final netlists, fill and
+       tap cells left out
+     - 35%
+     - slice 4.73%, top 6.86%, block 5.24% (routed A0 netlists of commit
+       97c9d92, pass)
+     - ``make check-vt-routed``
    * - flat timing
      - setup and hold of the routed top with each slice's routed netlist and
        parasitics, at the slow and fast corners in both modes
@@ -119,8 +128,15 @@ The registers without a reset (``u_dealer.order_q`` and
 Idle power
 ----------
 
-Both runs use the placed netlists of both levels in the simulator, with the
-kit's cell models, and ``checks/power_window.sv`` wraps the testbench:
+With the clocks running and nothing queued, most of the block's power is in
+its clock trees and the clock pins of the flops that no gate stops. We
+therefore measure the ratio on the routed netlists of both levels
+(``build/gcu_top/6_final.v`` and ``build/gcu_slice/6_final.v``), with their
+clock trees, hold buffers and spare cells, and with the wires that the flow
+extracted.
+
+Both runs simulate these netlists in the simulator with the kit's cell models,
+and ``checks/power_window.sv`` wraps the testbench:
 
 - The workload run is the testbench's sustained workload, and activity is
   recorded over its measurement window of 1,400 cycles.
@@ -129,12 +145,51 @@ kit's cell models, and ``checks/power_window.sv`` wraps the testbench:
   running. Activity is recorded for 2,048 cycles, once the streams are ready
   and 256 more cycles have passed.
 
-Each run writes a VCD of its window, and OpenSTA reads both in one session
-(``checks/power.tcl``) and gives the power at the typical corner. Standard-cell
-power is the total less the SRAM macros. Nets carry pin loads alone, because a
-placed netlist has no parasitics, and there is no clock tree yet, so the figure
-leaves out the tree's own power in both runs. Activity must reach 95% of the
-pins. The case ``idle_power_over`` is a pair of reports at 20%.
+Each run writes a VCD of every net of the block, clock tree nets included.
+OpenSTA then reads both netlists in one session (``checks/power.tcl``), links
+the top, and reads the top's functional constraints with the clocks
+propagated, so the trees' slews and wire loads count. The parasitics are the
+flow's own extraction, ``6_final.spef`` of each level, written by
+``extract_parasitics`` with the platform's ``rcx_patterns.rules``, which holds a
+single RC corner. The slice's SPEF is read once for each of the eight slices
+with ``read_spef -path``. Power is taken at the typical corner only (the kit's
+TT libraries of the three flavours, 0.7 V, 25 C). Standard-cell power is the
+total less the 40 SRAM macros.
+
+On the part of a tree that no gate stops, OpenSTA takes the clock's own rate of
+two edges a period. Below a clock gate it takes the simulated toggles, which we
+checked in the idle run's clock pin list: the root gate of every slice and all
+gates of the slices show no edge on their outputs.
+
+The check fails when:
+
+- an input is missing or a SPEF names another design, before anything loads
+- a driver with a load has no parasitics (drivers without a load have no wire:
+  unread input bits, spare gates and unused SRAM outputs)
+- the activity reaches fewer than 95% of the pins
+- a report has no power table with its ``Total`` and ``Macro`` rows
+- idle power is above 15% of the workload's
+
+``make check-idle-power-cases`` runs the bad inputs, and each must fail on the
+fault named in its first line:
+
+- ``idle_power_over``, a pair of reports at 20%
+- ``idle_power_unwired``, a pair at 4% in which two loaded drivers lack
+  parasitics
+- ``idle_power_unannotated``, a pair at 4% whose idle activity reaches 90% of
+  the pins
+- the SPEF of another design for both levels, which must be refused before
+  anything loads
+
+Results
+~~~~~~~
+
+The figures below come from ``make check-idle-power`` on the routed A0
+netlists and SPEF of commit 97c9d92, given through ``POWER_TOP_NETLIST``,
+``POWER_SLICE_NETLIST``, ``POWER_TOP_SPEF`` and ``POWER_SLICE_SPEF``. The check
+has not been run on a later route. Both runs annotated all 989,900 pins, and
+every driver with a load had parasitics (5,289 drivers without a load had
+none).
 
 .. list-table::
    :header-rows: 1
@@ -146,23 +201,169 @@ pins. The case ``idle_power_over`` is a pair of reports at 20%.
      - standard cells
      - SRAM macros
    * - idle
-     - 1.504
-     - 0.219
-     - 0.060
-     - 1.783
+     - 1.836
+     - 0.109
+     - 3.214
+     - 5.156
      - 5.156
    * - workload
-     - 19.024
-     - 9.555
-     - 2.330
-     - 30.905
-     - 24.128
+     - 28.087
+     - 25.256
+     - 16.054
+     - 69.373
+     - 119.541
 
-Both runs annotated all 895,384 pins.
+The ratio is 7.4% against 15%. On the placed netlists, without trees or wires,
+it was 5.8% (1.78 mW against 30.9 mW). The trees and wires add 3.4 mW in idle
+and 38.5 mW under load, which makes the idle figure 2.9 times and the load 2.2
+times what the placed netlists gave, so the ratio rises. The SRAMs' figure
+rests on their typical-only views and is an estimate, and it does not enter
+the ratio.
 
-We first built these runs in Verilator with a SAIF trace. At the size of the
-whole block its build had not finished after 40 minutes, while the simulator
-runs the workload in under three minutes, so the simulator's VCD is used.
+The simulator took under a minute for the idle run and about three minutes for
+the workload run, on four threads. The OpenSTA session took 16 minutes and
+6.1 GB, of which the two VCD files and their power reports took about 12
+minutes.
+
+Where the idle power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``checks/idle_power.py`` also writes ``breakdown.txt`` beside the reports. It
+sorts every cell by level and kind, and shares each clock buffer's idle power
+over the flops, clock gates and SRAMs below it, so that each group of
+registers carries the tree that serves it. Of the 5.16 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - cells
+     - idle (uW)
+   * - top, clock tree running in idle
+     - 194 buffers
+     - 2,069
+   * - top, flops on running clocks, spares aside
+     - 1,016
+     - 1,256
+   * - slices, clock tree running in idle, ahead of the root gates (8 slices)
+     - 152 buffers
+     - 888
+   * - slices, flops on the free-running clock (8 slices)
+     - 224
+     - 292
+   * - top, spare flops on ungated leaves
+     - 202
+     - 260
+   * - leakage of the stopped trees, top and slices
+     - 5,584 buffers
+     - 198
+   * - everything else (logic, hold buffers, closed gates, stopped flops)
+     - 
+     - 195
+
+The register groups that cost most, with the tree above them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - registers
+     - flops
+     - own clock pins (uW)
+     - share of the tree (uW)
+   * - top
+     - spare flops (``spare_g*_sdfhx*``)
+     - 202
+     - 260
+     - 525
+   * - top
+     - ``u_regs_core`` event counters, on the running clock
+     - 192
+     - 246
+     - 169
+   * - top
+     - ``u_vtx_input`` main entry, its gate open while idle
+     - 196
+     - 252
+     - 162
+   * - top
+     - merge queue read and write selects, on the running clock
+     - 192
+     - 247
+     - 282
+   * - top
+     - ``u_idx_input`` main entry, its gate open while idle
+     - 102
+     - 131
+     - 97
+   * - top
+     - clock pins of the 96 merge entry gates, closed
+     - 96
+     - 35
+     - 161
+   * - slices
+     - input registers, credits and handshakes on the free-running clock
+       (``vin_*``, ``vtx_next_beat``, ``u_record.credits`` and others)
+     - 224
+     - 292
+     - 772
+   * - slices
+     - the vertex, index and configuration gates (``u_vtx_gate``,
+       ``u_idx_gate``, ``u_cfg_gate``), closed
+     - 24
+     - 9
+     - 303
+
+The root gates of the idle slices are closed, so the slices' trees below them
+cost only their leakage. The largest single term is the top's spare flops,
+which the plan puts on ungated leaves. The two input gates of the top
+(``u_vtx_input.u_main_gate`` and ``u_idx_input.u_main_gate``) are the only gates
+open in the idle run. Hold buffers draw 7 uW in idle.
+
+SLVT share after layout
+-----------------------
+
+``scripts/vt_share.py`` counts the standard cells of a netlist by threshold
+flavour and fails above 35% SLVT. ``make synth-slice`` and ``make synth-top``
+run it on each level's synthesized netlist. Placement repair, the clock trees and hold fixing add cells after that, and the
+top's clock tree is built of SLVT buffers, so ``make check-vt-routed`` counts
+again on the final netlists: the slice, the top's own cells, and the block as
+the top with its eight slices (each slice counted eight times).
+
+Fill, tap and decap cells are left out, because they carry no logic. The
+slice alone has 192,039 of them against 22,939 logic cells, so counting them
+would halve the slice's share and hide a growth in the logic. The script prints
+the share with them as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - logic cells
+     - SLVT
+     - share
+     - share with fill and tap cells
+   * - slice
+     - 22,939
+     - 1,085
+     - 4.73%
+     - 2.47%
+   * - top, own cells
+     - 58,438
+     - 4,007
+     - 6.86%
+     - 6.86%
+   * - block, top and 8 slices
+     - 241,950
+     - 12,687
+     - 5.24%
+     - 4.29%
+
+These come from the routed A0 netlists of commit 97c9d92. After synthesis the
+shares were 4.8% for the slice and 1.4% for the top. ``make vt-share-check``
+runs two bad inputs: a netlist that is 40% SLVT, and a block whose three slices
+take it to 35.3% only when each copy is counted and the slices' fill and tap
+cells are left out.
 
 Flat timing
 -----------
