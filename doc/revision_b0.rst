@@ -17,10 +17,10 @@ reset, and the sketches below read every new register through ``QN``.
 Gather arbitration
 ------------------
 
-Each bank ``b`` of ``gcu_gather`` gets a two-flop wait count in thermometer
-code (00, 01, 11). Both flops are on ``clk_root``, the slice clock below the
-root gate with no group gate, which is where the gather's own registers are and
-where the slice's spare flops hang.
+``gcu_gather`` gets one flop for each bank and one for the whole gather. They
+are on ``clk_root``, the slice clock below the root gate with no group gate,
+which is where the gather's own registers are and where the slice's spare
+flops hang.
 
 .. list-table::
    :header-rows: 1
@@ -31,53 +31,58 @@ where the slice's spare flops hang.
    * - ``u_gather.waited_once[b]``
      - ``write_lost[b]``
      - none
-   * - ``u_gather.waited_twice[b]``
-     - ``write_lost[b] & waited_once[b]``
+   * - ``u_gather.write_forced``
+     - ``|(waited_once & write_lost)``
      - none
 
-with these terms:
+with these terms, where A0's own are unchanged:
 
 .. code-block:: text
 
-   contest[b]      = request[b] & !waited_twice[b]
-   write_select[b] = head_valid[b] & !contest[b]          (bank_write, head address select)
-   write_lost[b]   = head_valid[b] & contest[b]
-   write_wait      = |write_lost                           (sts_write_wait, WRITE_WAITS)
-   blocked[k]      = |(c_bank[k] & waited_twice)           (vertex k, one-hot bank)
-   grant[k]        = claim[k] & !blocked[k]                (claim is A0's grant)
-   done            = c_valid & c_ready & ((live & ~grant) == 0)
+   write_select[b] = head_valid[b] & !request[b]         (A0: bank_write, head address select)
+   write_lost[b]   = head_valid[b] & !write_select[b]    (the head did not get its bank)
+   ready_now       = c_ready & !write_forced
+   live            = c_mask & {3{ready_now}}             (A0 used c_ready)
+   done            = c_valid & ready_now & (!live[1] | grant[1]) & (!live[2] | grant[2])
+   write_wait      = |(head_valid & request)             (A0: sts_write_wait, WRITE_WAITS)
 
-``bank_enable`` keeps A0's ``request | head_valid``. ``waited_twice[b]`` is 1
-only after two lost cycles, so the head is still valid and the write goes. The
-only exception is the cycle after the first reset edge, where the queue has
-just been emptied, and ``write_select`` then stays low because it includes
-``head_valid``.
+In A0's arbitration a head loses its bank only when a gather asks for it, so
+``write_lost[b]`` is ``head_valid[b] & request[b]``. While ``write_forced`` is
+1, ``live`` is 0, so the triangle asks for no bank (``request`` is 0), gets no
+grant and is not done, and ``write_select`` gives every valid head its bank.
+The ready flag's recheck (``c_valid & !c_ready & held``) and its next state
+read the register ``c_ready``, not ``ready_now``, and the mask keeps its value
+because ``grant`` is 0. The triangle therefore goes on in the next cycle where
+it stood. A forced cycle has no lost cycle, so ``write_forced`` is 1 for one
+cycle at a time and at most once in three.
 
-The counts need no reset. The first reset edge empties the write queues, so
-``write_lost`` is 0 from then on and both flops are 0 from the second edge. The
-slice's reset lasts at least 8 cycles (the minimum of ``rst_n``) and the root
-gate is forced open during it.
+The two registers need no reset. The first reset edge empties the write
+queues, so ``write_lost`` is 0 from then on and both registers are 0 from the
+second edge. The slice's reset lasts at least 8 cycles (the minimum of
+``rst_n``) and the root gate is forced open during it.
 
-The new terms stay off the loop's own path where they can. ``blocked`` comes
-from registers alone (the wait counts and ``c_bank``), so it is ready early and
-masks the grant last. The write side takes ``waited_twice`` into the request
-that selects the write. The loop therefore gains two gate levels after the
-grant (to the mask update, ``done`` and the bank address select) and one after
-the request (to ``bank_write`` and the head address select).
+The new logic stays off the loop's own path. ``write_lost`` feeds only the new
+flops, and ``ready_now`` is the ready flag combined with a register, so it
+takes the place of the inverter that buffers the flag in A0 and adds no gate
+level to the loop.
 
 Gates for the gather
 ~~~~~~~~~~~~~~~~~~~~
 
-The dense spare group in the gather channel holds four sets: 8 ``SDFHx1``, 8
-each of ``NAND2x1``, ``NOR2x1`` and ``INVx1``, and 4 each of ``AOI22x1``,
-``OAI22x1``, ``AOI21x1``, ``OAI21x1``, ``XOR2x1`` and ``BUFx2``. The sketch
-uses 8 flops and 34 gates. ``tw[b]`` is ``waited_twice[b]`` and ``QN`` the
-inverted output of a new flop. Signals named after A0's RTL (``request``,
-``head_valid``, ``c_bank``, ``grant``, ``live``, ``done``) stand for the nets
-that carry them in the A0 netlist, in the polarity given. In A0 ``grant[0]`` is
-``live[0]`` itself, so the new ``grant[0]`` goes only to the loads that select
-the bank address, update the mask and mark vertex 0 served, while the request
-and ``done`` keep ``live[0]``.
+``flow/gcu_slice/eco.tcl`` builds the change on the routed A0 slice from two
+spare groups: the dense group in the gather channel and the group nearest the
+inverter that buffers the ready flag. The dense group holds four sets: 8
+``SDFHx1``, 8 each of ``NAND2x1``, ``NOR2x1`` and ``INVx1``, and 4 each of
+``AOI22x1``, ``OAI22x1``, ``AOI21x1``, ``OAI21x1``, ``XOR2x1`` and
+``BUFx2``. The script finds the A0 nets through register names and macro
+pins, which synthesis keeps:
+
+- ``queue_empty[b]``, the ``AND4`` that reads the inverted outputs of the
+  four bits of ``u_vertex_write.occupancy`` of bank ``b``, so that
+  ``head_valid[b]`` is its inverse
+- the net on ``we_in`` of bank ``b``'s macro, which is ``write_select[b]``
+- ``QN`` of ``u_gather.c_ready``, and the inverter that is its one load apart
+  from scan inputs, whose output carries the flag to the gather
 
 .. list-table::
    :header-rows: 1
@@ -86,58 +91,75 @@ and ``done`` keep ``live[0]``.
      - function
      - cell
      - count
-   * - ``tw[b]``
-     - ``INV(QN of waited_twice[b])``
-     - ``INVx1``
-     - 4
-   * - ``contest[b]``
-     - ``NOR2(!request[b], tw[b])``, takes the place of ``request[b]`` at the
-       write select and the write-wait logic
-     - ``NOR2x1``
-     - 4
-   * - ``write_lost_n[b]``
-     - ``NAND2(head_valid[b], contest[b])``
-     - ``NAND2x1``
-     - 4
    * - ``write_lost[b]``
-     - ``INV(write_lost_n[b])``, D of ``waited_once[b]``
+     - ``AOI21`` with A1 and A2 on ``queue_empty[b]`` and B on ``we_in`` of
+       bank ``b``, that is ``!queue_empty[b] & !write_select[b]``
+     - ``AOI21x1``
+     - 4
+   * - ``QN`` of ``waited_once[b]``
+     - spare flop with D on ``write_lost[b]``
+     - ``SDFHx1``
+     - 4
+   * - ``waited_once[b]``
+     - ``INV`` of that ``QN``
      - ``INVx1``
      - 4
-   * - D of ``waited_twice[b]``
-     - ``NOR2(write_lost_n[b], QN of waited_once[b])``
-     - ``NOR2x1``
+   * - ``lost_twice_n[b]``
+     - ``NAND2(waited_once[b], write_lost[b])``
+     - ``NAND2x1``
      - 4
-   * - ``blocked01[k]``
-     - ``OAI22(!c_bank[k][0], QN of waited_twice[0], !c_bank[k][1], QN of waited_twice[1])``
-     - ``OAI22x1``
-     - 3
-   * - ``blocked23_n[k]``
-     - ``AOI22(c_bank[k][2], tw[2], c_bank[k][3], tw[3])``
-     - ``AOI22x1``
-     - 3
-   * - ``half_grant_n[k]``
-     - ``NAND2(grant[k], blocked23_n[k])``
+   * - ``lost_twice_01``, ``lost_twice_23``
+     - ``NAND2`` of ``lost_twice_n`` of banks 0 and 1, and of banks 2 and 3
      - ``NAND2x1``
-     - 3
-   * - new ``grant[k]``
-     - ``AOI21`` with A1 and A2 joined to ``half_grant_n[k]`` and B on
-       ``blocked01[k]`` (a NOR2), replaces ``grant[k]`` at all its loads
-     - ``AOI21x1``
-     - 3
-   * - ``done_n``
-     - ``OAI21(!live[0], new grant[0], done)``
-     - ``OAI21x1``
-     - 1
-   * - new ``done``
-     - ``NAND2`` with joined inputs (an inverter), replaces ``done``
-     - ``NAND2x1``
+     - 2
+   * - ``write_forced_next_n``
+     - ``NOR2(lost_twice_01, lost_twice_23)``, the inverse of the next state
+     - ``NOR2x1``
      - 1
 
-That leaves 14 gates of the group (one each of ``AOI22x1``, ``OAI22x1`` and
-``AOI21x1``, three ``OAI21x1``, the ``XOR2x1`` and ``BUFx2``) for polarity the
-A0 netlist does not offer and for repeaters. An ``AOI21`` or ``OAI21`` with one
-input tied low is a NAND2, and any two-input gate with joined inputs an
-inverter.
+These 4 flops and 15 gates come from the dense group. The rest comes from the
+group nearest the ready flag's inverter:
+
+.. list-table::
+   :header-rows: 1
+
+   * - new net
+     - function
+     - cell
+     - count
+   * - ``write_forced``
+     - spare flop with D on ``write_forced_next_n``, so that its ``QN`` is
+       ``write_forced``, and a second flop on the same D as a copy
+     - ``SDFHx1``
+     - 2
+   * - ``ready_now``
+     - ``NOR2(QN of c_ready, write_forced)``, which takes every load of the
+       inverter's output but four kinds: the recheck gate (the one cell that
+       also reads ``QN`` of ``held`` and of ``c_valid``), the gate of
+       ``c_ready``'s next state, scan inputs, and the inverters that buffer the
+       flag for the bank requests
+     - ``NOR2x1``
+     - 1
+   * - ``ready_now`` for the requests
+     - ``NOR2(QN of c_ready, copy of write_forced)``, which drives those
+       inverters alone
+     - ``NOR2x1``
+     - 1
+
+The request inverters lie on the path from the flag through the write enables
+to ``vtx_ready``, which had only 19 ps of setup slack in A0, so they get a NOR2
+and a flop of their own rather than a further stage. Their outputs now carry
+``!ready_now``. The next-state gate of ``c_ready``, and any scan input, that
+read those outputs are moved to ``QN`` of ``c_ready``, which carries the same
+value as the flag's inverse did, so the next state and scan shift keep the
+register's own value.
+
+In all the change takes 6 flops and 17 gates. In the run of
+``make eco-slice-b0`` on the A0 slice (``build/b0/gcu_slice/5_eco.log``) the
+dense group was ``spare_g00`` and the group near the inverter ``spare_g22``,
+1.8 um from it. Five loads moved to ``ready_now``, one request inverter to its
+own NOR2, and one pin of the next-state gate to ``QN`` of ``c_ready``, with 36
+nets changed.
 
 Clamped status
 --------------
@@ -179,57 +201,150 @@ reset (a response held by ``axi_bready``) makes no second clear.
 Gates for the status bit
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The group beside the registers holds two sets: 4 ``SDFHx1`` and 24 gates. The
-sketch uses 2 flops and 20 gates. The decode of word 0x003 is written out in
-full, and it shrinks where the A0 netlist already has a decode of
-``write_word_q`` to tap.
+The group beside the registers (``spare_g00``) holds two sets: 4 ``SDFHx1``
+and 24 gates. The top's ECO script builds the bit from 2 flops and 11 gates of
+that group and takes nothing from other groups. It finds its inputs through
+register names, and it reuses three decodes of ``write_word_q`` that A0 already
+has, so the word compare costs one gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - spare flop
+   * - ``u_regs_core.clamped_seen``
+     - ``spare_g00_sdfhx1_0_0``
+   * - ``u_regs_core.status_clear_seen``
+     - ``spare_g00_sdfhx1_0_1``
+
+Both flops keep their ``core_clk`` leaf, scan enable, scan input and ``QN``
+net, so the scan chain passes through ``status_clear_seen`` and then
+``clamped_seen`` as in A0. ``QN`` stands for a flop's inverted output and
+``word`` for ``write_word_q``.
 
 .. list-table::
    :header-rows: 1
 
    * - new net
      - function
-     - cells
-     - count
-   * - ``status_clear_request``
-     - AND of ``bvalid_q``, ``write_word_q[1:0]``, ``write_strobe_q[0]``,
-       ``write_data_q[3]`` and the inverted ``write_word_q[9:2]`` (13 inputs):
-       four NAND2 on pairs of inverted word bits, two NOR2, then NAND2 on
-       ``word[1:0]``, on strobe and data and on the two zero terms, a NOR2, a
-       NAND2 with ``bvalid_q`` and a last NOR2
-     - ``NAND2x1``, ``NOR2x1``, ``AOI21x1`` and ``OAI21x1`` with one input
-       tied low as NAND2
-     - 12
-   * - ``clear_pulse_n``
-     - ``NAND2(status_clear_request, QN of status_clear_seen)``
-     - ``AOI22x1`` with one pair tied low
-     - 1
-   * - ``seen``
-     - ``INV(QN of clamped_seen)``
-     - ``INVx1``
-     - 1
-   * - ``keep_n``
-     - ``NAND2(seen, clear_pulse_n)``
-     - ``OAI22x1`` with one input of each pair tied low
-     - 1
-   * - ``set_n``
-     - ``NOR2(sent_clamped[0], NAND2(!sent_clamped[1], !sent_clamped[2]))``
-     - ``OAI22x1`` as NAND2, and a ``NOR2x1`` from another group
-     - 2
-   * - D of ``clamped_seen``
-     - ``AOI22(set_n, keep_n, !top_rst_n_q, !top_rst_n_q)``
-     - ``AOI22x1``
-     - 1
-   * - read bit 3
-     - ``NAND2(!read_value[3], NAND2(STATUS read select, seen))`` into the D
-       of ``rdata_q[3]``, with the select that A0 uses for bits 2:0
-     - two ``NAND2x1`` from another group
-     - 2
+     - cell
+   * - ``b0_response_strobe_n``
+     - ``NAND2(bvalid_q, write_strobe_q[0])``
+     - ``NAND2x1``
+   * - ``b0_write_one``
+     - ``NOR2(QN of write_data_q[3], b0_response_strobe_n)``
+     - ``NOR2x1``
+   * - ``b0_write_one_middle_n``
+     - ``NAND2(word[3:2] == 0, b0_write_one)``
+     - ``NAND2x1``
+   * - ``b0_word_low_upper_n``
+     - ``NAND2(word[1:0] == 3 & word[9:8] == 0, word[7:4] == 0)``
+     - ``NAND2x1``
+   * - ``b0_status_clear_request``
+     - ``NOR2(b0_word_low_upper_n, b0_write_one_middle_n)``, D of
+       ``status_clear_seen``
+     - ``NOR2x1``
+   * - ``b0_clamped_keep``
+     - ``AOI21(status_clear_request, QN of status_clear_seen, QN of
+       clamped_seen)``, which is ``clamped_seen & !status_clear_pulse``
+     - ``AOI21x1``
+   * - ``b0_sent_clamped_01``
+     - ``NAND2(!sent_clamped[0], !sent_clamped[1])``
+     - ``NAND2x1``
+   * - ``b0_clamped_idle_01_n``
+     - ``NOR2(b0_sent_clamped_01, b0_clamped_keep)``
+     - ``NOR2x1``
+   * - ``b0_clamped_seen_next``
+     - ``AOI21(b0_clamped_idle_01_n, !sent_clamped[2], !top_rst_n_q)``, D of
+       ``clamped_seen``
+     - ``AOI21x1``
+   * - ``b0_clamped_read``
+     - ``NOR2(!STATUS read select, QN of clamped_seen)``
+     - ``NOR2x1``
+   * - ``b0_read_value_3``
+     - ``XOR2(A0 read value bit 3, b0_clamped_read)``, D of ``rdata_q[3]``
+     - ``XOR2x1``
 
-The group covers 17 of the 20 gates. The other three come from the one-set
-group nearest to the registers, within 25 um, unless the decode can tap an
-existing decode of ``write_word_q`` in the A0 netlist and so frees gates of
-the group.
+The A0 nets that the gates read are found as follows:
+
+- ``word[9:8] == 0`` is the AND2 of the ``QN`` outputs of bits 9 and 8, and
+  its AND3 with bits 1 and 0 (the inverters on their ``QN``) gives
+  ``word[1:0] == 3``. ``word[7:4] == 0`` is the AND4 of the ``QN`` outputs of
+  bits 7 to 4, and ``word[3:2] == 0`` the NOR2 of bits 3 and 2, again taken
+  from the inverters on their ``QN``.
+- ``bvalid_q`` and ``write_strobe_q[0]`` come from the one inverter on each
+  register's ``QN``.
+- The STATUS read select is the input that meets ``reset_done`` (``status_q[1]``
+  through its inverter) at the gate that drives ``rdata_q[1]``, and its
+  inverter gives the low-active select.
+- ``sent_clamped`` and ``top_rst_n_q`` are tapped at the buffered copy with a
+  pin nearest the group, which is where the counts reach the clamped counter
+  and where the reset tree starts (an ``INVx6``). A load on the reset
+  register's own output delayed the whole reset tree by 18 ps.
+
+Bit 3 of the A0 read value is 0 whenever the STATUS select is high, because
+STATUS reads back only three bits in A0, so the XOR2 adds the new term as an
+OR would. A SAT check on the routed A0 netlist, with every register free,
+confirmed it. The B0 equivalence proof, which has not been run, covers it as
+well.
+
+The only A0 pin that moves is the D input of ``u_regs.rdata_q[3]``. Every other
+change adds a load to an A0 net or takes a spare input off its tie net. That
+leaves 2 ``SDFHx1``, 4 ``INVx1``, 2 each of ``AOI22x1``, ``OAI22x1``,
+``OAI21x1`` and ``BUFx2``, and 1 ``XOR2x1`` in the group.
+
+ECO of the top
+~~~~~~~~~~~~~~
+
+The script changes 26 nets (11 new) and routes them again on M2 to M7 with
+no router violation and no antenna violation. No signal wire lies on M1. A
+comparison of the DEF files shows the same components and pins as A0, no other
+net changed, and every M1 landing of a via on the changed nets inside the M1
+shape of its pin, in A0 and in B0. The layer XOR of the GDS has not been run.
+
+Timing below is from the final stage (extraction, one session with both
+corners) run on the ECO's output and, for A0, on the same A0 database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - A0
+     - B0
+   * - worst setup slack, slow corner
+     - 37.2
+     - 37.2
+   * - worst hold slack, fast corner
+     - 13.9
+     - 13.9
+   * - setup slack at D of ``clamped_seen``, slow
+     - none
+     - 420.8
+   * - setup slack at D of ``status_clear_seen``, slow
+     - none
+     - 480.0
+   * - setup slack at D of ``rdata_q[3]``, slow
+     - 411.3
+     - 365.6
+   * - hold slack at D of ``clamped_seen``, fast
+     - none
+     - 50.2
+   * - hold slack at D of ``status_clear_seen``, fast
+     - none
+     - 37.3
+   * - hold slack at D of ``rdata_q[3]``, fast
+     - 57.7
+     - 37.6
+   * - setup slack of the clamped counter (``count_q[31]``), slow
+     - 72.8
+     - 65.8
+
+The counter loses 7 ps because its tapped copy of ``sent_clamped[0]``
+carries the new branch. The ECO script's own report uses global route
+estimates, which put hold at ``status_clear_seen`` 13 ps short where the
+extracted wires leave 37 ps, hold at ``rdata_q[3]`` 54 ps better than
+extracted, and the counter 4.8 ps short of setup. These are the flow's
+figures. Sign-off timing of B0 has not been run.
 
 What was run
 ------------

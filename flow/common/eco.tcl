@@ -355,3 +355,74 @@ proc scan_inputs_on {inst net} {
   set iterm [$inst findITerm SI]
   expr {$iterm ne "NULL" && [$iterm getNet] eq $net}
 }
+
+proc register_cell {block register} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {$name eq $register || [string first "$register\$" $name] == 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "eco: [llength $found] registers named $register"
+  }
+  lindex $found 0
+}
+
+# The output of the one inverter that reads a net.
+proc inverter_output {net} {
+  set inverters [loads_of $net INV*]
+  if {[llength $inverters] != 1} {
+    error "eco: [$net getName] feeds [llength $inverters] inverters, one expected"
+  }
+  [output_of [lindex $inverters 0]] getNet
+}
+
+proc group_centre {group} {
+  set cells [concat {*}[dict values [lindex $group 1]]]
+  if {![llength $cells]} {
+    error "eco: spare group [lindex $group 0] has no free cell"
+  }
+  set xs [lmap cell $cells { expr {([[$cell getBBox] xMin] + [[$cell getBBox] xMax]) / 2} }]
+  set ys [lmap cell $cells { expr {([[$cell getBBox] yMin] + [[$cell getBBox] yMax]) / 2} }]
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# The net that carries the same value as the given one, through buffers and
+# pairs of inverters, with a pin nearest to the point. A long net from a
+# register often has a buffered copy beside its far loads, which is the
+# cheaper place to tap.
+proc nearest_copy {net x y} {
+  set best ""
+  set queue [list $net 0]
+  set visited {}
+  while {[llength $queue]} {
+    set queue [lassign $queue current inverted]
+    if {[lsearch -exact $visited $current] >= 0} {
+      continue
+    }
+    lappend visited $current
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {!$inverted} {
+        set box [$inst getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+          set best [list $current $distance]
+        }
+      }
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV)} $master] || [[output_of $inst] getNet] eq "NULL"} {
+        continue
+      }
+      lappend queue [[output_of $inst] getNet] [expr {[string match INV* $master] ? !$inverted : $inverted}]
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "eco: %s taken for %s, a pin %.1f um from the group" [[lindex $best 0] getName] [$net getName] [expr {[lindex $best 1] / double($dbu)}]]
+  lindex $best 0
+}
