@@ -10,15 +10,15 @@
 +  // flag's recheck and hold keep the register's value, so the triangle goes on where it stood.
 +  logic [3:0] write_lost;
 +  logic [3:0] waited_once;     // the queued write lost its bank in the last cycle
-+  logic       write_forced;    // a queued write lost its bank in each of the last two cycles
++  logic       write_free;      // no queued write lost its bank in each of the last two cycles
 +  logic       ready_now;
 +
 +  always_ff @(posedge clk) begin
-+    waited_once  <= write_lost;
-+    write_forced <= |(waited_once & write_lost);
++    waited_once <= write_lost;
++    write_free  <= !(|(waited_once & write_lost));
 +  end
 +
-+  assign ready_now = c_ready & !write_forced;
++  assign ready_now = c_ready & write_free;
 +
    // GATHER LOOP
    // Fixed priority inside the triangle: vertex 0 always has its bank.
