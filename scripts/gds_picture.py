@@ -10,16 +10,18 @@ def main():
     parser.add_argument("--layer-properties", required=True, help="the platform's KLayout layer file (.lyp)")
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--layers", default="", help="layer/datatype pairs to show, such as 30/0,40/0; default all")
+    parser.add_argument("--levels", type=int, default=1, help="cell levels drawn below the top cell")
+    parser.add_argument("--stipple", action="store_true", help="draw the layers' fill patterns")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
     view = lay.LayoutView()
     view.load_layout(args.gds)
     view.load_layer_props(args.layer_properties)
-    # Only the top cell's wires and pins are drawn, without fill, and cells show as outlines.
-    view.set_config("no-stipple", "true")
+    # By default only the top cell's wires and pins are drawn, without fill, and cells show as outlines.
+    view.set_config("no-stipple", "false" if args.stipple else "true")
     view.min_hier_levels = 0
-    view.max_hier_levels = 1
+    view.max_hier_levels = args.levels
     view.set_config("grid-visible", "false")
     shown = {tuple(int(part) for part in pair.split("/")) for pair in args.layers.split(",") if pair}
     if shown:

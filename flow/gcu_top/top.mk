@@ -23,7 +23,7 @@ route-top: $(TOP)/5_3_fill.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 signoff-top: $(TOP)/signoff.log
-pictures-top: runs/gcu_top_place.png runs/gcu_top_place_layout.png
+pictures-top: runs/gcu_top_place.png runs/gcu_top_place_layout.png runs/gcu_top_route.png
 
 SIGNOFF_BUILD += gds-top
 
@@ -92,3 +92,8 @@ runs/gcu_top_place_layout.png: $(TOP)/3_place.def flow/gcu_top/picture.py $(CELL
 runs/gcu_top_place.png: $(TOP)/3_place.def flow/gcu_top/picture.tcl $(SLICE_VIEWS_DIR)/gcu_slice.lef
 	env QT_QPA_PLATFORM=offscreen SLICE_LEF=$(SLICE_VIEWS_DIR)/gcu_slice.lef DEF_FILE=$< PNG_FILE=$@ \
 	  $(OPENROAD) -no_init -threads 4 -exit flow/gcu_top/picture.tcl
+
+# The routed top, from its merged GDS: M1 to M7 of the top and of the slices inside it.
+runs/gcu_top_route.png: $(TOP)/6_final.gds scripts/gds_picture.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --layer-properties $(word 3,$^) \
+	  --layers 19/0,20/0,30/0,40/0,50/0,60/0,70/0 --levels 3 --stipple --width 1200 -o $@
