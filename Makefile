@@ -99,7 +99,10 @@ build/gcu_top/early.log: $(TOP_EARLY_INPUT) constraints/gcu_top.func.sdc constra
 # SIGN-OFF
 # Every level is rebuilt to its GDS, the slice is judged first and the top then reads its verdict.
 # The project's own checks follow, since flat timing reads both runs' netlists and parasitics.
+# SIGNOFF_ARGS passes options to every sign-off run, such as --record after a change of layout.
+SIGNOFF_ARGS ?=
+
 signoff: $(SIGNOFF_BUILD)
-	signoff run signoff/gcu_slice.toml
-	signoff run signoff/gcu_top.toml
-	$(MAKE) checks check-floorplan-slice check-floorplan-top
+	signoff run signoff/gcu_slice.toml $(SIGNOFF_ARGS)
+	signoff run signoff/gcu_top.toml $(SIGNOFF_ARGS)
+	$(MAKE) checks check-floorplan-slice check-floorplan-top check-spares-routed check-vt-routed

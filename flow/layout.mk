@@ -93,6 +93,15 @@ check-floorplan-slice: $(SLICE)/3_place.def $(SLICE)/3_place.settings
 check-floorplan-top: build/gcu_top/3_place.def build/gcu_top/3_place.settings $(SLICE)/gcu_slice.lef
 	$(PYTHON) checks/floorplan_check.py gcu_top $(wordlist 1,2,$^) $(CELL_LEFS) $(SLICE)/gcu_slice.lef
 
+# The spare targets on the routed layouts, against their whole cell area.
+.PHONY: check-spares-routed
+check-spares-routed: $(SLICE)/6_final.def $(SLICE)/6_final.settings build/gcu_top/6_final.def build/gcu_top/6_final.settings \
+    $(SLICE)/gcu_slice.lef
+	$(PYTHON) checks/floorplan_check.py --spares-only gcu_slice $(SLICE)/6_final.def $(SLICE)/6_final.settings \
+	  $(CELL_LEFS) $(SRAM_LEFS)
+	$(PYTHON) checks/floorplan_check.py --spares-only gcu_top build/gcu_top/6_final.def build/gcu_top/6_final.settings \
+	  $(CELL_LEFS) $(SLICE)/gcu_slice.lef
+
 # Each case edits the placed slice's DEF or its settings, as the case's
 # name ends in .def.sed or .settings.sed, and must fail the check on the
 # rule named in its first line.
