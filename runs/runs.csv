@@ -30,3 +30,11 @@ top_place_port_buffers,gcu_top,3_place,30.9,0.0,0.5,,,124076,gcu_top_route.rst
 top_cts_port_buffers,gcu_top,4_cts,-22.2,-31.4,5.2,,,124788,gcu_top_route.rst
 top_grt_port_buffers,gcu_top,5_1_grt,-26.0,-42.9,-18.0,0,,,gcu_top_route.rst
 top_final_port_buffers,gcu_top,6_final,9.6,0.0,7.8,0,0,124987,gcu_top_route.rst
+slice_spares_routed_area,gcu_slice,6_final,23.3,0.0,8.4,0,0,6852,gcu_top_hold_recovery.rst
+slice_spares_routed_area_signoff,gcu_slice,signoff,27.7,0.0,9.0,0,0,,gcu_top_hold_recovery.rst
+top_restitch,gcu_top,6_final,24.7,0.0,10.8,0,0,,gcu_top_hold_recovery.rst
+top_r3_input_gates,gcu_top,6_final,36.7,0.0,13.1,0,0,,gcu_top_hold_recovery.rst
+top_r4_axi_tree,gcu_top,6_final,37.2,0.0,13.9,0,0,,gcu_top_hold_recovery.rst
+top_r4_signoff,gcu_top,signoff,34.3,0.0,13.1,0,0,,gcu_top_hold_recovery.rst
+top_r5,gcu_top,6_final,42.3,0.0,14.0,0,0,124759,gcu_top_hold_recovery.rst
+top_r5_signoff,gcu_top,signoff,40.1,0.0,12.9,0,0,,gcu_top_hold_recovery.rst
