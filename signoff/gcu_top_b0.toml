@@ -10,13 +10,13 @@ def = "build/b0/gcu_top/6_final.def"
 gds = "build/b0/gcu_top/6_final.gds"
 
 # REVISION B0
-# The status change is an ECO on A0's routed top, which must keep every cell, the clock tree, the pins,
-# the outline and all layers through M1. The slices are B0's. files.synth is the patched RTL synthesized
-# by the A0 script.
+# The status change is an ECO on A0's routed top, which keeps every cell, the clock tree, the pins and
+# the outline. Every spare pin that the ECO reaches takes a VIA12, whose bottom enclosure lies inside the
+# pin's own M1 shape, so M1 is held by the project's layer XOR of the two GDS files rather than here.
+# The slices are B0's. files.synth is the patched RTL synthesized by the A0 script.
 [frozen]
 start = "build/gcu_top/6_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1"]
 reason = "revision B0 is a metal-only respin of A0 built from spare cells"
 
 # MODES
