@@ -39,7 +39,7 @@
       "build/b0/rtl/gcu_regs.sv",
       "build/b0/rtl/gcu_regs_core.sv",
       "build/b0/rtl/gcu_top.sv",
-      "tb/gcu_tb.sv"
+      "build/b0/tb/gcu_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -58,7 +58,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=axi"
+      "+test=axi",
+      "+test=revision_b0 +cases=tests/cases/b0"
     ]
   },
   "spec": "doc/plan.rst",

@@ -51,7 +51,7 @@
   "bench": {
     "top": "gcu_tb",
     "files": [
-      "tb/gcu_tb.sv"
+      "build/b0/tb/gcu_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -69,7 +69,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=axi"
+      "+test=axi",
+      "+test=revision_b0 +cases=tests/cases/b0"
     ]
   },
   "spec": "doc/plan.rst",

@@ -443,8 +443,10 @@ Requests that meet
    * - a gather and a vertex write on one bank in one cycle (revision A0)
      - the gather takes the bank; the write waits in the slice's write queue
    * - a gather and a vertex write on one bank in one cycle (revision B0)
-     - as in A0, unless the write has lost the bank in each of the two cycles
-       before; then the write takes it (see *Revision B0*)
+     - as in A0, unless a queued write of the slice has lost its bank in each
+       of the two cycles before; then the gather reads no bank in this cycle,
+       every queued write takes its bank, and the triangle goes on in the next
+       cycle (see *Revision B0*)
    * - a clamped record and a clearing write of ``STATUS.CLAMPED_SEEN`` in the
        same core cycle (revision B0)
      - the bit stays 1: the set wins
@@ -585,54 +587,57 @@ Revision B0
 -----------
 
 Revision B0 changes the gather's bank arbitration in every slice and adds
-``STATUS.CLAMPED_SEEN``. Records, their order, the counters and every other
-rule on this page are the same as in A0. The sustained rate stays 4.0 records a
-cycle.
+``STATUS.CLAMPED_SEEN``. Records and their contents, the order rules of
+*Order*, the counters and every other rule on this page are the same as in A0.
+The sustained rate stays 4.0 records a cycle.
 
 Write priority
 ~~~~~~~~~~~~~~
 
-Each bank of a slice has its own vertex write queue. A cycle in which the
-queue's head is valid and does not get its bank is a lost cycle for that head.
-A head that has lost the two cycles before takes its bank in the current cycle
-ahead of the gather. In every other cycle the gather keeps the bank, as in A0,
-and a bank the gather does not ask for goes to the write.
+Each bank of a slice has its own vertex write queue. A cycle in which the head
+of a bank's queue is valid and the gather asks for that bank is a lost cycle
+for that head, and the gather keeps the bank, as in A0.
 
-Each head has a wait count of 0, 1 or 2:
-
-- the count rises by one in each lost cycle, from 0 in the first lost cycle of
-  the head
-- it returns to 0 in any cycle that is not lost, that is, when the write is
-  granted (the only way the head changes) and when the queue is empty
-- it never passes 2, because a head at 2 is granted in that cycle
-- ``rst_n`` empties the queues, so every count is 0 from the second ``clk``
-  edge of the slice's reset on
-
-In a cycle where a write takes the bank ahead of the gather, the gather's
-vertex in that bank is not read. It stays pending in the triangle and asks
-again in the next cycle, and so does any vertex of the triangle at the same
-window address. The triangle's vertices in other banks are read as usual, and
-the triangle is done only once all of its vertices have been read.
+A cycle is forced when the head of some bank has lost each of the two cycles
+before it. In a forced cycle the gather asks for no bank, so the head that
+waited and every other valid head write to their banks. The triangle in the gather reads no vertex in
+that cycle and keeps every vertex it still needs. It goes on in the next cycle
+where it stood, and it is done only once all of its vertices have been read.
+Every other cycle follows A0's rule: the gather takes the banks it asks for and
+a queued write takes a bank the gather does not ask for.
 
 These bounds follow, for one slice:
 
-- a write loses at most two cycles at the head of its queue, so it is written
-  in the third cycle at the latest (in A0 it waits as long as the gather asks
-  for the bank)
-- a bank is taken from the gather at most once in any three consecutive
-  cycles, because the count restarts at 0 after the forced write
-- a triangle finishes within ``n + ceil(n / 2)`` cycles instead of ``n``,
-  where ``n`` (1 to 3) is the largest number of reads it needs in one bank,
-  so within two cycles when its vertices lie in three different banks and
+- a head loses at most two cycles, so a write is written at the latest in the
+  third cycle after it reached the head of its queue (in A0 it waits as long
+  as the gather asks for the bank)
+- no head loses a forced cycle, so at most one cycle in any three consecutive
+  cycles is forced
+- each forced cycle holds the gather for exactly one cycle, so the triangle in
+  the gather and every triangle behind it finish one cycle later. A forced
+  cycle can fall on a triangle that asks for none of the waiting banks, when
+  the write lost its two cycles to the triangle before
+- a triangle that needs ``n`` reads in its busiest bank (``n`` is 1 to 3) is
+  done within ``n + ceil(n / 2)`` cycles of its first cycle in the gather,
+  that is within two cycles when its vertices lie in three different banks and
   within five at most
+- records leave each slice in the order of its gather, as in A0, so only the
+  interleaving of records of different meshlets at the top can change
 
-``WRITE_WAITS`` and ``sts_write_wait`` keep their meaning: they count the lost
-cycles (a slice cycle in which some head lost its bank to a gather). A cycle in
-which a write takes its bank ahead of the gather is not a lost cycle.
+``WRITE_WAITS`` and ``sts_write_wait`` keep their meaning and count the lost
+cycles (slice cycles in which some head lost its bank to a gather). A forced
+cycle is not a lost cycle. A write that waits for a forced cycle while no other
+head loses therefore adds exactly two to ``WRITE_WAITS``.
 
-The latency bound of *Throughput and latency* holds in B0 only when, in
-addition, the slice's vertex write queues are empty while the beat's triangles
-are gathered, because a waiting write can delay a read by one cycle.
+``rst_n`` empties the write queues at the first ``clk`` edge of the slice's
+reset, so no cycle is lost from then on and none is forced after the second
+edge, well within the 8-cycle minimum of ``rst_n``.
+
+The latency bound of *Throughput and latency* holds in B0 when, in addition,
+no cycle is forced in the slice between the beat's acceptance and the record,
+which is certain when the slice's write queues are empty meanwhile. Otherwise
+each forced cycle adds one cycle to the record of the triangle it falls on and
+of every triangle behind it.
 
 Clamped status bit
 ~~~~~~~~~~~~~~~~~~

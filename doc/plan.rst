@@ -385,7 +385,10 @@ floorplan script sizes it from the netlist. At the first synthesis:
   rounded up to the 2.16 um macro grid as 77.76 um
 - core 159.84 x 77.76 um, die 164.16 x 82.08 um
 
-After placement the utilization is 51.6%.
+At RTL freeze the same script, on the frozen netlist, gave a core of 164.16 x
+79.92 um and a die of 168.48 x 84.24 um (14,193 um\ :sup:`2`, against the
+outline limit of 14,200 um\ :sup:`2` locked at freeze). The utilization is
+49.2% after placement and 51.7% routed.
 
 The pins are on the bottom edge, which faces the spine. Vertex, configuration
 and index pins lie under the west half, record and status pins under the east
@@ -415,10 +418,10 @@ Top
 The top holds two rows of four slices around a horizontal spine. The north row
 is placed R0 and the south row MX, so every slice's pin edge faces the spine.
 Slice column ``c`` (0 to 3, west to east) holds slice 2c north and slice 2c + 1
-south. Columns step by 174.096 um, the slice width plus a 10 um channel rounded
+south. Columns step by 178.416 um, the slice width plus a 10 um channel rounded
 down to a 0.432 um grid that fits both the sites and the M3 and M5 pitches, so
-the channels between slices are 9.94 um and those at the west and east edges
-9.94 and 9.97 um. The width is then 706.37 um. The slices stop one row (0.27 um) short of the north
+the channels between slices and at the west edge are 9.936 um and the one at
+the east edge 9.99 um. The width is then 723.654 um. The slices stop one row (0.27 um) short of the north
 and south edges. Streams enter at the west end of the spine, records leave at
 the east end, and AXI, clocks, resets and scan enter on the south edge through
 the middle channel. Routing goes to M7.
@@ -447,7 +450,8 @@ rows). The top's own cells (9,800 um\ :sup:`2` placed) would need only 28 um at
 (``flow/gcu_top/spine_estimate.py``) is rerun from the netlist and the slice's
 abstract before each floorplan.
 
-The die is 706.37 x (2 x 82.08 + 51.84 + 2 x 0.27) = 706.37 x 216.54 um.
+The die is 723.654 x (2 x 84.24 + 51.84 + 2 x 0.27) = 723.654 x 220.86 um
+(159,826 um\ :sup:`2`, against the locked limit of 160,000 um\ :sup:`2`).
 
 Power grid and IR drop
 ----------------------

@@ -31,8 +31,8 @@ flops hang.
    * - ``u_gather.waited_once[b]``
      - ``write_lost[b]``
      - none
-   * - ``u_gather.write_forced``
-     - ``|(waited_once & write_lost)``
+   * - ``u_gather.write_free``
+     - ``!(|(waited_once & write_lost))``
      - none
 
 with these terms, where A0's own are unchanged:
@@ -41,25 +41,28 @@ with these terms, where A0's own are unchanged:
 
    write_select[b] = head_valid[b] & !request[b]         (A0: bank_write, head address select)
    write_lost[b]   = head_valid[b] & !write_select[b]    (the head did not get its bank)
-   ready_now       = c_ready & !write_forced
+   ready_now       = c_ready & write_free
    live            = c_mask & {3{ready_now}}             (A0 used c_ready)
    done            = c_valid & ready_now & (!live[1] | grant[1]) & (!live[2] | grant[2])
    write_wait      = |(head_valid & request)             (A0: sts_write_wait, WRITE_WAITS)
 
 In A0's arbitration a head loses its bank only when a gather asks for it, so
-``write_lost[b]`` is ``head_valid[b] & request[b]``. While ``write_forced`` is
-1, ``live`` is 0, so the triangle asks for no bank (``request`` is 0), gets no
-grant and is not done, and ``write_select`` gives every valid head its bank.
-The ready flag's recheck (``c_valid & !c_ready & held``) and its next state
-read the register ``c_ready``, not ``ready_now``, and the mask keeps its value
-because ``grant`` is 0. The triangle therefore goes on in the next cycle where
-it stood. A forced cycle has no lost cycle, so ``write_forced`` is 1 for one
-cycle at a time and at most once in three.
+``write_lost[b]`` is ``head_valid[b] & request[b]``. A cycle in which
+``write_free`` is 0 is forced: ``live`` is 0, so the triangle asks for no bank
+(``request`` is 0), gets no grant and is not done, and ``write_select`` gives
+every valid head its bank. The ready flag's recheck
+(``c_valid & !c_ready & held``) and its next state read the register
+``c_ready``, not ``ready_now``, and the mask keeps its value because ``grant``
+is 0. The triangle therefore
+goes on in the next cycle where it stood. A forced cycle has no lost cycle, so
+``write_free`` is 0 for one cycle at a time and at most once in three. The
+register holds the inverse of the forced state because the spare flop has only
+``QN``: its ``QN`` is then the forced state that the gates below need.
 
-The two registers need no reset. The first reset edge empties the write
-queues, so ``write_lost`` is 0 from then on and both registers are 0 from the
-second edge. The slice's reset lasts at least 8 cycles (the minimum of
-``rst_n``) and the root gate is forced open during it.
+The two registers need no reset. The first reset edge empties the write queues,
+so ``write_lost`` is 0 from then on, and from the second edge ``waited_once``
+is 0 and ``write_free`` is 1. The slice's reset lasts at least 8 cycles (the
+minimum of ``rst_n``) and the root gate is forced open during it.
 
 The new logic stays off the loop's own path. ``write_lost`` feeds only the new
 flops, and ``ready_now`` is the ready flag combined with a register, so it
@@ -113,7 +116,8 @@ pins, which synthesis keeps:
      - ``NAND2x1``
      - 2
    * - ``write_forced_next_n``
-     - ``NOR2(lost_twice_01, lost_twice_23)``, the inverse of the next state
+     - ``NOR2(lost_twice_01, lost_twice_23)``, the next state of
+       ``write_free``
      - ``NOR2x1``
      - 1
 
@@ -127,13 +131,14 @@ group nearest the ready flag's inverter:
      - function
      - cell
      - count
-   * - ``write_forced``
-     - spare flop with D on ``write_forced_next_n``, so that its ``QN`` is
-       ``write_forced``, and a second flop on the same D as a copy
+   * - ``QN`` of ``write_free``
+     - spare flop with D on ``write_forced_next_n``, which is the next state
+       of ``write_free``, so that its ``QN`` is 1 in a forced cycle; a second
+       flop on the same D is a copy
      - ``SDFHx1``
      - 2
    * - ``ready_now``
-     - ``NOR2(QN of c_ready, write_forced)``, which takes every load of the
+     - ``NOR2(QN of c_ready, QN of write_free)``, which takes every load of the
        inverter's output but four kinds: the recheck gate (the one cell that
        also reads ``QN`` of ``held`` and of ``c_valid``), the gate of
        ``c_ready``'s next state, scan inputs, and the inverters that buffer the
@@ -141,7 +146,7 @@ group nearest the ready flag's inverter:
      - ``NOR2x1``
      - 1
    * - ``ready_now`` for the requests
-     - ``NOR2(QN of c_ready, copy of write_forced)``, which drives those
+     - ``NOR2(QN of c_ready, QN of the copy)``, which drives those
        inverters alone
      - ``NOR2x1``
      - 1
@@ -346,6 +351,97 @@ extracted wires leave 37 ps, hold at ``rdata_q[3]`` 54 ps better than
 extracted, and the counter 4.8 ps short of setup. These are the flow's
 figures. Sign-off timing of B0 has not been run.
 
+Bench
+-----
+
+The bench of B0 is A0's bench with ``eco/b0_bench.patch``, which
+``make bench-b0`` applies to a copy in ``build/b0/tb``, so that
+``tb/gcu_tb.sv`` stays A0's. The vector generator is patched with it and
+reads a copy of the model beside it. ``designs/gcu_*_b0.json`` list the copy
+and twelve runs, A0's eleven and ``+test=revision_b0 +cases=tests/cases/b0``,
+which is the sign-off's limit. The vectors of the new run are in
+``tests/cases/b0``, where A0's vector check does not look. ``make vectors-b0``
+writes them, and ``make vectors-check-b0`` compares both folders with the
+output of the patched generator.
+
+All the bench sees is at the top's ports. The patch changes A0's runs in one
+way: every read of ``STATUS`` has its bit 3 judged against a model of
+``CLAMPED_SEEN`` that the bench keeps from the ports, with the edges of the
+timing table of *Aster-GCU interface*, section "Clamped status bit". The
+transfer edge of each clamped record, the edge at which a clearing write's
+``axi_bvalid`` rises and the edges with ``rst_n`` low give the bit after any
+edge, and a read whose ``axi_rvalid`` rises at edge ``R`` must return it as it
+stood after ``R - 1``. A0's comparisons of a whole ``STATUS`` value leave bit
+3 to this model.
+
+``+test=revision_b0`` runs with slice 0 alone enabled. Its write priority part
+is run once for each bank:
+
+- Meshlet A has 128 triangles whose three vertices lie in the bank at three
+  addresses, so the gather asks for the bank in every cycle and A's records
+  leave every third cycle.
+- Meshlet B is sent while A is gathered and brings sixteen writes to the
+  bank. Each loses the bank twice and then takes it in a forced cycle, so it
+  adds exactly one cycle to the gaps between A's records and two to
+  ``WRITE_WAITS``. For bank 0 a meshlet D of one vertex comes before B, and its
+  cycle must show before B is sent.
+- The run checks that every gap is 3 to 5 cycles, that the extra cycles add
+  up to the number of writes (17 for bank 0, 16 for the others), that
+  ``WRITE_WAITS`` reads twice that, and every record against the model.
+
+Its status part, all judged at the ports:
+
+- ``CLAMPED_SEEN`` reads 0 after records without a clamp and 1 after clamped
+  ones, and stays 1 through 400 idle cycles, a write with bit 3 at 0 and a
+  write without byte 0.
+- A write of 1 clears it, with a read of ``STATUS`` in the same cycle that
+  returns the value from before the write.
+- With records held at the port, one beat of clamped records is released at a
+  chosen edge beside a clearing write, a read of ``STATUS`` posted with each
+  write. The edges cover two cycles before ``axi_bvalid`` rises to three after
+  it, and the run fails unless the cycle before, the same cycle and the cycle
+  after were each met. The bit must read 0 when the record left before
+  ``axi_bvalid`` rose and 1 otherwise, so a set wins over a clear.
+- ``axi_rst_n`` alone keeps the bit. A read of ``STATUS`` stalled by ``rst_n``
+  returns it cleared, and after ``rst_n`` it is set again by the next clamped
+  record and cleared by a last write of 1.
+
+Each fault below was put into a scratch copy of the B0 RTL, and the twelve runs
+were made in Verilator with the bench of B0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - runs that failed
+   * - a clear wins over a set at the same edge
+     - ``+test=revision_b0``, at a read of ``STATUS`` during the release of
+       clamped records
+   * - a clear in every cycle of the clear request, not in its first alone
+     - ``+test=revision_b0``, at the same read
+   * - a cycle forced after a single lost cycle
+     - ``+test=revision_b0``, a gap of 6 cycles between records on bank 0
+   * - a forced cycle in which the triangle still reads (``live`` from
+       ``c_ready``)
+     - ``+test=revision_b0``, 2 cycles held by meshlet D's one write
+   * - the recheck taken from ``ready_now`` instead of ``c_ready``
+     - ``+test=revision_b0``, a gap of 50 cycles, and ``+test=backpressure``,
+       3.9854 records a cycle after the hold
+   * - a cycle forced after two lost cycles of any banks
+     - none
+
+The bench does not check these rules:
+
+- Losses of two different banks in consecutive cycles force nothing, which is
+  the last fault above. The model's unit tests cover the rule, and the ECO's
+  equivalence proof compares the netlist with the RTL.
+- A forced cycle that falls on a triangle asking for none of the waiting
+  banks. In the run every forced cycle falls on a triangle of A. The model's
+  unit tests cover it.
+- How ``vtx_ready`` behaves while writes wait. The run prints how many cycles
+  B's 32 vertex beats took to be accepted (33 for every bank), which the
+  interface does not bound.
+
 What was run
 ------------
 
@@ -360,36 +456,49 @@ What was run
      - the apply step refuses ``tests/cases/b0_offset.patch`` (offset) and
        ``tests/cases/b0_stale.patch`` (changed context)
    * - ``make lint-b0``
-     - Verilator ``-Wall`` lint of both levels is clean, and the bench
+     - Verilator ``-Wall`` lint of both levels is clean, and the bench of B0
        elaborates around the B0 top
-   * - ``make sim-verilator-b0``, A0's bench on the B0 RTL
-     - 8 of 11 runs pass. ``+test=random +seed=1``, ``+seed=2`` and
-       ``+test=config`` fail where they compare ``STATUS`` with an A0 value
-       after clamped records have left (0xF read, 0x7 expected). The workload
-       prints ``FIGURE triangles_per_cycle 4.0000``
-   * - ``signoff run --only lock,design,bench`` on copies of both levels'
-       configurations that name the B0 design files
-     - lock and design pass. The bench passes 12 of 15 items at the top and
-       11 of 14 at the slice, failing the same three runs, with
-       ``bench_triangles_per_cycle`` 4 and ``bench_latency_cycles`` 20
+   * - ``make sim-verilator-b0``, the bench of B0 on the B0 RTL
+     - all 12 runs pass. The workload prints
+       ``FIGURE triangles_per_cycle 4.0000``, the latency run a worst case of
+       20 cycles, and ``+test=revision_b0`` 17, 16, 16 and 16 forced cycles
+       for banks 0 to 3
    * - the same bench in the simulator, run by hand with the command of
-       ``make sim`` on the B0 file list
-     - the same 8 passes and 3 failures
+       ``make sim`` on the B0 file lists
+     - all 12 runs pass with the same figures
+   * - ``make sim-slice-latency-b0``, with the monitor at the slice pins
+     - all 12 runs pass. The latency run judges 109 triangles with a worst
+       case of 11 cycles at the slice pins, as in A0
+   * - ``make bench-b0-on-a0``, the bench of B0 on the A0 RTL
+     - ``+test=revision_b0`` fails on bank 0, whose writes hold the gather
+       for 0 cycles, and ``+test=random +seed=1`` at its first read of
+       ``STATUS`` after a clamped record, as both must
+   * - ``signoff run --only lock,design,bench,coverage,mutants -j 4`` on
+       copies of both levels' configurations that name the B0 design files
+     - every check passes. Top: bench 16 of 16 items, lines 783 of 783 and
+       branches 335 of 335 covered, mutants 27 of 30 and 17 of 20 caught.
+       Slice: bench 15 of 15, lines 380 of 380 and branches 167 of 167,
+       mutants 26 of 30 and 18 of 20. Of the 100 mutants only one fell on
+       the lines that B0 adds (``ready_now`` stuck at 0 in ``live``, caught
+       by ``+test=reset_axi``)
    * - the four-state reset check on the B0 RTL, run by hand with the
        command of ``make check-xprop-rtl``
      - ``XPROP PASS``, 0 unknown control outputs in 133 cycles after reset
    * - ``make model-test``
-     - the model's A0 tests and its B0 tests (status bit, arbitration bounds)
-       pass
+     - 69 tests pass, the model's B0 tests of the status bit and of the
+       write priority among them
+   * - ``make vectors-check-b0`` and ``make vectors-check``
+     - ``tests/cases`` and ``tests/cases/b0`` match the patched generator,
+       and ``tests/cases`` matches A0's
    * - ``make synth-b0``
      - slice 16,535 cells with 5,399 registers, top 37,658 cells with 20,462
        registers, against 16,625 and 5,391, and 38,515 and 20,460 for A0 from
        the same script. The registers grow by exactly the 8 and 2 new flops.
-       The cell counts move by restructuring and do not measure the change
+       The cell counts move by restructuring and do not measure the change.
+       This run was made with an earlier gather patch of eight new flops and
+       has not been repeated
 
-The bench has no B0 runs yet, so the write priority and the status bit are not
-checked by it, and the A0 runs above that stop at a ``STATUS`` comparison do
-not reach their later checks. Neither the B0 equivalence proof nor B0 timing
+The bench runs above were made on the gather patch with ``write_free``. Neither the B0 equivalence proof nor B0 timing
 has been run. The gather loop's timing in B0 must be measured on the database
 the ECO builds, since synthesis of the B0 RTL restructures the loop (its
 worst gather end moved from 7.2 ps to -15.2 ps against the 150 ps margin, on a

@@ -8,7 +8,8 @@ BEATS_MAX = 32
 SEQUENCE_MASK = (1 << 24) - 1
 
 # Revision B0 changes the gather's bank arbitration and adds STATUS.CLAMPED_SEEN. Arbitration moves only
-# the cycle in which a vertex is read, so records and counters are the same in both revisions.
+# the cycle in which a vertex is read, so records and the counters of records are the same in both
+# revisions. GatherArbiter below models the arbitration itself, cycle by cycle.
 REVISIONS = ("A0", "B0")
 
 
@@ -284,7 +285,6 @@ class Status:
 # and a write stands in its queue from the cycle given.
 
 BANKS = 4
-FORCE_AFTER = 2                     # cycles a queued write loses its bank before B0 forces it
 
 
 @dataclass(frozen=True)
@@ -292,16 +292,23 @@ class BankCycle:
     grant: tuple                    # per vertex, read in this cycle
     write: tuple                    # per bank, the queued write takes the bank
     lost: tuple                     # per bank, the queued write lost the bank to a gather
+    forced: bool = False            # B0: the gather asked for no bank, so every queued write went
 
 
 class GatherArbiter:
+    """In B0 a write that lost its bank in each of the last two cycles forces the next cycle, in which
+    the triangle asks for no bank at all and keeps every vertex pending."""
+
     def __init__(self, revision="A0"):
         self.revision = check_revision(revision)
-        self.waited = [0] * BANKS
+        self.waited_once = [False] * BANKS
+        self.write_forced = False
 
     def cycle(self, requests, head_valid):
         """requests: per vertex its local index, or None once read; head_valid: per bank."""
-        forced = [self.revision == "B0" and waited >= FORCE_AFTER for waited in self.waited]
+        forced = self.revision == "B0" and self.write_forced
+        if forced:
+            requests = [None] * len(requests)
 
         # One read serves every vertex at its address, and the lowest vertex wins inside the triangle.
         owner = {}
@@ -318,23 +325,23 @@ class GatherArbiter:
                 grant.append(grant[owner[index]])
             else:
                 bank = index % BANKS
-                claim = not any(live[other] and requests[other] % BANKS == bank for other in range(vertex))
-                grant.append(claim and not forced[bank])
+                grant.append(not any(live[other] and requests[other] % BANKS == bank for other in range(vertex)))
 
         request = [any(live[vertex] and requests[vertex] % BANKS == bank for vertex in range(len(requests)))
                    for bank in range(BANKS)]
-        contest = [request[bank] and not forced[bank] for bank in range(BANKS)]
-        write = tuple(bool(head_valid[bank]) and not contest[bank] for bank in range(BANKS))
-        lost = tuple(bool(head_valid[bank]) and contest[bank] for bank in range(BANKS))
-        self.waited = [self.waited[bank] + 1 if lost[bank] else 0 for bank in range(BANKS)]
-        return BankCycle(tuple(grant), write, lost)
+        write = tuple(bool(head_valid[bank]) and not request[bank] for bank in range(BANKS))
+        lost = tuple(bool(head_valid[bank]) and request[bank] for bank in range(BANKS))
+        self.write_forced = any(once and now for once, now in zip(self.waited_once, lost))
+        self.waited_once = list(lost)
+        return BankCycle(tuple(grant), write, lost, forced)
 
 
 def run_gather(triangles, writes, revision="A0", cycle_limit=100000):
     """Gather triangles (local index triples) while vertex writes (cycle, bank) enter their queues.
 
     Returns the cycle in which each triangle was done, the cycle in which each write took its bank,
-    the cycles lost by each write, and WRITE_WAITS (cycles in which some write lost its bank)."""
+    the cycles lost by each write, WRITE_WAITS (cycles in which some write lost its bank) and the
+    forced cycles of B0."""
     arbiter = GatherArbiter(revision)
     queues = [deque() for _ in range(BANKS)]
     arrivals = sorted((cycle, bank, number) for number, (cycle, bank) in enumerate(writes))
@@ -342,6 +349,7 @@ def run_gather(triangles, writes, revision="A0", cycle_limit=100000):
     written = [None] * len(writes)
     lost = [0] * len(writes)
     write_waits = 0
+    forced = []
     pending = list(triangles[0]) if triangles else None
     cycle = 0
     while len(done) < len(triangles) or any(queues) or arrivals:
@@ -358,10 +366,12 @@ def run_gather(triangles, writes, revision="A0", cycle_limit=100000):
             elif result.lost[bank]:
                 lost[queues[bank][0]] += 1
         write_waits += any(result.lost)
+        if result.forced:
+            forced.append(cycle)
         if pending is not None:
             pending = [None if granted else index for index, granted in zip(pending, result.grant)]
             if all(index is None for index in pending):
                 done.append(cycle)
                 pending = list(triangles[len(done)]) if len(done) < len(triangles) else None
         cycle += 1
-    return {"done": done, "written": written, "lost": lost, "write_waits": write_waits}
+    return {"done": done, "written": written, "lost": lost, "write_waits": write_waits, "forced": forced}

@@ -308,19 +308,45 @@ def test_a0_gathers_hold_off_a_write():
 def test_b0_write_takes_its_bank_in_the_third_cycle():
     triangles = [(4 * n, 1, 2) for n in range(10)]
     result = run_gather(triangles, [(0, 0)], "B0")
-    assert result["written"] == [2]
+    assert result["written"] == [2] and result["forced"] == [2]
     assert result["lost"] == [2] and result["write_waits"] == 2
-    # The triangle of cycle 2 keeps vertex 0 pending and reads it in cycle 3.
+    # The triangle of cycle 2 reads nothing in the forced cycle and all three vertices in cycle 3.
     assert result["done"] == [0, 1, 3, 4, 5, 6, 7, 8, 9, 10]
 
 
-def test_b0_blocked_vertex_alone_waits():
+def test_b0_forced_cycle_reads_no_bank():
     arbiter = GatherArbiter("B0")
+    heads = [True, True, False, False]
     for _ in range(2):
-        assert arbiter.cycle([0, 1, 6], [True, False, False, False]).lost == (True, False, False, False)
-    result = arbiter.cycle([0, 1, 6], [True, False, False, False])
-    assert result.grant == (False, True, True)
-    assert result.write == (True, False, False, False) and result.lost == (False,) * 4
+        result = arbiter.cycle([0, 1, 6], heads)
+        assert result.lost == (True, True, False, False) and not result.forced
+    result = arbiter.cycle([0, 1, 6], heads)
+    assert result.forced and result.grant == (False, False, False)
+    assert result.write == (True, True, False, False) and result.lost == (False,) * 4
+    assert not arbiter.cycle([0, 1, 6], heads).forced
+
+
+def test_b0_one_lost_cycle_forces_nothing():
+    arbiter = GatherArbiter("B0")
+    assert arbiter.cycle([0, 5, 10], [True, False, False, False]).lost == (True, False, False, False)
+    assert arbiter.cycle([5, 10, 15], [True, False, False, False]).write == (True, False, False, False)
+    assert not arbiter.cycle([0, 4, 8], [False] * 4).forced
+
+
+def test_b0_losses_on_two_banks_do_not_add_up():
+    arbiter = GatherArbiter("B0")
+    arbiter.cycle([0, 5, 10], [True, False, False, False])
+    assert arbiter.cycle([1, 6, 11], [False, True, False, False]).lost == (False, True, False, False)
+    assert not arbiter.cycle([0, 5, 10], [True, True, False, False]).forced
+
+
+def test_b0_forced_cycle_holds_a_triangle_of_other_banks():
+    # The write loses to the first triangle twice, so the next triangle waits a cycle although it
+    # does not ask for bank 0.
+    result = run_gather([(0, 4, 1), (1, 2, 3)], [(0, 0)], "B0")
+    assert result["done"] == [1, 3] and result["written"] == [2] and result["forced"] == [2]
+    a0 = run_gather([(0, 4, 1), (1, 2, 3)], [(0, 0)], "A0")
+    assert a0["done"] == [1, 2] and a0["written"] == [2] and a0["forced"] == []
 
 
 def test_b0_gather_wins_two_of_three_cycles_against_a_full_queue():
@@ -330,6 +356,22 @@ def test_b0_gather_wins_two_of_three_cycles_against_a_full_queue():
     gaps = [later - earlier for earlier, later in zip(result["done"], result["done"][1:])]
     assert max(gaps) == 2 and gaps.count(2) >= 19
     assert max(result["lost"]) == 2
+    assert all(later - earlier >= 3 for earlier, later in zip(result["forced"], result["forced"][1:]))
+
+
+def test_b0_each_forced_write_costs_one_cycle():
+    # Three reads of bank 0 a triangle, as the bench's arbitration run sends them
+    triangles = [(4 * (3 * n % 16), 4 * ((3 * n + 1) % 16), 4 * ((3 * n + 2) % 16)) for n in range(40)]
+    writes = [(10 + 2 * n, 0) for n in range(16)]
+    a0 = run_gather(triangles, writes, "A0")
+    b0 = run_gather(triangles, writes, "B0")
+    assert a0["done"][-1] == 3 * 40 - 1
+    assert len(b0["forced"]) == 16 and b0["done"][-1] == a0["done"][-1] + 16
+    assert b0["lost"] == [2] * 16 and b0["write_waits"] == 32
+
+
+def reads_in_one_bank(triangle):
+    return max(len({index for index in set(triangle) if index % BANKS == bank}) for bank in range(BANKS))
 
 
 @pytest.mark.parametrize("seed", range(8))
@@ -341,6 +383,11 @@ def test_b0_bounds_under_random_traffic(seed):
     result = run_gather(triangles, writes, "B0")
     assert len(result["done"]) == 300 and None not in result["written"]
     assert max(result["lost"]) <= 2
+    assert all(later - earlier >= 3 for earlier, later in zip(result["forced"], result["forced"][1:]))
+    starts = [0] + [cycle + 1 for cycle in result["done"][:-1]]
+    for triangle, start, done in zip(triangles, starts, result["done"]):
+        reads = reads_in_one_bank(triangle)
+        assert done - start + 1 <= reads + (reads + 1) // 2
     a0 = run_gather(triangles, writes, "A0")
     assert a0["write_waits"] >= result["write_waits"]
 
