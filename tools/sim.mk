@@ -90,3 +90,11 @@ build/sim/verilator_pins/gcu_tb: $(SIM_FILES)
 	  -DGCU_TB_SLICE_PINS -Mdir $(@D)/obj -o ../gcu_tb $(SIM_FILES) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
 
 CI_TARGETS += sim-slice-latency
+
+# BENCH OF B0 IN THE SIMULATOR
+# Every run that designs/gcu_top_b0.json lists, with the bench of B0 on the B0 RTL.
+B0_SIM_FILES = $(B0_TOP_RTL) $(MODEL_FILES) tb/cells/ICGx1_ASAP7_75t_R.sv $(B0)/tb/gcu_tb.sv
+.PHONY: sim-b0
+sim-b0: rtl-b0 bench-b0
+	$(call b0_run_bench,$(POPPY) sim $(B0_SIM_FILES) --top gcu_tb --cache $(B0)/sim/poppy/cache \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS),$(B0)/sim/poppy/logs)
