@@ -169,3 +169,10 @@ $(B0)/gcu_top/synth.v: tools/synth.tcl constraints/gcu_top.func.sdc $(B0_TOP_RTL
 	@mkdir -p $(@D)/synthesis
 	@$(STAMP) --log $(@D)/synthesis/synth.log $@ $^ -- \
 	  $(SYNTH) tools/synth.tcl gcu_top $@ constraints/gcu_top.func.sdc $(@D)/synthesis $(SLICE_VIEW) -- $(B0_TOP_RTL)
+
+# CI: the B0 bench through the sign-off command, as A0's.
+.PHONY: bench-b0-signoff
+bench-b0-signoff: rtl-b0 bench-b0
+	signoff run signoff/gcu_top_b0.toml --only lock,design,bench --out $(B0)/so_ci_top
+
+CI_TARGETS += rtl-b0-cases bench-b0-signoff
