@@ -231,3 +231,22 @@ check-spares-cases:
 	    echo "$$name: the check failed, but not on $$rule"; exit 1; \
 	  else echo "$$name: fails on $$rule, as it must"; fi; \
 	done
+
+# REVISION B0
+# The scan shift and four-state checks on B0's routed netlists and patched RTL. Flat timing takes
+# FLAT_TOP=build/signoff/gcu_top_b0 FLAT_SLICE=build/signoff/gcu_slice_b0 FLAT=$(CHECKS)/b0/flat.
+B0_XPROP_RTL = $(call json_list,designs/gcu_top_b0.json,d["files"])
+
+.PHONY: checks-b0 check-scan-b0 check-xprop-b0
+checks-b0: check-scan-b0 check-xprop-b0
+check-scan-b0: $(CHECKS)/b0/scan_slice/scan.log $(CHECKS)/b0/scan_top/scan.log
+check-xprop-b0: $(CHECKS)/b0/xprop.log $(CHECKS)/b0/xprop_netlist.log
+
+$(eval $(call scan_shift,gcu_slice,$(CHECKS)/b0/scan_slice,build/b0/gcu_slice/6_final.v))
+$(eval $(call scan_shift,gcu_top,$(CHECKS)/b0/scan_top,build/b0/gcu_top/6_final.v build/b0/gcu_slice/6_final.v))
+
+$(CHECKS)/b0/xprop.log: $(B0_XPROP_RTL) tb/cells/ICGx1_ASAP7_75t_R.sv $(XPROP_FILES)
+	$(call xprop,$@,$(B0_XPROP_RTL) tb/cells/ICGx1_ASAP7_75t_R.sv)
+
+$(CHECKS)/b0/xprop_netlist.log: build/b0/gcu_top/6_final.v build/b0/gcu_slice/6_final.v $(CELL_MODELS) $(XPROP_FILES)
+	$(call xprop,$@,-DNETLIST -nospecify build/b0/gcu_top/6_final.v build/b0/gcu_slice/6_final.v $(CELL_MODELS))
