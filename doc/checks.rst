@@ -385,3 +385,22 @@ area, spare reach and the top's channel widths. We add only its bad inputs at
 the top: ``make check-spares-cases`` moves one slice 2 um east, which must fail
 ``macros/channels``, and removes forty spare groups, which must fail
 ``spares/reach``.
+
+Layer XOR
+---------
+
+Revision B0 must leave every layer through M1 as A0 drew it.
+``checks/layer_xor.py`` reads both GDS files with KLayout, flattens each top
+cell (the top's GDS holds the slice's GDS, the SRAMs are empty cells), and
+compares the merged polygons of every base layer of the kit's layer map: all
+layers that are not M2 to M9 or V1 to V9, every datatype. Wells, fins, gate,
+gate cut, active, implants, LIG, LISD, V0, M1 and SDT must appear in at least
+one of the two files, and a layer that the map does not name fails. Text
+objects are left out, since on the base layers they are only the kit cells'
+labels. A new VIA12 on an M1 pin draws its bottom enclosure inside the pin's
+shape, so the merged M1 of a metal-only change is equal.
+
+``make check-xor-slice`` and ``make check-xor-top`` compare A0 and B0, and
+``make check-xor-cases`` must see it fail on a slice GDS with one M1 rail moved
+by 36 nm (on M1 alone), on a well layer removed from both files, and on a
+shape on a layer the map does not name.
