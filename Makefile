@@ -37,7 +37,7 @@ include $(sort $(wildcard tools/*.mk))
 SLICE_EARLY_INPUT ?= $(SLICE_NETLIST)
 TOP_EARLY_INPUT ?= $(TOP_NETLIST)
 
-.PHONY: all ci synth-slice synth-top bench early-slice early-top signoff vt-share-check check-vt-routed
+.PHONY: all ci synth-slice synth-top bench early-slice early-top signoff signoff-a0 signoff-b0 vt-share-check check-vt-routed
 .DEFAULT_GOAL := all
 
 all: synth-slice synth-top eq-slice
@@ -99,10 +99,21 @@ build/gcu_top/early.log: $(TOP_EARLY_INPUT) constraints/gcu_top.func.sdc constra
 # SIGN-OFF
 # Every level is rebuilt to its GDS, the slice is judged first and the top then reads its verdict.
 # The project's own checks follow, since flat timing reads both runs' netlists and parasitics.
+# Revision B0 is then built from A0's final databases and judged the same way.
 # SIGNOFF_ARGS passes options to every sign-off run, such as --record after a change of layout.
 SIGNOFF_ARGS ?=
 
-signoff: $(SIGNOFF_BUILD)
+signoff: signoff-a0 signoff-b0
+
+signoff-a0: $(SIGNOFF_BUILD)
 	signoff run signoff/gcu_slice.toml $(SIGNOFF_ARGS)
 	signoff run signoff/gcu_top.toml $(SIGNOFF_ARGS)
 	$(MAKE) checks check-floorplan-slice check-floorplan-top check-spares-routed check-vt-routed
+
+# Revision B0 starts from A0's final databases, so it follows A0's run.
+signoff-b0: signoff-a0
+	$(MAKE) layout-b0 rtl-b0 bench-b0 synth-b0
+	signoff run signoff/gcu_slice_b0.toml $(SIGNOFF_ARGS)
+	signoff run signoff/gcu_top_b0.toml $(SIGNOFF_ARGS)
+	$(MAKE) check-xor-slice check-xor-top checks-b0 eq-slice-b0 eq-top-b0 handoff
+	$(MAKE) check-flat-timing FLAT_TOP=build/signoff/gcu_top_b0 FLAT_SLICE=build/signoff/gcu_slice_b0 FLAT=build/checks/b0/flat
