@@ -23,64 +23,76 @@ Checks and latest figures
      - command
    * - scan shift, slice
      - length, order and inversion of every chain, by shifting a pattern
-       through the placed netlist
+       through the routed netlist
      - 4 chains, every scan flop on one, each flop inverts
-     - 4 chains of 1,365 to 1,366 flops, 5,463 of 5,463 flops, pass
+     - 4 chains of 1,372 to 1,373 flops, 5,489 of 5,489 flops, pass
      - ``make check-scan-slice``
    * - scan shift, top
-     - the same through the placed top with the placed slice in all eight
-       places
+     - the same through the routed top with the routed slice in all eight
+       places, on the chains as stitched again after the tree
      - 16 core chains through the slices and one AXI chain
-     - 16 chains of 4,008 to 4,010 flops, AXI chain of 216, 20,656 of
-       20,656 top flops, pass, on the earlier placement whose top flops came
-       ahead of the slice chains; not run again since the top's flops moved
-       behind them
+     - 16 chains of 4,024 to 4,026 flops, AXI chain of 216, 20,698 of
+       20,698 top flops, pass
      - ``make check-scan-top``
    * - four-state reset
      - unknown values on control outputs after reset, in the RTL and in the
-       placed netlists
+       routed netlists
      - none
-     - none in 133 cycles after reset, RTL and placed netlists, pass
+     - none in 133 cycles after reset, RTL and routed netlists, pass
      - ``make check-xprop``
    * - idle power
      - standard-cell power with the clocks running and nothing queued, against
        the workload's measurement window, on the routed netlists with their
        clock trees and extracted wires
      - 15%
-     - 7.4% (5.16 mW idle against 69.4 mW under load, routed A0 netlists of
-       commit 97c9d92, typical corner, pass)
+     - 7.4% (5.18 mW idle against 69.48 mW under load, routed netlists
+       of the closure, typical corner, pass)
      - ``make check-idle-power``
    * - SLVT share after layout
      - SLVT cells as a share of the logic cells of the final netlists, fill and
        tap cells left out
      - 35%
-     - slice 4.73%, top 6.86%, block 5.24% (routed A0 netlists of commit
-       97c9d92, pass)
+     - slice 5.06%, top 7.40%, block 5.58% (routed A0 netlists of the closure,
+       pass)
      - ``make check-vt-routed``
    * - flat timing
      - setup and hold of the routed top with each slice's routed netlist and
        parasitics, at the slow and fast corners in both modes
      - no negative slack
-     - pass: func setup +42.2 ps at slow, hold +6.0 ps at fast; shift setup
-       +840.4 ps, hold +6.0 ps (third whole run of the top, slice's last
-       whole run)
+     - pass: func setup +21.1 ps at slow, hold +9.0 ps at fast; shift
+       setup +924.2 ps, hold +9.0 ps
      - ``make check-flat-timing``
    * - spare area
-     - spare cells as a share of each level's cell area
+     - spare cells as a share of each level's routed cell area
      - 2% per level
-     - slice 2.13% (pass), top 1.94% of 10,007 um2 (miss)
-     - ``make check-floorplan-slice check-floorplan-top``
+     - slice 2.57%, top 2.19%, pass
+     - ``make check-spares-routed``
    * - spare reach
      - distance from any core point to the nearest spare group, points inside
        a slice counted at the slice
      - 25 um
-     - slice 21.8 um, top 19.3 um, pass
-     - ``make check-floorplan-slice check-floorplan-top``
+     - slice 20.9 um, top 19.4 um, pass
+     - ``make check-spares-routed``
    * - channels
      - widest channel between slices and to the die edge at the top
      - 10 um
      - 9.99 um, pass
      - ``make check-floorplan-top``
+   * - slice latency at its pins
+     - cycles from an index beat at the slice's pins to each of its records
+       there, when the vertices are written, credits are free and no bank
+       conflicts
+     - 12 cycles
+     - 11 at worst over 109 triangles of the latency run, pass
+     - ``make sim-slice-latency``
+   * - layer XOR of A0 and B0
+     - every layer through M1 of both revisions' GDS
+     - no difference
+     - slice 16 and top 17 base layers equal, pass
+     - ``make check-xor-slice check-xor-top``
+
+Figures without a run named are from the clean ``make signoff`` at commit
+215bc0c (runs/a0_closure.rst) and from the B0 build on its layouts.
 
 Scan shift
 ----------
@@ -186,8 +198,9 @@ Results
 
 The figures below come from ``make check-idle-power`` on the routed A0
 netlists and SPEF of commit 97c9d92, given through ``POWER_TOP_NETLIST``,
-``POWER_SLICE_NETLIST``, ``POWER_TOP_SPEF`` and ``POWER_SLICE_SPEF``. The check
-has not been run on a later route. Both runs annotated all 989,900 pins, and
+``POWER_SLICE_NETLIST``, ``POWER_TOP_SPEF`` and ``POWER_SLICE_SPEF``. On the
+closure's layouts (clean ``make signoff`` at commit 215bc0c) it gave 7.4% again,
+5.18 mW idle against 69.48 mW under load. Both runs annotated all 989,900 pins, and
 every driver with a load had parasitics (5,289 drivers without a load had
 none).
 
@@ -359,7 +372,9 @@ the share with them as well.
      - 5.24%
      - 4.29%
 
-These come from the routed A0 netlists of commit 97c9d92. After synthesis the
+These come from the routed A0 netlists of commit 97c9d92. On the closure's
+layouts (commit 215bc0c) the shares are 5.06% (slice), 7.40% (top) and 5.58%
+(block). After synthesis the
 shares were 4.8% for the slice and 1.4% for the top. ``make vt-share-check``
 runs two bad inputs: a netlist that is 40% SLVT, and a block whose three slices
 take it to 35.3% only when each copy is counted and the slices' fill and tap
