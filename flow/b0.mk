@@ -47,6 +47,7 @@ B0_BAD_PATCHES := tests/cases/b0_offset.patch tests/cases/b0_stale.patch
 
 .PHONY: rtl-b0-cases
 rtl-b0-cases:
+	@mkdir -p $(B0)
 	@for bad in $(B0_BAD_PATCHES); do \
 	  if $(MAKE) --no-print-directory -s b0-apply-case B0_CASE=$$bad > $(B0)/cases.log 2>&1; then \
 	    echo "rtl-b0 applied $$bad"; exit 1; fi; \
