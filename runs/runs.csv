@@ -38,3 +38,9 @@ top_r4_axi_tree,gcu_top,6_final,37.2,0.0,13.9,0,0,,gcu_top_hold_recovery.rst
 top_r4_signoff,gcu_top,signoff,34.3,0.0,13.1,0,0,,gcu_top_hold_recovery.rst
 top_r5,gcu_top,6_final,42.3,0.0,14.0,0,0,124759,gcu_top_hold_recovery.rst
 top_r5_signoff,gcu_top,signoff,40.1,0.0,12.9,0,0,,gcu_top_hold_recovery.rst
+a0_clean_signoff_slice,gcu_slice,signoff,27.7,0.0,9.0,0,0,,a0_closure.rst
+a0_clean_signoff_top,gcu_top,signoff,40.1,0.0,12.9,0,0,,a0_closure.rst
+b0_slice_eco,gcu_slice,6_final,16.8,0.0,8.4,0,0,,b0_eco.rst
+b0_slice_signoff,gcu_slice,signoff,21.5,0.0,9.0,0,0,,b0_eco.rst
+b0_top_eco,gcu_top,6_final,42.3,0.0,14.0,0,0,,b0_eco.rst
+b0_top_signoff,gcu_top,signoff,40.1,0.0,12.9,0,0,,b0_eco.rst
