@@ -86,8 +86,9 @@ not exist yet.
      - Spare flops are clock sinks from A0, in a slice on the root-gated clock
        with no group gate and at the top on ungated leaves.
      - ``checks/floorplan_check.py`` (``spares/clock``) on both placed levels.
-       Planned: the B0 equivalence proof and a B0 run of ``+test=random`` in
-       which the gather's gate closes while a write waits.
+       The B0 equivalence proofs of both levels pass (``make eq-slice-b0
+       eq-top-b0``). A B0 run in which the gather's gate closes while a write
+       waits is not written.
    * - R7
      - A write-one-to-clear from the AXI domain is seen at two core edges. A
        clamped record in the first of them sets the bit and the second edge
@@ -99,7 +100,9 @@ not exist yet.
        cycle is kept.
      - ``+test=axi`` clears each counter while it counts. The increment of the
        clearing cycle itself cannot be told apart at the ports, so this run
-       does not catch its loss. Planned: the same case for B0's sticky bit.
+       does not catch its loss. B0's ``+test=revision_b0`` meets a clamped
+       record with the clearing write in the cycle before, the same cycle and
+       the cycle after, and the bit stays set.
    * - R8
      - The top leaves reset before the slices, so the stream readies accept beats
        while the slices are still in reset. With ``rst_n`` alone asserted the
@@ -185,8 +188,9 @@ not exist yet.
        A0 is frozen.
      - ``checks/floorplan_check.py`` (``layers/wires``), which the
        ``check-floorplan-cases`` target runs on settings with signals on M1,
-       where it must fail. Planned: the same check on both routed levels, and
-       the B0 layer XOR.
+       where it must fail. The route stage of both levels fails on a signal
+       wire on M1, and ``make check-xor-slice check-xor-top`` finds every layer
+       through M1 of A0 and B0 equal.
    * - P1
      - The stream readies and ``rec_valid`` are registers with a synchronous
        reset, so they fall at the first ``clk`` edge after ``rst_n`` falls. With
@@ -210,9 +214,10 @@ not exist yet.
      - medium
      - The dense group in the gather channel holds at least four spare sets
        (eight flops), as the plan's "Spare cells" section states.
-     - Planned: a count of the dense group's flops in
-       ``checks/floorplan_check.py`` (``spares/gather channel``), and the B0
-       equivalence proof.
+     - ``checks/floorplan_check.py`` (``spares/gather channel``) wants at least
+       eight flops and 24 gates in the group, and the B0 equivalence proof of
+       the slice passes. The final change takes six flops there and beside the
+       ready flag.
    * - P3
      - ``STATUS`` is read-only in A0, and a write to it makes no request to the
        core. Built like the other write requests, B0's write-one-to-clear bit
@@ -223,8 +228,10 @@ not exist yet.
        high for exactly one ``axi_clk`` cycle, and the core takes its rising
        edge. The change then needs two ``core_clk`` flops from the spare group
        beside the registers and no ``axi_clk`` flop.
-     - Planned: the B0 equivalence proof, and a B0 run of ``+test=axi`` that
-       clears the sticky bit while clamped records leave.
+     - The B0 equivalence proof of the top passes, and ``+test=revision_b0``
+       clears the sticky bit while clamped records leave. The clear is decoded
+       from the write response register rather than the strobe
+       (*Revision B0 logic*).
    * - P4
      - The top's estimate of 18,000 cells leaves out the record queues, 96 x 160
        = 15,360 flops and their read selects. The first synthesis gave 37,891

@@ -290,8 +290,7 @@ The A0 nets that the gates read are found as follows:
 Bit 3 of the A0 read value is 0 whenever the STATUS select is high, because
 STATUS reads back only three bits in A0, so the XOR2 adds the new term as an
 OR would. A SAT check on the routed A0 netlist, with every register free,
-confirmed it. The B0 equivalence proof, which has not been run, covers it as
-well.
+confirmed it. The B0 equivalence proof (see Equivalence) covers it as well.
 
 The only A0 pin that moves is the D input of ``u_regs.rdata_q[3]``. Every other
 change adds a load to an A0 net or takes a spare input off its tie net. That
@@ -350,6 +349,99 @@ estimates, which put hold at ``status_clear_seen`` 13 ps short where the
 extracted wires leave 37 ps, hold at ``rdata_q[3]`` 54 ps better than
 extracted, and the counter 4.8 ps short of setup. These are the flow's
 figures. Sign-off timing of B0 has not been run.
+
+Equivalence
+-----------
+
+``make eq-slice-b0`` and ``make eq-top-b0`` compare the routed B0 netlist of
+each level (``build/b0/LEVEL/6_final.v``) with the patched RTL in the
+equivalence checker, with the job files that ``tools/eq.mk`` writes. As in A0,
+``scan_en`` is held at 0, the scan outputs are left out, the SRAMs (and at the
+top the slices) are compared at their pins, and every output and macro pin is
+compared in every cycle. The ECOs' logic matched the RTL at both levels, so
+neither ECO script nor patch was changed. The first B0 runs stopped without an
+answer for two reasons, neither of them a fault in the ECO's logic.
+
+- The new registers are spare flops that keep their spare names
+  (``spare_g00_sdfhx1_0_0``), so the checker found no partner for them and no
+  relation between the designs. The copy of the netlist that it reads now
+  names each of these flops after the register it holds, as synthesis names a
+  flop. ``scripts/name_eco_registers.py`` finds each flop by the net on its D
+  pin, which the ECO scripts name (``b0_write_lost_0`` for
+  ``u_gather.waited_once[0]``). The names only guide the pairing, so a wrong
+  name makes a job fail and cannot make it pass.
+- The slice's ``write_free`` has a copy, the second spare flop on the same D,
+  which drives the inverter of the bank requests alone. Before the first clock
+  edge the two can differ, and while the root clock gate stays shut the bank
+  pins can then show a gather address with no bank enable, which no power-up
+  of the RTL gives. The routed slice therefore does not act as the RTL from
+  every power-up, and the copy has to be handled as synthesis handles copies
+  of registers.
+
+A0's synthesis stages, which guide the A0 jobs, lead from the A0 RTL and are
+not used in B0. The slice is proved in three steps and the top in one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - compared
+     - settings
+     - result
+   * - slice, ``eq_final``
+     - the RTL against the routed netlist with the loads of the copy moved
+       to its source
+     - A0's: from any power-up, registers free
+     - equal, 10.0 s
+   * - slice, ``eq_copy``
+     - the routed netlist against that netlist, with the copy mapped to its
+       source
+     - from any power-up, registers free
+     - equal, 1.0 s
+   * - slice, ``eq_copy/resets.txt``
+     - what a reset of ``rst_n`` for 8 cycles, the shortest in *Aster-GCU
+       interface*, sets in the routed netlist
+     - the same job with that reset
+     - ``write_free`` and its copy are set alike, under a second
+   * - top, ``eq_final``
+     - the RTL against the routed netlist
+     - A0's: from any power-up, registers free, both clocks, glitches on
+       clocks and resets not looked for
+     - equal, 11.0 s
+
+The second step shows that the routed slice acts as the first step's netlist
+from every state in which the copy holds its source's value, and the third
+that the reset leaves it in such a state. Together they prove the routed slice
+equal to the RTL from the end of a reset of 8 cycles. The bank pins
+during the first cycles of the reset, before the copy takes its source's
+value, are not covered. Jobs that took the copy's whole power-up into one
+comparison, with the reset or with the reset's cycles left unseen, found
+neither a proof nor a difference within the job's budget of 30 minutes.
+
+Each job is seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - input
+     - result
+   * - ``make eq-slice-b0-wrong``
+     - ``tests/cases/b0_gather_wrong.patch``, in which ``done`` still reads
+       ``c_ready``
+     - unequal, a difference at ``we_in`` of bank 0 in cycle 28, 15.2 s
+   * - ``make eq-top-b0-wrong``
+     - ``tests/cases/b0_status_wrong.patch``, in which a clear wins over a set
+     - unequal, a difference at ``axi_rdata[3]`` in cycle 240, 23.9 s
+   * - ``make eq-slice-b0-short-reset``
+     - the listing of the third step for a reset of 2 cycles
+     - ``write_free`` and its copy are not set, so the step fails
+
+The first two run the job of ``eq_final`` on a copy of ``rtl/`` patched with
+the faulty patch in place of the real one, and pass only where the checker
+reports a difference. The times are the checker's own wall times on four
+threads in the last run of each target. ``make eq-slice-b0`` took 15 s in all
+and ``make eq-top-b0`` 14 s, with the references already written.
 
 Bench
 -----
@@ -498,8 +590,8 @@ What was run
        This run was made with an earlier gather patch of eight new flops and
        has not been repeated
 
-The bench runs above were made on the gather patch with ``write_free``. Neither the B0 equivalence proof nor B0 timing
-has been run. The gather loop's timing in B0 must be measured on the database
+The bench runs above were made on the gather patch with ``write_free``. B0 timing has not been
+run. The gather loop's timing in B0 must be measured on the database
 the ECO builds, since synthesis of the B0 RTL restructures the loop (its
 worst gather end moved from 7.2 ps to -15.2 ps against the 150 ps margin, on a
 path from the pending queue that does not pass the new terms).
