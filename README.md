@@ -10,61 +10,100 @@ builder on a 640-bit stream, four a cycle. It is built in ASAP7 at 943 ps
 and `gcu_top`, which holds the input, dealer, merge, output and AXI4-Lite
 register logic around the eight slices. The block has 40 SRAM macros.
 
-![Placed gcu_top: eight slices around the spine](runs/gcu_top_place_layout.png)
+![Routed gcu_top: eight slices around the spine, M1 to M7](runs/gcu_top_route.png)
 
-The design is **not signed off** yet. Both levels are routed to GDS with scan
-chains and clock trees, and the sign-off command gives SIGNOFF PASS at both
-levels. One of the project's own checks still misses (the top's spare cells,
-1.93% of its cell area against 2%), listed in `signoff/pending`. The RTL
-of revision A0 is frozen (runs/rtl_freeze.rst). Revision B0 is not started.
+Revision A0 is **signed off**: one `make signoff` from a clean checkout at
+commit 215bc0c gave SIGNOFF PASS at `gcu_slice` and `gcu_top` and every
+own check passed (runs/a0_closure.rst); at that commit `make signoff` covered
+A0 alone, which is `make signoff-a0` now. The RTL of A0 is frozen
+(runs/rtl_freeze.rst). Revision B0 is built by make as ECO stages on A0's
+final databases (doc/revision_b0.rst, runs/b0_eco.rst). Both B0 levels
+gave SIGNOFF PASS in runs of their own on that build (frozen cells, clock
+tree, pins and outline included), the layer XOR shows no change through M1,
+and the scan, four-state and flat timing checks pass on B0. B0 is not yet
+released: `make signoff` now covers both revisions but has not run whole
+from a clean checkout, and `signoff run --release` has not run at any level.
+The equivalence tool proves both B0 netlists equal to the patched RTL, with
+the ECO's spare flops named after their registers in the checker's copy; the
+slice's proof holds from the end of its 8-cycle reset, since a copy of one new
+flop may power up unlike its source.
 
 ## Targets and results
 
+Figures are from the clean run at 215bc0c unless the last column names
+another.
+
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, both modes, three corners | `make signoff-slice`, runs/gcu_slice_signoff.rst |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, both modes, three corners (third whole run) | `signoff run signoff/gcu_top.toml`, runs/gcu_top_signoff.rst |
-| core clock, slice (SS, routed) | 943 ps | setup +46.9 ps, hold +9.9 ps at FF | slice sign-off |
-| core clock, top (routed) | 943 ps | setup +73.9 ps at SS, hold +6.0 ps at FF, both modes | top sign-off, runs/gcu_top_signoff.rst |
-| gather loop setup slack | 150 ps or more (room for revision B0) | +242.7 ps routed (flow's extraction) | `make final-slice`, runs/gcu_slice_route.rst |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, both modes, three corners | `make signoff` |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, both modes, three corners | `make signoff` |
+| core clock, slice (routed) | 943 ps | setup +27.7 ps at SS, hold +9.0 ps at FF | slice sign-off |
+| core clock, top (routed) | 943 ps | setup +40.1 ps at SS, hold +12.9 ps at FF, both modes | top sign-off |
+| gather loop setup slack | 150 ps or more (room for revision B0) | +209.1 ps A0, +192.6 ps B0 (flow's extraction) | `make final-slice`, `make gds-slice-b0` |
 | sustained throughput | 4.0 records a cycle | 4.0000 | bench `+test=workload` |
 | latency, idle block | 22 cycles at the top ports | 20 | bench `+test=latency` |
-| SLVT share | 35% of cells at most | 4.8% slice, 1.4% top (synthesis) | `make synth-slice synth-top` |
-| idle power | 15% of full-load standard-cell power | 5.8% (placed netlists, no wires or tree) | `make check-idle-power`, doc/checks.rst |
-| static IR drop | 1% slice, 2% top | slice 0.47%, top 1.33% | both sign-off runs |
-| slice outline | 1:2, 52% utilization | 164.16 x 82.08 um, 51.9% | slice sign-off |
-| top channels | 10 um at most | 9.99 um | `make check-floorplan-top` |
-| spare cells | 2% of cell area, every point within 25 um | slice 2.13%, 21.8 um; top 1.94% (miss), 19.3 um | `make check-floorplan-slice check-floorplan-top` |
-| scan | four chains a slice, sixteen core and one AXI chain at the top | all chains shift, every scan flop on a chain | `make check-scan`, doc/checks.rst |
-| no unknown control output after reset | none | none (RTL and placed netlists) | `make check-xprop` |
+| latency at the slice pins | 12 cycles, written vertices, no conflict | 11 (109 triangles judged) | `make sim-slice-latency` |
+| SLVT share | 35% of cells at most | slice 5.06%, top 7.40%, block 5.58% (routed, fill and taps aside) | `make check-vt-routed` |
+| idle power | 15% of full-load standard-cell power | 7.4% (5.18 mW idle against 69.48 mW, routed netlists with trees and extracted wires, TT) | `make check-idle-power`, doc/checks.rst |
+| static IR drop | 1% slice, 2% top | slice 0.46%, top 1.33% | both sign-off runs |
+| slice outline | 1:2, 52% utilization | die 168.48 x 84.24 um, core 164.16 x 79.92 um, 51.7% routed | slice sign-off |
+| top outline | two rows of four slices, channels of 10 um at most | die 723.654 x 220.86 um, widest channel 9.99 um | `make check-floorplan-top` |
+| spare cells | 2% of cell area, every point within 25 um | slice 2.57% of routed cell area, 20.9 um; top 2.19%, 19.4 um | `make check-spares-routed` |
+| scan | four chains a slice, sixteen core and one AXI chain at the top | every chain shifts on the routed netlists | `make check-scan` |
+| no unknown control output after reset | none | none (RTL and routed netlists) | `make check-xprop` |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 27 of 30 and 17 or 18 of 20 | `make bench` |
-| cells of the block | about 194,000 | 202,546 placed, 243,132 routed (8 slices) | runs/synthesis.rst |
-| flat timing across the hierarchy | no negative slack | func: setup +42.2 ps (slow), hold +6.0 ps (fast); shift: +840.4 and +6.0 ps | `make check-flat-timing` on the third top run |
+| cells of the block | about 194,000 | 199,221 placed, 238,701 routed (8 slices) | runs/gcu_top_hold_recovery.rst |
+| top hold cells | recovered at their cause | 3,463, from 9,319 | runs/gcu_top_hold_recovery.rst |
+| flat timing across the hierarchy | no negative slack | func: setup +21.1 ps (slow), hold +9.0 ps (fast); shift: +924.2 and +9.0 ps | `make check-flat-timing` |
 
 Timing of paths into the SRAMs rests on their typical-only views with a 10%
 derate, so those figures are estimates.
+
+Revision B0, built by `make layout-b0` on the same A0 databases:
+
+| target | specification | measured | from |
+|---|---|---|---|
+| sign-off, slice and top | SIGNOFF PASS | SIGNOFF PASS at both (`gcu_slice_b0`, `gcu_top_b0`) | runs/b0_eco.rst |
+| core clock (routed) | 943 ps | slice +21.5 ps setup, +9.0 ps hold; top +40.1 and +12.9 ps | B0 sign-off |
+| metal only | no cell added, moved or resized, clock tree frozen | 0 cells added, removed, resized or moved; 36 and 26 nets routed again | sign-off's frozen check |
+| layers through M1 | equal to A0 by layer XOR | slice 16, top 17 base layers equal | `make check-xor-slice check-xor-top` |
+| gather loop | closes in one cycle at the slow corner | +192.6 ps (flow's extraction) | `make gds-slice-b0` |
+| spares used | spare cells only | slice 6 flops and 17 gates, top 2 flops and 11 gates | runs/b0_eco.rst |
+| sustained throughput, latency | 4.0 records a cycle, 22 cycles | 4.0000, 20 | `make sim-b0` |
+| equivalence with the patched RTL | proved by the equivalence tool, seen to fail on a wrong patch | equivalent at both levels (slice from the end of reset); both wrong patches fail | `make eq-slice-b0 eq-top-b0 eq-slice-b0-wrong eq-top-b0-wrong` |
+
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the bench at both levels through the sign-off command
-(`--only lock,design,bench`), synthesis of both levels, the flow through
-placement of `gcu_slice`, equivalence of the placed slice with its RTL, the
-early sign-off checks of both levels, the model's unit tests, the vector
-check and the project's own floorplan and SLVT checks with their negative
-cases. It also runs mutants and coverage at both levels, and takes about 14
-minutes. `make` redoes a stage only when the content of its inputs changes.
+(`--only lock,design,bench`, with coverage and mutants), synthesis of both
+levels, the flow through placement of `gcu_slice`, equivalence of the placed
+slice with its RTL, the early sign-off checks of both levels, the model's
+unit tests, the vector check, the slice latency monitor, and the project's own
+floorplan, scan, four-state, idle power, flat timing and SLVT checks on their
+bad inputs. `make` redoes a stage only when the content of its inputs changes.
+
+`make signoff` rebuilds both levels of A0 from a clean checkout to GDS, runs
+the whole sign-off of each and then the project's own checks on the routed
+layouts (scan shift, four-state reset, idle power, flat timing, floorplan,
+spares and SLVT). Revision B0 is built by `make layout-b0` (the ECO stages of
+both levels on A0's final databases, the final stages, the GDS and the
+slice's views) and judged by `signoff run signoff/gcu_slice_b0.toml` and
+`signoff/gcu_top_b0.toml`, `make check-xor-slice check-xor-top` (the base
+layers of A0 and B0), `make eq-slice-b0 eq-top-b0` (equivalence with the
+patched RTL) and `make sim-b0`. `make handoff` writes the hand-off views of
+both levels and revisions (doc/integration.rst).
 
 Other targets: `make sim` and `make sim-verilator` run the bench in the
-simulator and in Verilator, `make gds-slice` and `make gds-top` build each
-level to GDS, and `make signoff` rebuilds both levels from a clean checkout,
-runs the whole sign-off of each and then the project's own checks.
+simulator and in Verilator, and `make gds-slice` and `make gds-top` build
+each level of A0 to GDS.
 
 Needed on the machine: the installed `signoff` command (the project's
 sign-off), the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), OpenROAD for pictures, Verilator,
-KLayout, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts
-in `$FLOW_HOME`.
+KLayout, GNU patch, Python 3 with pytest, and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Layout of the repository
 
@@ -80,5 +119,6 @@ in `$FLOW_HOME`.
 | tools/ | everything that names the tools |
 | checks/, scripts/ | the project's own checks and build helpers |
 | designs/, signoff/ | sign-off configuration, locked limits and open items |
-| doc/ | specification, interface, review table, test plan |
+| eco/ | revision B0's changes as patches to the frozen RTL and bench |
+| doc/ | specification, interface, review table, test plan, B0 notes, integration notes |
 | runs/ | run records, the runs table and layout pictures |
