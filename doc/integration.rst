@@ -223,8 +223,8 @@ tool must take each chain's length and inversion from the netlist. The reset syn
 asynchronous flops and are on no chain. Both resets must be held high during
 shift, as in our shift simulation. The lengths come from *Aster-GCU design
 plan*, section "Scan". The shift simulation of the whole top (*Aster-GCU own
-checks*, "Scan shift") last ran on a placement that stitched the top's flops
-ahead of the slices, and has not been run on the routed layout.
+checks*, "Scan shift") runs on the routed netlists, with the top's chains as
+stitched again after the clock tree, and passes for A0 and B0.
 
 Capture is timed only as the functional mode, with ``scan_en`` low. The block
 has no ATPG patterns.
@@ -431,4 +431,4 @@ OpenROAD read the LEF and the three Liberty views of both levels back. Each
 LEF has the die size above (168.48 x 84.24 um for the slice), and its signal
 pins match those of the Liberty views in number, 1,187 at the top and 604 at
 the slice. Nothing else in the views has been checked against the layouts.
-B0's set has not been built, because B0 has no routed database.
+``make handoff`` writes B0's set the same way from B0's routed databases.

@@ -304,7 +304,8 @@ The script changes 26 nets (11 new) and routes them again on M2 to M7 with
 no router violation and no antenna violation. No signal wire lies on M1. A
 comparison of the DEF files shows the same components and pins as A0, no other
 net changed, and every M1 landing of a via on the changed nets inside the M1
-shape of its pin, in A0 and in B0. The layer XOR of the GDS has not been run.
+shape of its pin, in A0 and in B0. The layer XOR of the GDS finds the 17 base
+layers of the top equal (``make check-xor-top``).
 
 Timing below is from the final stage (extraction, one session with both
 corners) run on the ECO's output and, for A0, on the same A0 database.
@@ -348,7 +349,8 @@ carries the new branch. The ECO script's own report uses global route
 estimates, which put hold at ``status_clear_seen`` 13 ps short where the
 extracted wires leave 37 ps, hold at ``rdata_q[3]`` 54 ps better than
 extracted, and the counter 4.8 ps short of setup. These are the flow's
-figures. Sign-off timing of B0 has not been run.
+figures. At sign-off the B0 top gives +40.1 ps of setup at the slow corner and
++12.9 ps of hold at the fast one, as A0 does (runs/b0_eco.rst).
 
 Equivalence
 -----------
@@ -587,11 +589,12 @@ What was run
        registers, against 16,625 and 5,391, and 38,515 and 20,460 for A0 from
        the same script. The registers grow by exactly the 8 and 2 new flops.
        The cell counts move by restructuring and do not measure the change.
-       This run was made with an earlier gather patch of eight new flops and
-       has not been repeated
+       This row was made with an earlier gather patch of eight new flops. The
+       run was repeated with the final patch for the sign-off's
+       ``files.synth``, and its counts were not recorded here
 
-The bench runs above were made on the gather patch with ``write_free``. B0 timing has not been
-run. The gather loop's timing in B0 must be measured on the database
-the ECO builds, since synthesis of the B0 RTL restructures the loop (its
-worst gather end moved from 7.2 ps to -15.2 ps against the 150 ps margin, on a
-path from the pending queue that does not pass the new terms).
+The bench runs above were made on the gather patch with ``write_free``. The
+gather loop's timing in B0 is measured on the database that the ECO builds,
+since synthesis of the B0 RTL restructures the loop: the ECO leaves it at
++192.6 ps at the slow corner (flow's extraction), and the B0 slice signs off
+with +21.5 ps of setup (runs/b0_eco.rst).
