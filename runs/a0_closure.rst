@@ -82,11 +82,13 @@ What the closure changed
   sim-slice-latency``), which the sign-off's bench check does not allow
   inside the design, so it runs in CI from make.
 
-Left open
----------
+Left open and later runs
+------------------------
 
 - Setup slack at the top's slow corner is 33.8 ps below the third run's
   (runs/gcu_top_hold_recovery.rst).
 - The stream inputs keep 1,723 hold cells and the register block's core
   registers 372.
-- ``signoff run --release`` was not run.
+- ``signoff run --release`` later passed on the same layouts at both levels
+  (``gcu_slice`` 29 checks, ``gcu_top`` 30, the record compared with
+  ``runs/signoff.csv``), in runs of their own, not inside ``make signoff``.

@@ -92,8 +92,10 @@ Checks on B0
      - slice
      - top
    * - sign-off
-     - SIGNOFF PASS (``gcu_slice_b0``, 29 checks, frozen included)
-     - SIGNOFF PASS (``gcu_top_b0``, 30 checks, frozen and levels included)
+     - SIGNOFF PASS (``gcu_slice_b0``, 29 checks, frozen included); with
+       ``--release`` too (30 checks, the record compared)
+     - SIGNOFF PASS (``gcu_top_b0``, 30 checks, frozen and levels included);
+       not run with ``--release``
    * - layer XOR with A0, every layer through M1
      - 16 layers equal
      - 17 layers equal

@@ -22,7 +22,8 @@ gave SIGNOFF PASS in runs of their own on that build (frozen cells, clock
 tree, pins and outline included), the layer XOR shows no change through M1,
 and the scan, four-state and flat timing checks pass on B0. B0 is not yet
 released: `make signoff` now covers both revisions but has not run whole
-from a clean checkout, and `signoff run --release` has not run at any level.
+from a clean checkout, and `signoff run --release` passed at `gcu_slice`,
+`gcu_top` and `gcu_slice_b0` but has not run at `gcu_top_b0`.
 The equivalence tool proves both B0 netlists equal to the patched RTL, with
 the ECO's spare flops named after their registers in the checker's copy; the
 slice's proof holds from the end of its 8-cycle reset, since a copy of one new
