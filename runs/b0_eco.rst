@@ -95,7 +95,8 @@ Checks on B0
      - SIGNOFF PASS (``gcu_slice_b0``, 29 checks, frozen included); with
        ``--release`` too (30 checks, the record compared)
      - SIGNOFF PASS (``gcu_top_b0``, 30 checks, frozen and levels included);
-       not run with ``--release``
+       with ``--release`` too, in the release run (31 checks,
+       runs/release_1_0.rst)
    * - layer XOR with A0, every layer through M1
      - 16 layers equal
      - 17 layers equal

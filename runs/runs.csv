@@ -44,3 +44,7 @@ b0_slice_eco,gcu_slice,6_final,16.8,0.0,8.4,0,0,,b0_eco.rst
 b0_slice_signoff,gcu_slice,signoff,21.5,0.0,9.0,0,0,,b0_eco.rst
 b0_top_eco,gcu_top,6_final,42.3,0.0,14.0,0,0,,b0_eco.rst
 b0_top_signoff,gcu_top,signoff,40.1,0.0,12.9,0,0,,b0_eco.rst
+release_slice,gcu_slice,signoff,27.7,0.0,9.0,0,0,,release_1_0.rst
+release_top,gcu_top,signoff,40.1,0.0,12.9,0,0,,release_1_0.rst
+release_slice_b0,gcu_slice,signoff,21.5,0.0,9.0,0,0,,release_1_0.rst
+release_top_b0,gcu_top,signoff,40.1,0.0,12.9,0,0,,release_1_0.rst

@@ -12,32 +12,32 @@ register logic around the eight slices. The block has 40 SRAM macros.
 
 ![Routed gcu_top: eight slices around the spine, M1 to M7](runs/gcu_top_route.png)
 
-Revision A0 is **signed off**: one `make signoff` from a clean checkout at
-commit 215bc0c gave SIGNOFF PASS at `gcu_slice` and `gcu_top` and every
-own check passed (runs/a0_closure.rst); at that commit `make signoff` covered
-A0 alone, which is `make signoff-a0` now. The RTL of A0 is frozen
-(runs/rtl_freeze.rst). Revision B0 is built by make as ECO stages on A0's
-final databases (doc/revision_b0.rst, runs/b0_eco.rst). Both B0 levels
-gave SIGNOFF PASS in runs of their own on that build (frozen cells, clock
-tree, pins and outline included), the layer XOR shows no change through M1,
-and the scan, four-state and flat timing checks pass on B0. B0 is not yet
-released: `make signoff` now covers both revisions but has not run whole
-from a clean checkout, and `signoff run --release` passed at `gcu_slice`,
-`gcu_top` and `gcu_slice_b0` but has not run at `gcu_top_b0`.
-The equivalence tool proves both B0 netlists equal to the patched RTL, with
-the ECO's spare flops named after their registers in the checker's copy; the
-slice's proof holds from the end of its 8-cycle reset, since a copy of one new
-flop may power up unlike its source.
+Release 1.0 is commit 0284344, and both revisions are **signed off** there.
+One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that
+commit rebuilt A0 at both levels to GDS, built B0 by its ECO stages on A0's
+final databases, and gave SIGNOFF PASS with the release bars at all four
+levels (`gcu_slice`, `gcu_top`, `gcu_slice_b0`, `gcu_top_b0`). In the same run
+the layer XOR showed no change through M1 at either level, both B0 netlists
+were proved equal to the patched RTL, the hand-off views were built and every
+own check passed (runs/release_1_0.rst). Nothing is open in
+`signoff/pending`. The RTL of A0 is frozen (runs/rtl_freeze.rst), and B0 is
+A0 with the patches of eco/ (doc/revision_b0.rst, runs/b0_eco.rst).
+
+Left open, with the release signed off: the B0 slice catches 26 of 30
+mutants, which is the bar itself; a hand-made wrong B0 write rule that
+counts losses across banks passes the B0 bench; the top's setup slack is
+33.8 ps below an earlier run's for a cause not found; and the stream inputs
+keep 1,723 hold cells (runs/release_1_0.rst).
 
 ## Targets and results
 
-Figures are from the clean run at 215bc0c unless the last column names
-another.
+Figures are from the release run at 0284344 unless the last column names
+another. The A0 closure run at 215bc0c gave the same figures.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, both modes, three corners | `make signoff` |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, both modes, three corners | `make signoff` |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS with the release bars, both modes, three corners | `make signoff` |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS with the release bars, both modes, three corners | `make signoff` |
 | core clock, slice (routed) | 943 ps | setup +27.7 ps at SS, hold +9.0 ps at FF | slice sign-off |
 | core clock, top (routed) | 943 ps | setup +40.1 ps at SS, hold +12.9 ps at FF, both modes | top sign-off |
 | gather loop setup slack | 150 ps or more (room for revision B0) | +209.1 ps A0, +192.6 ps B0 (flow's extraction) | `make final-slice`, `make gds-slice-b0` |
@@ -60,11 +60,11 @@ another.
 Timing of paths into the SRAMs rests on their typical-only views with a 10%
 derate, so those figures are estimates.
 
-Revision B0, built by `make layout-b0` on the same A0 databases:
+Revision B0, built by `make layout-b0` on the same A0 databases in the release run:
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off, slice and top | SIGNOFF PASS | SIGNOFF PASS at both (`gcu_slice_b0`, `gcu_top_b0`) | runs/b0_eco.rst |
+| sign-off, slice and top | SIGNOFF PASS | SIGNOFF PASS with the release bars at both (`gcu_slice_b0`, `gcu_top_b0`) | `make signoff` |
 | core clock (routed) | 943 ps | slice +21.5 ps setup, +9.0 ps hold; top +40.1 and +12.9 ps | B0 sign-off |
 | metal only | no cell added, moved or resized, clock tree frozen | 0 cells added, removed, resized or moved; 36 and 26 nets routed again | sign-off's frozen check |
 | layers through M1 | equal to A0 by layer XOR | slice 16, top 17 base layers equal | `make check-xor-slice check-xor-top` |
@@ -85,16 +85,19 @@ unit tests, the vector check, the slice latency monitor, and the project's own
 floorplan, scan, four-state, idle power, flat timing and SLVT checks on their
 bad inputs. `make` redoes a stage only when the content of its inputs changes.
 
-`make signoff` rebuilds both levels of A0 from a clean checkout to GDS, runs
-the whole sign-off of each and then the project's own checks on the routed
-layouts (scan shift, four-state reset, idle power, flat timing, floorplan,
-spares and SLVT). Revision B0 is built by `make layout-b0` (the ECO stages of
-both levels on A0's final databases, the final stages, the GDS and the
-slice's views) and judged by `signoff run signoff/gcu_slice_b0.toml` and
-`signoff/gcu_top_b0.toml`, `make check-xor-slice check-xor-top` (the base
-layers of A0 and B0), `make eq-slice-b0 eq-top-b0` (equivalence with the
-patched RTL) and `make sim-b0`. `make handoff` writes the hand-off views of
-both levels and revisions (doc/integration.rst).
+`make signoff` rebuilds everything from a clean checkout. `make signoff-a0`
+takes both levels of A0 to GDS, runs the whole sign-off of each and then the
+project's own checks on the routed layouts (scan shift, four-state reset,
+idle power, flat timing, floorplan, spares and SLVT). `make signoff-b0` then
+builds B0 with `make layout-b0` (the ECO stages of both levels on A0's final
+databases, the final stages, the GDS and the slice's views), runs the B0
+bench and synthesis, the sign-off of `gcu_slice_b0` and `gcu_top_b0`, the
+layer XOR of A0 and B0 (`make check-xor-slice check-xor-top`), scan shift and
+four-state reset on B0, equivalence with the patched RTL (`make eq-slice-b0
+eq-top-b0`), the hand-off views of both levels and revisions (`make handoff`,
+doc/integration.rst) and flat timing across the B0 hierarchy.
+`SIGNOFF_ARGS=--release` applies the release bars to all four sign-off runs.
+The release run took 3 h 43 min.
 
 Other targets: `make sim` and `make sim-verilator` run the bench in the
 simulator and in Verilator, and `make gds-slice` and `make gds-top` build
