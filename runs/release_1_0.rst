@@ -148,3 +148,39 @@ release still signed off:
   (runs/gcu_top_hold_recovery.rst); the cause was not found.
 - The stream inputs keep 1,723 hold cells and the register block's core
   registers 372.
+
+Lines from the run's output
+---------------------------
+
+In order, with the exit status and seconds that the wrapper around make printed last.
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS gcu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS gcu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SCAN SHIFT PASS gcu_slice
+   SCAN SHIFT PASS gcu_top
+   XPROP PASS
+   IDLE POWER PASS
+   FLAT TIMING PASS: func at slow, setup 21.1468505859375 ps, hold 33.28436279296875 ps, over 8 slices
+   FLAT TIMING PASS: func at fast, setup 187.76300048828125 ps, hold 8.994125366210938 ps, over 8 slices
+   FLAT TIMING PASS: shift at slow, setup 924.1717529296875 ps, hold 33.28436279296875 ps, over 8 slices
+   FLAT TIMING PASS: shift at fast, setup 934.9021606445314 ps, hold 8.994125366210938 ps, over 8 slices
+   PASS  frozen       7 of 7 items passed, 153 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS gcu_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 795 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS gcu_top_b0: 31 passed; not applicable: antenna, rebuilt, faults
+   layer XOR of gcu_slice: 16 base layers equal
+   layer XOR of gcu_top: 17 base layers equal
+   SCAN SHIFT PASS gcu_slice
+   SCAN SHIFT PASS gcu_top
+   XPROP PASS
+   FLAT TIMING PASS: func at slow, setup 21.1981201171875 ps, hold 33.28436279296875 ps, over 8 slices
+   FLAT TIMING PASS: func at fast, setup 187.50244140625 ps, hold 8.9940185546875 ps, over 8 slices
+   FLAT TIMING PASS: shift at slow, setup 924.1724853515625 ps, hold 33.28436279296875 ps, over 8 slices
+   FLAT TIMING PASS: shift at fast, setup 934.9025268554689 ps, hold 8.9940185546875 ps, over 8 slices
+   RC=0 secs=13381
