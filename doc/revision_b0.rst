@@ -483,6 +483,20 @@ is run once for each bank:
   up to the number of writes (17 for bank 0, 16 for the others), that
   ``WRITE_WAITS`` reads twice that, and every record against the model.
 
+A second part checks that losses of different banks in consecutive cycles
+force nothing. Meshlets R and A are the same 64 vertices and 128 triangles,
+triangle ``t`` being ``(t mod 64, t mod 64, t mod 64)``. Each triangle reads
+one vertex in one cycle, so the gather asks for bank ``t mod 4`` alone and
+never for one bank in two cycles running.
+
+- R is gathered with no write queued, and the cycle of each of its records
+  after the first is kept.
+- A is gathered while the 32 beats of meshlet B are sent, so writes to every
+  bank lose their bank for one cycle at a time. A's records must leave at
+  exactly R's cycles, and the run fails at the first that does not.
+- ``WRITE_WAITS`` must then read 1 to 64, because each of B's 64 writes loses
+  at most one cycle. It reads 16.
+
 Its status part, all judged at the ports:
 
 - ``CLAMPED_SEEN`` reads 0 after records without a clamp and 1 after clamped
@@ -522,13 +536,10 @@ were made in Verilator with the bench of B0.
      - ``+test=revision_b0``, a gap of 50 cycles, and ``+test=backpressure``,
        3.9854 records a cycle after the hold
    * - a cycle forced after two lost cycles of any banks
-     - none
+     - ``+test=revision_b0``, meshlet A 10 cycles behind R from its record 21
 
 The bench does not check these rules:
 
-- Losses of two different banks in consecutive cycles force nothing, which is
-  the last fault above. The model's unit tests cover the rule, and the ECO's
-  equivalence proof compares the netlist with the RTL.
 - A forced cycle that falls on a triangle asking for none of the waiting
   banks. In the run every forced cycle falls on a triangle of A. The model's
   unit tests cover it.

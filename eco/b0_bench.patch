@@ -167,7 +167,7 @@
    endtask
  
    task automatic wait_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
-@@ -1567,6 +1651,164 @@
+@@ -1567,6 +1651,233 @@
               phases, in_traffic, 2 * phases);
    endtask
  
@@ -230,6 +230,74 @@
 +    index_stop = index_first[b + 1];
 +    wait_records(a + 1, b + 1);
 +    timed_cycles.delete();
++  endtask
++
++  // Losses of different banks in consecutive cycles. Every triangle of meshlets R and A reads one vertex,
++  // bank t mod 4 for triangle t, so the gather never asks for a bank in two cycles running. R is gathered
++  // alone. A is the same meshlet, gathered while meshlet B streams in, so writes to every bank lose their
++  // bank for one cycle at a time. No cycle may be forced, so A's records must leave exactly as R's did.
++  task automatic b0_banks_in_turn();
++    int r;
++    int a;
++    int b;
++    int b_start;
++    int b_end;
++    int waits;
++    int first_late = -1;
++    int alone [$];
++    logic [31:0] data;
++    r = marks[8];
++    a = r + 1;
++    b = r + 2;
++    vertex_stop = vertex_first[b];
++    wait_vertex(vertex_first[b]);
++    wait_cycles(100);
++    axi_write(REG_WRITE_WAITS, 0);
++
++    // R alone
++    timed_meshlet = r;
++    index_stop = index_first[a];
++    wait_records(r, a);
++    timed_meshlet = -1;
++    if (timed_cycles.size() != record_count[r]) fail("meshlet R was not timed whole");
++    foreach (timed_cycles[t]) alone.push_back(timed_cycles[t] - timed_cycles[0]);
++    timed_cycles.delete();
++    wait_cycles(100);
++    expect_register(REG_WRITE_WAITS, 0, "WRITE_WAITS after meshlet R");
++
++    // A with B
++    timed_meshlet = a;
++    index_stop = index_first[b];
++    wait_triangles(a, 1);
++    b_start = cycle;
++    vertex_stop = vertex_first[b + 1];
++    wait_vertex(vertex_first[b + 1]);
++    b_end = cycle;
++    wait_records(a, b);
++    timed_meshlet = -1;
++    if (timed_cycles.size() != record_count[a]) fail("meshlet A was not timed whole");
++    $display("NOTE: banks in turn: B was accepted in cycles %0d to %0d, A's records left in cycles %0d to %0d",
++             b_start, b_end, timed_cycles[0], timed_cycles[$]);
++
++    // B's writes must reach the queues while A is still gathered, well before its last records
++    if (b_end + 32 > timed_cycles[$]) fail("banks in turn: B's last vertex beat came too late for A's gather");
++    foreach (timed_cycles[t]) begin
++      if (first_late < 0 && timed_cycles[t] - timed_cycles[0] != alone[t]) first_late = t;
++    end
++    if (first_late >= 0)
++      fail($sformatf("banks in turn: A fell %0d cycles behind R from record %0d on, so losses of different banks forced cycles",
++                     timed_cycles[$] - timed_cycles[0] - alone[$], first_late));
++
++    // One bank is asked for in a cycle and never twice running, so each of B's 64 writes loses at most one
++    axi_read(REG_WRITE_WAITS, data);
++    waits = data;
++    if (waits == 0) fail("banks in turn: no write lost its bank while A was gathered");
++    if (waits > 64) fail($sformatf("banks in turn: WRITE_WAITS reads %0d after B's 64 writes", waits));
++    $display("NOTE: banks in turn: A's records left as R's did, WRITE_WAITS reads %0d", waits);
++    timed_cycles.delete();
++
++    index_stop = index_first[b + 1];
++    wait_records(b, b + 1);
 +  endtask
 +
 +  // STATUS.CLAMPED_SEEN: set by a clamped record, kept through idle, cleared by a write of 1 and not by
@@ -325,6 +393,7 @@
 +    start_epoch(0);
 +    axi_write(REG_ENABLE, 32'h1);
 +    for (int bank = 0; bank < 4; bank++) b0_write_priority(bank);
++    b0_banks_in_turn();
 +    b0_clamped_seen();
 +    expect_idle();
 +  endtask
@@ -332,7 +401,7 @@
    // SLICE LATENCY SUMMARY
    // No monitor is bound without GCU_TB_SLICE_PINS, or where gcu_top is flattened. A partial binding
    // fails.
-@@ -1610,10 +1852,13 @@
+@@ -1610,10 +1921,13 @@
        "reset_axi":    test_reset_axi();
        "reset_both":   test_reset_both();
        "axi":          test_axi();
@@ -366,7 +435,7 @@
              (folder / f"{self.name}.{suffix}.hex").write_text(text)
  
          totals = counters(meshlets, records)
-@@ -528,6 +530,38 @@
+@@ -528,6 +530,51 @@
                             error_rate=0.03, clamp_rate=0.05)
  
  
@@ -387,6 +456,19 @@
 +            run.add(in_grid(1), [(0, 0, 0)])
 +        run.add(in_grid(64), [run.random_triangle(64) for _ in range(8)])
 +
++    # Losses of different banks in consecutive cycles. Meshlets R and A are the same, and triangle t reads
++    # vertex t mod 64 alone, so the gather asks for bank t mod 4 for one cycle. R is gathered alone, A
++    # while meshlet B streams in. These meshlets draw from a generator of their own, so the vectors after
++    # them are unchanged.
++    main_rng = run.rng
++    run.rng = random.Random(15)
++    rotating = in_grid(64)
++    one_read = [(t % 64,) * 3 for t in range(128)]
++    run.marks[8] = run.add(rotating, one_read)
++    run.add(rotating, one_read)
++    run.add(in_grid(64), [run.random_triangle(64) for _ in range(8)])
++    run.rng = main_rng
++
 +    # STATUS.CLAMPED_SEEN: a meshlet without clamped records, then clamped ones: four records, a pool of
 +    # forty that the bench holds at the record port and releases a beat at a time, and two more
 +    run.marks[1] = run.add(in_grid(8), [run.random_triangle(8) for _ in range(8)])
@@ -405,7 +487,7 @@
  RUNS = {
      "workload": (1, workload),
      "random1": (11, random_traffic),
-@@ -540,6 +574,7 @@
+@@ -540,6 +587,7 @@
      "reset_axi": (9, reset_traffic),
      "reset_both": (10, lambda run: resets(run, 33)),
      "axi": (13, axi),
@@ -413,7 +495,7 @@
  }
  
  
-@@ -548,10 +583,11 @@
+@@ -548,10 +596,11 @@
      parser.add_argument("--out", type=Path, default=Path(__file__).resolve().parent.parent / "tests" / "cases")
      args = parser.parse_args()
      args.out.mkdir(parents=True, exist_ok=True)
