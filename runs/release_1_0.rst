@@ -138,12 +138,18 @@ Nothing is open in the pending lists. Weaknesses that stay listed, with the
 release still signed off:
 
 - The B0 slice's mutants reach 26 of 30, the locked bar itself.
-- The B0 bench did not catch a wrong write rule that forces a cycle after
-  losses on two different banks (``write_free`` as ``!((|waited_once) &
-  (|write_lost))``). This was a probe made by hand on a copy of the B0 RTL
-  with that one line changed, compiled in Verilator with the B0 bench: all
-  the runs tried (``revision_b0``, ``workload``, ``random +seed=1``,
-  ``latency``, ``edges``, ``backpressure``) passed with unchanged figures.
+- The B0 bench of the release did not catch a wrong write rule that forces
+  a cycle after losses on two different banks (``write_free`` as
+  ``!((|waited_once) & (|write_lost))``), as doc/revision_b0.rst listed. A
+  copy of the B0 RTL with that one line changed, compiled in Verilator with
+  the B0 bench, passed every run tried. After the release, commit 2eb3e5e
+  added a part to ``+test=revision_b0`` that catches it (meshlet A 10 cycles
+  behind R from its record 21). It changes the bench and its vectors only.
+  With it, ``make sim-verilator-b0`` passes all 12 runs with unchanged
+  figures, and ``signoff run --only lock,design,bench,coverage,mutants -j 4``
+  on ``gcu_slice_b0`` and ``gcu_top_b0`` passed with the same coverage and
+  mutant counts as in the release run. The release run itself did not
+  include the new part.
 - Setup slack at the A0 top's slow corner is 33.8 ps below the third run's
   (runs/gcu_top_hold_recovery.rst); the cause was not found.
 - The stream inputs keep 1,723 hold cells and the register block's core

@@ -24,10 +24,12 @@ own check passed (runs/release_1_0.rst). Nothing is open in
 A0 with the patches of eco/ (doc/revision_b0.rst, runs/b0_eco.rst).
 
 Left open, with the release signed off: the B0 slice catches 26 of 30
-mutants, which is the bar itself; a hand-made wrong B0 write rule that
-counts losses across banks passes the B0 bench; the top's setup slack is
+mutants, which is the bar itself; the top's setup slack is
 33.8 ps below an earlier run's for a cause not found; and the stream inputs
-keep 1,723 hold cells (runs/release_1_0.rst).
+keep 1,723 hold cells (runs/release_1_0.rst). After the release, a B0
+bench case was added for a wrong write rule that counts losses across banks,
+which the release's bench let pass. The case changes the bench only, and was
+run with the bench, coverage and mutant checks but not in a whole sign-off.
 
 ## Targets and results
 
