@@ -555,8 +555,9 @@ machine, 10.5 of them in the mutant check of ``gcu_top``.
 Not covered
 -----------
 
-- Revision B0 has no runs yet, neither for the arbitration change (R6) nor for
-  the sticky clamped bit (R7, P3).
+- This plan covers revision A0. The runs of revision B0, for the arbitration
+  change (R6) and the sticky clamped bit (R7, P3), and what they leave out
+  are in the B0 notes.
 - ``WRITE_WAITS`` is read and cleared, but its count is not checked, since the
   bench does not see bank conflicts.
 - The rule that a partial record beat is sent only when no further record is
