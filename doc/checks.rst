@@ -392,6 +392,39 @@ parasitics, and on negative setup or hold slack. Until both levels have had a
 whole sign-off run it fails on the missing files. The case
 ``flat_timing_wrong_design`` gives a SPEF of another design for both levels.
 
+Clock latency
+-------------
+
+``checks/clock_latency.tcl`` reports the clock trees of one level as built. It
+reads the routed database with its extracted SPEF and the functional
+constraints at the slow corner, with the clocks propagated, and the top times
+its slices by the slice's slow view. For each clock it gives the count of
+register clock pins and the mean, standard deviation, minimum and maximum of
+their latency, which is the late arrival of the rising edge at the pin with
+the constraints' derates and the driving cell on the clock port. The slice's
+SRAM clock pins and, at the top, the ``clk`` pins of the eight slices are
+reported the same way. The latency inside a slice is left out, and the top
+holds no SRAM of its own. The script also follows each tree from its port
+through buffers, inverters and clock gates. It gives the number of cells
+ahead of every sink, the tree's buffers and clock gates by master, and the
+buffers in series from each clock port and ahead of each slice pin, where the
+delay buffers of the clock stage show. ``make check-clock-latency`` runs it on
+both A0 levels and ``make check-clock-latency-b0`` on both B0 levels, in a few
+seconds each.
+
+The check fails when an input is missing, when the SPEF or the database
+belongs to another level, when a clock has no register sinks, when a register
+or macro clock pin has no clock arrival, when a clock reaches a register
+through anything but buffers, inverters and clock gates, and when a net of a
+tree has no parasitics. ``make check-clock-latency-cases`` runs two bad inputs
+on the routed slice, so it stays out of CI:
+
+- the SPEF of another design (``flat_timing_wrong_design``), which must be
+  refused before anything loads
+- ``clock_latency_clock_on_reset``, the slice's constraints with ``core_clk``
+  put on ``rst_n``, which must fail because the register clock pins have no
+  clock arrival
+
 Spare cells and channels
 ------------------------
 
