@@ -215,6 +215,57 @@ check-flat-timing-cases:
 	  cat $(FLAT)/wrong_design.log; exit 1; \
 	else echo "flat_timing_wrong_design: fails on the SPEF's design, as it must"; fi
 
+# CLOCK LATENCY
+# The clock trees as built, on the routed database of each level with its extracted wires, at the
+# slow corner. The top times its slices by the slice's slow view. The databases are no
+# prerequisites, so that the check never starts a layout stage, and it fails when one is missing.
+LATENCY := $(CHECKS)/latency
+latency_env = LATENCY_LEVEL=$(1) INPUT_DB=$(2)/6_final.odb SPEF_FILE=$(2)/6_final.spef \
+  SDC_FILE=constraints/$(1).func.sdc SLICE_LIB_SLOW=$(3)/gcu_slice_slow.lib
+latency_run = $(PNR) -no_init -threads $(CHECK_THREADS) -exit checks/clock_latency.tcl
+
+# $(1) level, $(2) its folder, $(3) the slice's folder, $(4) log
+define clock_latency
+	@mkdir -p $(dir $(4))
+	@rm -f $(4)
+	env $(call latency_env,$(1),$(2),$(3)) $(latency_run) > $(4).run 2>&1; \
+	  status=$$?; grep '^CLOCK LATENCY\|^FIGURE\|^latency:' $(4).run; \
+	  [ $$status -eq 0 ] && grep -q '^CLOCK LATENCY PASS' $(4).run && mv $(4).run $(4)
+endef
+
+.PHONY: check-clock-latency check-clock-latency-b0 check-clock-latency-cases
+
+check-clock-latency:
+	$(call clock_latency,gcu_slice,build/gcu_slice,build/gcu_slice,$(LATENCY)/gcu_slice.log)
+	$(call clock_latency,gcu_top,build/gcu_top,build/gcu_slice,$(LATENCY)/gcu_top.log)
+
+check-clock-latency-b0:
+	$(call clock_latency,gcu_slice,build/b0/gcu_slice,build/b0/gcu_slice,$(CHECKS)/b0/latency/gcu_slice.log)
+	$(call clock_latency,gcu_top,build/b0/gcu_top,build/b0/gcu_slice,$(CHECKS)/b0/latency/gcu_top.log)
+
+# A SPEF of another design must be refused before anything loads. Each sed case edits the slice's
+# constraints and must fail on the fault named in its first line. Both read the routed slice, which
+# CI does not build, so the cases stay out of CI.
+check-clock-latency-cases:
+	@mkdir -p $(LATENCY)/cases
+	@if env $(call latency_env,gcu_slice,build/gcu_slice,build/gcu_slice) \
+	    SPEF_FILE=tests/cases/flat_timing_wrong_design.spef $(latency_run) > $(LATENCY)/cases/wrong_design.log 2>&1; then \
+	  echo "clock_latency_wrong_design: the clock latency check passed a wrong SPEF"; exit 1; \
+	elif ! grep -q 'FAIL: .*flat_timing_wrong_design.spef is the SPEF of' $(LATENCY)/cases/wrong_design.log; then \
+	  echo "clock_latency_wrong_design: the clock latency check failed, but not on the SPEF"; \
+	  cat $(LATENCY)/cases/wrong_design.log; exit 1; \
+	else echo "clock_latency_wrong_design: fails on the SPEF's design, as it must"; fi
+	@for case in tests/cases/clock_latency_*.sdc.sed; do \
+	  name=$$(basename $$case .sdc.sed); fault=$$(sed -n '1s/^# fails: //p' $$case); \
+	  sed -f $$case constraints/gcu_slice.func.sdc > $(LATENCY)/cases/$$name.sdc; \
+	  if env $(call latency_env,gcu_slice,build/gcu_slice,build/gcu_slice) SDC_FILE=$(LATENCY)/cases/$$name.sdc \
+	      $(latency_run) > $(LATENCY)/cases/$$name.log 2>&1; then \
+	    echo "$$name: the clock latency check passed bad constraints"; exit 1; \
+	  elif ! grep '^CLOCK LATENCY FAIL' $(LATENCY)/cases/$$name.log | grep -qF "$$fault"; then \
+	    echo "$$name: the clock latency check failed, but not on '$$fault'"; tail -n 5 $(LATENCY)/cases/$$name.log; exit 1; \
+	  else echo "$$name: fails on '$$fault', as it must"; fi; \
+	done
+
 # SPARES AND CHANNELS OF THE TOP
 # The floorplan check already measures spare area, spare reach and the top's channel widths at
 # both levels. These cases edit the placed top's DEF, and each must fail on the rule named in its
