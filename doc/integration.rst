@@ -11,20 +11,23 @@ enter on the south edge through the middle channel. What is seen at the ports
 and registers is specified in *Aster-GCU interface*. These notes collect what
 the chip needs around it.
 
-Revision A0 is routed to GDS at both levels, and the sign-off command passes
-at both. The block is not signed off, because the top's spare cells are 1.93%
-of its cell area against 2%, an item still open in the sign-off's pending
-list. Revision B0 is not built yet.
+Release 1.0 is commit 0284344, and both revisions are signed off there. One
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of that commit
+rebuilt A0 at both levels to GDS, built B0 by its ECO stages on A0's final
+databases, and gave SIGNOFF PASS with the release bars at ``gcu_slice``,
+``gcu_top``, ``gcu_slice_b0`` and ``gcu_top_b0``. The same run compared A0 and
+B0 by layer XOR, proved both B0 netlists equal to the patched RTL and wrote
+the hand-off views of both revisions (*Release 1.0*). Nothing is open in the
+sign-off's pending list.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into
 ``build/handoff/REVISION/LEVEL/``. A0 is taken from the routed databases under
-``build/gcu_LEVEL/``. B0 is added once its routed databases stand under
-``build/b0/gcu_LEVEL/``, and the same rules then write its own set. Every view
-is written again from the routed database of its revision, so that a set never
-mixes two databases.
+``build/gcu_LEVEL/``, and B0 from those that its ECO stages write under
+``build/b0/gcu_LEVEL/``. Every view is written again from the routed database
+of its revision, so that a set never mixes two databases.
 
 .. list-table::
    :header-rows: 1
@@ -158,11 +161,11 @@ so no synchronizer sits between the domains. The block budgets no skew between
 the two pins. The chip must bring their edges to the pins aligned within the
 hold uncertainty of 8 ps. Setup uncertainty is 28 ps in every mode.
 
-The top's clock tree has a latency of 442 ps (*Top sign-off*, second run).
 Because the budgets count from the registers' mean clock arrival, the chip's
-tree must reach ``clk`` and ``axi_clk`` about that much ahead of its own
-registers on these interfaces. The timing views carry the latency in their
-arcs.
+tree must reach ``clk`` and ``axi_clk`` ahead of its own registers on these
+interfaces by about the top's clock latency. The timing views carry the
+latency in their arcs. The timing-view table under "What was run" gives its
+figure and the run that it comes from.
 
 Resets
 ------
@@ -203,12 +206,12 @@ The block has 17 chains of scan flops (``SDFH``), stitched by the layout flow:
    * - chain
      - clock
      - contents
-     - length (routed A0)
+     - length (release 1.0)
    * - 0 to 15
      - ``clk``
      - slice ``c / 2`` chains ``2 (c mod 2)`` and ``2 (c mod 2) + 1``, then the
        top's own ``clk`` flops
-     - up to 4,010 flops
+     - 4,024 to 4,026 flops
    * - 16
      - ``axi_clk``
      - the AXI slave and its shadows
@@ -217,14 +220,17 @@ The block has 17 chains of scan flops (``SDFH``), stitched by the layout flow:
 ``scan_en`` selects the scan input of every scan flop and is also the test
 enable of every clock gate, so every gate is open while it is high. In the
 ``shift`` mode it is held at 1 and both clocks run at 10 ns. A full load of
-4,010 flops takes about 40 us. The kit's scan flop has only an inverted
+4,026 flops takes about 40 us. The kit's scan flop has only an inverted
 output, so a chain inverts its data when its length is odd, and the pattern
-tool must take each chain's length and inversion from the netlist. The reset synchronizers keep their
-asynchronous flops and are on no chain. Both resets must be held high during
-shift, as in our shift simulation. The lengths come from *Aster-GCU design
-plan*, section "Scan". The shift simulation of the whole top (*Aster-GCU own
-checks*, "Scan shift") runs on the routed netlists, with the top's chains as
-stitched again after the clock tree, and passes for A0 and B0.
+tool must take each chain's length and inversion from the netlist. The reset
+synchronizers keep their asynchronous flops and are on no chain. Both resets
+must be held high during shift, as in our shift simulation.
+
+The shift simulation of the whole top (*Aster-GCU own checks*, "Scan shift")
+runs on the routed netlists, with the top's chains as stitched again after the
+clock tree. In the release run it passed for A0 and B0 and found the lengths
+in the table at both revisions, since B0's new flops are spare flops that
+were already on the chains (*Release 1.0*).
 
 Capture is timed only as the functional mode, with ``scan_en`` low. The block
 has no ATPG patterns.
@@ -249,23 +255,21 @@ top of the block's 3%.
 
    * - level
      - share of the drop
-     - static drop
-     - run
+     - static drop, A0 and B0
    * - ``gcu_slice``
      - 1% (6.3 mV)
-     - 0.47% (3.3 mV)
-     - *Slice sign-off*, whole run
+     - 0.46% (2.9 mV)
    * - ``gcu_top``
      - 2% (12.6 mV)
-     - 1.33%
-     - *Top sign-off*, second run (the third gave the same)
+     - 1.33% (8.4 mV)
    * - block, from the top's pins to a slice's cells
      - 3%
-     - 1.80%
-     - sum of the two
+     - 1.79%, the sum of the two
 
-Power on the sustained workload is 239.0 mW for the whole block, eight slices
-included (*Top sign-off*, second run).
+The drops are those of the sign-off of all four configurations in the release
+run (*Release 1.0*). Power on the sustained workload is 239.1 mW for the whole
+A0 block and 239.0 mW for B0, eight slices included. Both are the sign-off's
+recorded figures, which every sign-off run of the release matched.
 
 SRAM views
 ----------
@@ -282,7 +286,7 @@ At every corner the typical view stands in, with a derate of 10% (0.90 early,
 are estimates:
 
 - the slack of every path into and out of the SRAMs, among them the gather
-  loop and the 150 ps that it keeps for revision B0
+  loop
 - the slices' timing views, and through them the top's own timing, its
   timing views and the flat timing across both levels
 - the hold repair at the SRAM pins
@@ -295,8 +299,9 @@ extracted.
 Revisions A0 and B0
 -------------------
 
-Both revisions ship. B0 is a metal-only respin made by ECO scripts on A0's
-routed databases.
+Both revisions ship. B0 is a metal-only respin, built by the ECO stages of
+both levels on A0's final databases (*Revision B0 ECOs*). Its register-level
+rules are in *Aster-GCU interface*, section "Revision B0".
 
 .. list-table::
    :header-rows: 1
@@ -306,27 +311,42 @@ routed databases.
      - B0
    * - gather arbitration in every slice
      - a gather takes every bank it asks for, and a queued vertex write waits
-     - a vertex write that has waited two cycles takes its bank ahead of the
-       gather
+     - a queued vertex write that has lost its bank in each of the last two
+       cycles forces one cycle in which the gather's triangle reads as not
+       ready. The triangle asks for no bank in that cycle, so every valid
+       queue head writes to its bank, and it goes on in the next cycle where
+       it stood
    * - clamped status
      - the ``CLAMPED`` counter only
-     - also a sticky bit in ``STATUS``, set by any record that leaves clamped
-       and cleared by writing 1
+     - also ``STATUS.CLAMPED_SEEN`` (bit 3), set by any record that leaves
+       clamped and cleared by writing 1
+   * - sustained rate and worst latency in the bench
+     - 4.0000 records a cycle, 20 cycles
+     - 4.0000 records a cycle, 20 cycles
    * - base layers through M1
      - 
-     - the same as A0, shown by layer XOR
+     - equal to A0 by layer XOR, 16 base layers of the slice and 17 of the
+       top
    * - cells and clock tree
      - 
-     - no cell added, moved or resized, and the tree frozen; new flops come
-       from spare cells on existing clock leaves and scan chains
+     - no cell added, removed, resized or moved, and the tree frozen. The
+       slice takes 6 spare flops and 17 spare gates and routes 36 nets again,
+       the top 2 flops and 11 gates and 26 nets. The flops stay on their
+       clock leaves and scan chains
+   * - equivalence with the patched RTL
+     - 
+     - proved for the routed netlists of both levels, the slice from the end
+       of an 8-cycle reset
    * - views
      - set A0
      - set B0, with A0's outline
 
-The B0 section of *Aster-GCU interface* gives the register name, bit and
-exact timing of the sticky bit, and this part must be completed from it. In
-the B0 change as it stands, the bit is ``STATUS`` bit 3, cleared by a write
-with bit 3 set in byte lane 0, and ``ID`` reads the same in both revisions.
+The figures are those of the release run (*Release 1.0*).
+
+The sticky bit is ``STATUS`` bit 3. A write to ``STATUS`` with
+``axi_wstrb[0]`` high and data bit 3 at 1 clears it, and other bits of the
+write are ignored. *Aster-GCU interface*, section "Clamped status bit", gives
+its timing edge by edge. ``ID`` reads the same in both revisions.
 
 B0's driver
 ~~~~~~~~~~~
@@ -334,8 +354,9 @@ B0's driver
 - The bit is set by every record that leaves the block with its clamped bit,
   the same events that ``CLAMPED`` counts, and it is cleared by the core
   reset.
-- A write of 1 to the bit clears it. The write reaches the core as a pulse
-  exactly one core cycle long, so it clears once. Writing 0 leaves it.
+- A write of 1 to the bit clears it once, at the ``clk`` edge after its
+  ``axi_bvalid`` rises, even when ``axi_bready`` holds the response back.
+  Writing 0 leaves it.
 - A set wins over a clear in the same core cycle. A clamped record that leaves
   while the clear acts keeps the bit set, so no clamp is lost, and the driver
   must read the bit again after clearing rather than assume it is 0.
@@ -348,7 +369,8 @@ Layer XOR
 
 ``make check-xor-slice`` and ``make check-xor-top`` compare B0's GDS of each
 level (``build/b0/gcu_LEVEL/6_final.gds``) with A0's
-(``build/gcu_LEVEL/6_final.gds``), and fail with "no B0 GDS" until it exists.
+(``build/gcu_LEVEL/6_final.gds``), and fail with "no B0 GDS" when B0 is not
+built.
 ``checks/layer_xor.py`` reads the kit's KLayout layer properties and compares
 every layer that is not a metal or via above M1. It takes the whole hierarchy
 under the named top cell, every datatype of those layers and every polygon,
@@ -397,38 +419,63 @@ of these on A0's slice.
      - pass, 105 s
 
 The last four ran the script by hand on copies of the routed A0 top, and the
-rest ran through ``make check-xor-cases``. All ran on a frozen copy of the
-routed A0 databases, on four threads, which deep mode used as about one core.
-No B0 GDS exists yet, so no B0 XOR has run.
+rest ran through ``make check-xor-cases``. All ran before the release on a
+frozen copy of routed A0 databases, on four threads, which deep mode used as
+about one core. In the release run ``make check-xor-slice check-xor-top``
+compared B0 with A0 and found the 16 base layers of the slice and the 17 of
+the top equal (*Release 1.0*).
 
 What was run
 ------------
 
-``make handoff`` ran on a frozen copy of the routed A0 databases and wrote
-every view of both levels in 21 s with two jobs. The sessions that wrote the
-timing views reported, with the layout flow's parasitics:
+``make handoff`` ran in the release run and wrote sets A0 and B0 of both
+levels from the databases that the same run signed off (*Release 1.0*). The
+release record keeps no slack report of the sessions that wrote the timing
+views. The timing-view table therefore gives the sign-off figures of each
+database from that run, and clock latencies from the earlier runs named in
+it.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - setup WNS, slow
-     - setup WNS, typical
-     - setup WNS, fast
-     - hold WNS, fast
-   * - ``gcu_slice``
-     - +35.1 ps
-     - +208.6 ps
-     - +279.2 ps
-     - +7.8 ps
-   * - ``gcu_top``
-     - +71.4 ps
-     - +190.9 ps
-     - +231.5 ps
-     - +5.1 ps
+   * - set and level
+     - setup slack, slow
+     - hold slack, fast
+     - port skew, slow
+     - core clock latency
+   * - A0 ``gcu_slice``
+     - +27.7 ps
+     - +9.0 ps
+     - 11.0 ps
+     - 231 ps at TT (*Slice sign-off*, whole run)
+   * - A0 ``gcu_top``
+     - +40.1 ps
+     - +12.9 ps
+     - 22.5 ps
+     - 442 ps (*Top sign-off*, second run)
+   * - B0 ``gcu_slice``
+     - +21.5 ps
+     - +9.0 ps
+     - 11.0 ps
+     - as A0, the tree is frozen
+   * - B0 ``gcu_top``
+     - +40.1 ps
+     - +12.9 ps
+     - 22.5 ps
+     - as A0, the tree is frozen
 
-OpenROAD read the LEF and the three Liberty views of both levels back. Each
-LEF has the die size above (168.48 x 84.24 um for the slice), and its signal
-pins match those of the Liberty views in number, 1,187 at the top and 604 at
-the slice. Nothing else in the views has been checked against the layouts.
-``make handoff`` writes B0's set the same way from B0's routed databases.
+Both latencies were measured on layouts from before the closure of A0, and
+no run record gives the latency of the release layouts. The release top's
+core clock tree has ten levels against seven in the run quoted (*Hold cells
+of the top*), so the chip should take the latency from the timing views.
+
+Flat timing across both levels in the release run gave +21.1 ps of setup
+(slow) and +9.0 ps of hold (fast) for A0 and +21.2 and +9.0 ps for B0, in the
+functional mode.
+
+Before the closure, OpenROAD read the LEF and the three Liberty views of both
+levels of an earlier A0 set back. Each LEF had the die size above (168.48 x
+84.24 um for the slice), and its signal pins matched those of the Liberty
+views in number, 1,187 at the top and 604 at the slice. That read-back has
+not been repeated on the release sets, and nothing else in the views has
+been checked against the layouts.

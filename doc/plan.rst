@@ -189,7 +189,9 @@ cycle 8) against 12, and the top's output side 6 against 7. The whole path is 18
 cycles against 22. The fourth triangle of a beat that is not its meshlet's last
 waits in the issue register until the next beat shows whether it is the
 meshlet's last triangle, and then goes ahead of that beat's triangles, which
-costs them a cycle. The bench's latency run measured 19 cycles at worst.
+costs them a cycle. In the release run the bench's latency run measured 20
+cycles at worst in both revisions (*Release 1.0*). The monitor at the slice
+pins gives 11 cycles at worst in both (*Revision B0 logic*, "What was run").
 
 The bound holds only while the slice has no earlier triangle waiting. The
 gather takes one triangle a cycle and a full meshlet's index beats bring four,
@@ -356,14 +358,18 @@ passes chains ``2(c mod 2)`` and ``2(c mod 2) + 1`` of slice ``c / 2`` in series
 and then the top's own flops, so that every slice scan input has the driver
 that the RTL gives it. Flops are swapped for scan flops after the
 floorplan and chains are stitched by location after a first placement, spare
-flops included. The synchronizers keep their asynchronous flops and stay out of
-the chains. Clock gate test enables are tied to ``scan_en``.
+flops included. After the clock tree the top's own part of each chain is
+stitched again one clock leaf at a time, so that neighbouring flops share
+their clock path down to the leaf and fewer links need hold cells (*Hold
+cells of the top*). The synchronizers keep their asynchronous flops and stay
+out of the chains. Clock gate test enables are tied to ``scan_en``.
 
-In the routed layouts a slice chain holds 1,365 or 1,366 flops, spares
-included, and the top puts 1,277 or 1,278 of its own flops after the slice
-chains in each core chain. A top core chain is then 1,278 + 2 x 1,366 = 4,010
-flops long, 40 us of shift at 100 MHz. The AXI chain holds the slave and its
-shadows, 216 flops.
+In the routed A0 layouts of the closure a slice chain holds 1,372 or 1,373
+flops, spares included, and a top core chain, with the top's own flops after
+its two slice chains, 4,024 to 4,026 flops (*Closure of revision A0*). The
+longest takes 40 us of shift at 100 MHz. The AXI chain holds the slave and
+its shadows, 216 flops. The release run found the same lengths in A0 and B0
+(*Release 1.0*).
 
 Floorplan
 ---------
@@ -472,6 +478,9 @@ of the block.
   and M2 rails, M5 straps at 5.4 um and pairs of M6 straps every 10.8 um, which
   the spine estimate counts against the M6 tracks.
 
+At sign-off in the release run the static drop is 0.46% in the slice and
+1.33% in the top, in A0 and B0 alike (*Release 1.0*).
+
 Spare cells
 -----------
 
@@ -479,23 +488,49 @@ Spare groups take at least 2% of each level's cell area. They lie on a grid of
 at most 30 um, so no point is more than 30 / sqrt 2 = 21.2 um from a grid
 point. That leaves 3.8 um of the 25 um reach for groups that must move off a
 macro. A spare set is two scan flops and twelve gates (1.94 um\ :sup:`2`), the
-size of B0's gather change for one write path.
+size that the statement of work gives for B0's gather change.
 
 - Slice: 2% of the placed cell area is 64.1 um\ :sup:`2`, 34 sets. Spread over
   the core that is one group every 19.7 um, finer than the 30 um grid. With
   the dense group below, 37 groups of 38 sets (2.25%) leave the farthest core
   point 21.6 um from a group. Groups that fall on a macro move to the nearest rows,
   which is why rows stay on the west side of the pending macro.
-- Gather channel: a dense group for B0's arbitration change. With a write queue
-  for each bank, that change needs a two-state wait count at each of the four
-  queue heads, eight flops, and a term in each bank's grant, about thirty gates.
-  The group therefore holds at least four sets.
+- Gather channel: a dense group of four sets for B0's arbitration change, so
+  that its new flops and gates lie within reach of the gather loop.
 - Top: 2% of the top's placed cell area is 194 um\ :sup:`2`. The spine and the
   channels hold 157 groups, and the farthest point of the spine and channels is
   19.6 um from one. Points inside a slice are covered by the slice's own
   groups.
-- Registers: one dense group beside the registers for B0's status bit, with its
-  flops on an ungated ``core_clk`` leaf.
+- Registers: one dense group of two sets beside the registers for B0's status
+  bit, with its flops on an ungated ``core_clk`` leaf.
+
+The 2% is measured on the routed cell area, which the clock tree and the
+repair make larger than the placed area. The closure therefore sizes the spares for
+2% of the routed cell area, which is 2.4% of the placed area (*Closure of
+revision A0*). As built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - spares, routed A0
+     - farthest point from a group
+     - used by B0
+     - left in B0
+   * - ``gcu_slice``
+     - 2.57% of the cell area
+     - 20.9 um
+     - 6 flops and 17 gates
+     - 2.48%
+   * - ``gcu_top``
+     - 2.19% of the cell area
+     - 19.4 um
+     - 2 flops and 11 gates
+     - 2.17%
+
+The A0 figures are those of the release run (*Release 1.0*) and the B0
+figures those of *Revision B0 ECOs*. The release run did not measure the
+spares of B0.
 
 Spare flops are clock sinks from A0. In a slice they hang on the root-gated
 clock below no group gate, and at the top on ungated leaves, so the tree builder
@@ -510,33 +545,60 @@ B0 is a metal-only respin of A0, and both ship. Every layer up to M1 must match
 A0 under layer XOR, no cell is added, moved or resized, the clock tree is
 frozen, and new flops come from spares on existing leaves and chains. B0 makes
 two changes, each a script on the routed A0 database that is proved equivalent
-to the changed RTL and signed off again.
+to the patched RTL and signed off again. *Revision B0 logic* gives their
+registers, equations and gates.
 
-- Gather arbitration. A vertex write that has waited two cycles takes its bank
-  ahead of the gather, which needs the wait counts and grant terms above inside
-  the gather loop of every slice.
-- Clamped status. A sticky write-one-to-clear bit in ``STATUS`` is set by any
-  record that leaves clamped. In A0 a write to ``STATUS`` makes no request to
-  the core. B0 decodes it in the AXI half from the write strobe, which is high
-  for exactly one ``axi_clk`` cycle, and the core takes its rising edge as it
-  does for the other requests. That is two ``core_clk`` flops (the edge register
-  and the sticky bit) and about fifteen gates for the decode, the set and clear
-  and the read path.
+- Gather arbitration. A queued vertex write that has lost its bank in each of
+  the last two cycles forces one cycle in which the gather's triangle reads as
+  not ready. The triangle asks for no bank in that cycle, so every valid queue
+  head writes, and it goes on in the next cycle where it stood with its mask
+  unchanged. Each slice gets one flop a bank that holds a loss in the last
+  cycle (``waited_once``) and one for the forced state (``write_free``, with a
+  copy). The ready flag combined with ``write_free`` takes the place of the
+  inverter that buffers the flag in A0, so the change adds no gate level to
+  the loop. It takes 6 spare flops and 17 gates. A first form that held only
+  the vertices whose banks a forced write took needed new terms inside the
+  grant, ``done`` and the address select, which the A0 netlist does not have
+  as nets, so B0 holds the whole triangle instead (*Revision B0 ECOs*).
+- Clamped status. ``STATUS.CLAMPED_SEEN`` (bit 3) is a sticky bit, set by any
+  record that leaves clamped and cleared by writing 1. In A0 a write to
+  ``STATUS`` makes no request to the core. Every spare flop of the top is on
+  ``core_clk``, so B0 adds no register in the AXI half. ``gcu_regs`` decodes
+  the clearing write from registers it already has (the write response flag
+  and the held word, strobes and data). The request stays high until the
+  response is taken, and the core takes its rising edge as it does for the
+  counters' clear requests, so the clear acts in exactly one core cycle. The
+  change takes two ``core_clk`` flops (the edge register and the sticky bit)
+  and eleven gates, since it reuses three of A0's decodes of the write word.
 
 A0 makes room for them:
 
 - The gather loop closes in A0 with at least 150 ps of setup slack at the slow
-  corner, for B0's grant term of one or two gate levels. After the first
-  placement the loop has 107 ps, so this is still open.
-- The dense spare group stands in the gather channel, and its flops clock on the
-  slice's root-gated clock, so a wait count never misses a cycle while a group
-  gate is closed.
+  corner, so that B0's change still fits. The routed A0 slice has +209.1 ps
+  and B0 +192.6 ps after its ECO, both in the flow's extraction (*Revision B0
+  ECOs*).
+- The slice's spare flops clock on its root-gated clock below no group gate,
+  so the new registers never miss a cycle while a group gate is closed. The
+  dense group in the gather channel gives the four ``waited_once`` flops and
+  the 15 gates up to the next state of ``write_free``. ``write_free``, its
+  copy and the two gates that combine it with the ready flag come from the
+  group nearest the flag's inverter, because a wire from the gather channel
+  to that inverter and back cost 100 ps on the path from ``c_ready`` to
+  ``vtx_ready`` (*Revision B0 ECOs*).
 - The top counts clamped records next to the registers, so the sticky bit takes
   its set from the same count and its spare group stands there.
 - In A0, M1 holds only cell pins and supply rails, at both levels. All signal
   routing and every spare tie use M2 and above, so B0 can cut and reroute a
   tie without touching M1. The floorplan check holds the routed A0 databases to
   this before A0 is frozen.
+
+The release run signed off both B0 levels, found the 16 base layers of the
+slice and the 17 of the top equal to A0's by layer XOR, and proved both routed
+netlists equal to the patched RTL, the slice from the end of an 8-cycle reset.
+Its sign-off counts no cell added, removed, resized or moved, and 36 nets of
+the slice and 26 of the top routed again (*Release 1.0*). The B0 slice signs
+off with +21.5 ps of setup against A0's +27.7 ps, and the top's figures are
+A0's.
 
 Size estimate
 -------------
@@ -578,13 +640,18 @@ We therefore keep ``SLICES = 8``, which also gives the 40 macros and the four
 records a cycle that the specification asks for. The placed estimates of *Trial
 synthesis and the slice count* add the clock tree and the scan and SRAM hold
 buffers of later stages, and by them eight slices may end 16% to 26% over
-194,000. The block is counted again after the first routed run.
+194,000. Counted the same way on the A0 layouts of the closure, which release
+1.0 rebuilt, the block holds 199,221 cells as placed (+2.7%) and 238,701
+routed (+23%), eight slices included (*Hold cells of the top*, section "Block
+count").
 
 Status
 ------
 
-The figures here are derived from the first synthesis, the first placements,
-the kit's LEF and the bench runs quoted, and no routed layout exists yet. The
-gather rate of 1.64 cycles was computed over all index triples, and the spine
-height comes from the estimate script. Timing and power figures rest on the
-macros' typical-only views and are estimates.
+The derivations here use the first synthesis, the first placements, the kit's
+LEF and the bench runs quoted. Where the routed layouts give other figures,
+those of release 1.0 (commit 0284344) are quoted beside them with their run
+record. That release was signed off at both levels of A0 and B0 in one clean
+run (*Release 1.0*). The gather rate of 1.64 cycles was computed over all
+index triples, and the spine height comes from the estimate script. Timing
+and power figures rest on the macros' typical-only views and are estimates.
