@@ -30,22 +30,41 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# CLOCK GATES
+# A gate of the smallest size needs a buffer of its own to reach its
+# registers, which puts one more level on every branch, gated or not. The
+# root gate and the group gates are sized up to drive their leaves.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
+    continue
+  }
+  if {[string match u_root_gate.* [$inst getName]]} {
+    replace_cell [$inst getName] ICGx5_ASAP7_75t_SL
+  } else {
+    replace_cell [$inst getName] ICGx3_ASAP7_75t_SL
+  }
+}
+
 # TREE
 # Clock wires are priced on M5, where the tree is routed, and not at the
-# platform's 51 ohm/um. The skew bound keeps the builder from spending skew
-# on data paths, which would move the port budgets with every run.
+# platform's 51 ohm/um. The slew bound of 70 ps at the slow corner is the
+# limit of 60 ps at the typical corner, scaled by the buffers' 1.4 and less
+# 15% for the routed wire (doc/plan.rst). The skew bound keeps the builder
+# from spending skew on data paths, which would move the port budgets.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 clock_tree_synthesis \
-  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -root_buf BUFx12_ASAP7_75t_SL \
   -max_skew 25 \
-  -max_slew 45
+  -max_slew 70
 
-# Each SRAM takes the leaf net of the nearest register that shared its clock
-# net before the tree, through a buffer of its own beside its clock pin.
+# Each SRAM takes a buffer of its own beside its clock pin, driven from the
+# net ahead of the leaf buffer of the nearest register that shared its clock
+# net before the tree, so that the SRAM's own buffer stands in for a leaf.
 # Hung on the leaf directly, three SRAMs on one leaf gave 172 ps of slew at
-# the typical corner on its registers, against a limit of 60.
+# the typical corner on its registers, against a limit of 60, and behind
+# the leaf they were clocked 55 ps after their registers.
 foreach {iterm registers} $sram_clocks {
   lassign [$iterm getAvgXY] found x y
   set best {}
@@ -57,6 +76,15 @@ foreach {iterm registers} $sram_clocks {
     }
   }
   set leaf [[[lindex $best 1] findITerm CLK] getNet]
+  foreach load [$leaf getITerms] {
+    if {[$load isOutputSignal]} {
+      set leaf_buffer [$load getInst]
+    }
+  }
+  if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    error "clock: the leaf [$leaf getName] is driven by [$leaf_buffer getName], not by a tree buffer"
+  }
+  set leaf [[$leaf_buffer findITerm A] getNet]
   $iterm connect $leaf
   set sram [[$iterm getInst] getName]
   set pin [get_pins -of_objects [get_cells $sram] -filter "name == clk"]

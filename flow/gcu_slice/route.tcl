@@ -46,6 +46,12 @@ write_stage 5_1_grt
 
 # DETAILED ROUTE
 detailed_route -output_drc $dir/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+
+# REPAIR ON EXTRACTED WIRES
+# Hold moved by up to 5 ps between the global and the detailed routes, at
+# the fast corner, so it is repaired again on extracted parasitics.
+repair_routed_timing -hold_margin 10 -extract_args [list -ext_model_file $platform/rcx_patterns.rules -exact] \
+  -route_args [list -bottom_routing_layer M2 -top_routing_layer M6]
 write_stage 5_2_route
 
 # A0 keeps M1 for cell pins and rails, so no signal wire may lie on it.
