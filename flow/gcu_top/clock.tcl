@@ -2,33 +2,86 @@ source [file dirname [info script]]/setup.tcl
 
 set block [ord::get_db_block]
 
+# CLOCK GATES
+# A gate of the smallest size needs a buffer of its own to reach its
+# registers, one more level on every branch. Every gate is sized up to
+# drive its leaves, which also clocks it later, so that its enable keeps
+# more of the period.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    replace_cell [$inst getName] ICGx4_ASAP7_75t_SL
+  }
+}
+
 # TREES
 # One tree for core_clk reaches the spine's registers, the spare flops and
 # the eight slice clock pins, and a small one serves axi_clk. The builder
 # balances each slice pin to the insertion delay that the slice's view
 # states for it, and waits with the earlier tree where the two clocks meet,
-# so that the paths between them need no hold cells. The skew bound keeps it
-# from spending skew on data paths, which would move the port budgets.
+# so that the paths between them need no hold cells. The slew bound is the
+# slice's (doc/plan.rst). The skew bound keeps the builder from spending
+# skew on data paths, which would move the port budgets.
 estimate_parasitics -placement
 clock_tree_synthesis \
-  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -root_buf BUFx12_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
   -max_skew 25 \
-  -max_slew 45
+  -max_slew 70
+
+# STREAM INPUT REGISTERS
+# The inputs are budgeted from the mean clock arrival, and a register that
+# is clocked at the mean needs hold cells for the 5% derates on its whole
+# clock path. The vertex input gates take the clock one level up the tree,
+# which brings their registers ahead of the mean within the port skew limit.
+foreach name {u_vtx_input.u_main_gate.u_icg u_vtx_input.u_skid_gate.u_icg} {
+  set pin [[$block findInst $name] findITerm CLK]
+  set net [$pin getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "clock: $name is not driven by a tree buffer"
+  }
+  set upper [[$driver findITerm A] getNet]
+  $pin disconnect
+  $pin connect $upper
+  puts "clock: $name moved from [$net getName] to [$upper getName]"
+}
 
 # SLICE CLOCK PINS
 # The builder balances each slice pin to its view's insertion delay at the
 # slow corner. At the fast corner the slice's own tree is quicker than the
-# top's in proportion, so the record outputs reached the merge queues 17 ps
-# inside hold, and repair put a hold buffer on each of 10,400 queue bits.
-# Four buffers ahead of each slice pin delay it by about 25 ps at the fast
-# corner, which the record paths' setup slack of some 240 ps pays for.
-foreach pin [get_pins -of_objects [get_cells * -filter "ref_name == gcu_slice"] -filter "name == clk"] {
-  for {set stage 0} {$stage < 4} {incr stage} {
+# top's in proportion, so the record outputs reach the merge queues inside
+# hold. Buffers ahead of every slice pin delay the slices until those paths
+# meet hold by 20 ps at the fast corner before repair, which the record
+# paths' setup slack pays for. Without them, repair put up to 990 hold
+# cells on the merge queues, and with a bound of 10 ps still 360.
+set slice_pins [get_pins -of_objects [get_cells * -filter "ref_name == gcu_slice"] -filter "name == clk"]
+set slice_outputs [get_pins -of_objects [get_cells * -filter "ref_name == gcu_slice"] -filter "direction == output"]
+proc worst_hold_at {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set worst [expr {min($worst, [get_property $pin slack_min])}]
+  }
+  return $worst
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+for {set stage 0} {$stage < 6} {incr stage} {
+  set worst [worst_hold_at $slice_outputs]
+  if {$worst >= 20.0} {
+    break
+  }
+  foreach pin $slice_pins {
     insert_buffer -load_pins [list $pin] -buffer_cell BUFx4_ASAP7_75t_SL \
       -buffer_name slice_clock_delay -net_name slice_clock_delay
   }
+  estimate_parasitics -placement
 }
+puts [format "clock: %d buffers ahead of each slice pin, hold at the slice outputs %.1f ps" $stage $worst]
 
 # CLOCK ARRIVALS
 proc mean_clock_arrival_of {registers} {
@@ -94,7 +147,7 @@ report_stage_timing 4_cts_tree fast
 # 10 ps took 7,900 hold buffers on the placed slice views, most of them on
 # the scan chains' short links.
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 5
 global_connect
 detailed_placement

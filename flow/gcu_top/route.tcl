@@ -26,7 +26,7 @@ report_stage_timing 5_1_grt_first fast
 # inputs, and cost 30 ps of setup that the next repair had to win back.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 30
 global_connect
 detailed_placement
 check_placement -verbose
@@ -46,7 +46,9 @@ detailed_route -output_drc $dir/5_2_route_drc.rpt -bottom_routing_layer M2 -top_
 # The routed clock tree moves the leaves' arrivals by up to 30 ps against
 # the estimate, which the scan links and the paths between the two clocks
 # see as hold misses, so the repair runs again on extracted parasitics.
-repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $platform/rcx_patterns.rules -exact] \
+# Sign-off reads hold about 1 ps and setup about 2 ps below this stage, and
+# the margins keep the top at +12.9 ps of hold and +73.9 ps of setup.
+repair_routed_timing -setup_margin 80 -hold_margin 14 -extract_args [list -ext_model_file $platform/rcx_patterns.rules -exact] \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 write_stage 5_2_route
 
