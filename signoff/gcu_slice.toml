@@ -49,3 +49,14 @@ reason = "flops are swapped for scan flops and the four chains stitched by the l
 # POWER
 [power]
 workload = "test=workload"
+
+# CLOCK TREE
+# Release 1.1 rebuilt the tree to the insertion delay derived in the plan. These keep the
+# slack of release 1.0 and ask for less clock power than its 1.35 mW.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0277
+
+[[goal]]
+figure = "clock_power_mw"
+max = 1.34

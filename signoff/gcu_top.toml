@@ -130,3 +130,14 @@ names = [
   "vtx_data[252]", "vtx_data[253]", "vtx_data[254]", "vtx_data[255]",
 ]
 reason = "the interface ignores address bits 1:0, byte 3 of each triangle and bits 127:96 and 255:224 of a vertex beat"
+
+# CLOCK TREE
+# Release 1.1 rebuilt the tree to the insertion delay derived in the plan. The setup slack
+# is that of the third whole run of A0, and the clock power is below release 1.0's 4.97 mW.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0739
+
+[[goal]]
+figure = "clock_power_mw"
+max = 4.96
