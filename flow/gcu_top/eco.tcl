@@ -19,17 +19,36 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
 # CLEARING WRITE
-# Word 3 is the AND of three existing decodes: bits 1 and 0 with bits 9 and
-# 8 clear, bits 7 to 4 clear and bits 3 and 2 clear.
+# Word 3 is the AND of three decodes: bits 1 and 0 with bits 9 and 8 clear,
+# bits 7 to 4 clear and bits 3 and 2 clear. They are taken from A0's own
+# decodes of the write word. Synthesis maps those gates in more than one
+# way, since it reads the slice's timing view, so each decode is looked for
+# in either form, and a term that A0 has not built is made from spares. The
+# group's NOR2s are all taken by the logic below, so the bits 3 and 2 term
+# is an AOI22 with its inputs paired.
 proc word_bit {block bit} {
   register_output $block "u_regs.write_word_q\[$bit\]" QN
 }
-set high_clear [common_load_output [list [word_bit $block 8] [word_bit $block 9]] AND2*]
-set low_set [common_load_output [list [inverter_output [word_bit $block 0]] \
-  [inverter_output [word_bit $block 1]] $high_clear] AND3*]
-set upper_clear [common_load_output [lmap bit {4 5 6 7} { word_bit $block $bit }] AND4*]
-set middle_clear [common_load_output [list [inverter_output [word_bit $block 2]] \
-  [inverter_output [word_bit $block 3]]] NOR2*]
+proc word_bit_high {block bit} {
+  inverter_output [word_bit $block $bit]
+}
+if {[catch {common_load_output [list [word_bit $block 8] [word_bit $block 9]] AND2*} high_clear]} {
+  set high_clear [common_load_output [list [word_bit_high $block 8] [word_bit_high $block 9]] NOR2*]
+}
+set low_set [common_load_output [list [word_bit_high $block 0] [word_bit_high $block 1] $high_clear] AND3*]
+if {[catch {common_load_output [lmap bit {4 5 6 7} { word_bit $block $bit }] AND4*} upper_clear]} {
+  set upper_set [common_load_output [lmap bit {4 5 6 7} { word_bit_high $block $bit }] OR4*]
+  set upper_clear [spare_net $block b0_word_upper_clear]
+  spare_gate group INVx1 [list A $upper_set] $upper_clear
+  puts "eco: bits 7 to 4 decoded by a spare inverter from [$upper_set getName]"
+}
+set middle_bits [list [word_bit_high $block 2] [word_bit_high $block 3]]
+if {[catch {common_load_output $middle_bits NOR2*} middle_clear]} {
+  set middle_clear [spare_net $block b0_word_middle_clear]
+  lassign $middle_bits bit_2 bit_3
+  spare_gate group AOI22x1 [list A1 $bit_2 A2 $bit_2 B1 $bit_3 B2 $bit_3] $middle_clear
+  puts "eco: bits 3 and 2 decoded by a spare AOI22 with its inputs paired"
+}
 
 set response [inverter_output [register_output $block u_regs.bvalid_q QN]]
 set strobe [inverter_output [register_output $block "u_regs.write_strobe_q\[0\]" QN]]
@@ -69,27 +88,56 @@ spare_gate group NOR2x1 [list A $sent_01 B $keep] $idle_01
 spare_gate group AOI21x1 [list A1 $idle_01 A2 [lindex $sent_n 2] B $in_reset] $clamped_next
 
 # READ PATH
-# The STATUS select is the term that meets reset_done (status bit 1) at the
-# gate that drives rdata_q[1]. Bit 3 of the A0 read value is 0 whenever that
-# select is high, so an XOR2 adds the new term as an OR would.
-set reset_done [inverter_output [register_output $block "u_regs_core.status_q\[1\]" QN]]
+# The STATUS select is the term that meets reset_done (status bit 1) in the
+# logic that drives rdata_q[1]: beside its true value in an AND term, or
+# beside its inverted value in an OR term, where the partner is the select
+# inverted. Synthesis has built both. Bit 3 of the A0 read value is 0
+# whenever that select is high, so an XOR2 adds the new term as an OR would.
+set status_n [register_output $block "u_regs_core.status_q\[1\]" QN]
+set reset_done ""
+catch {set reset_done [inverter_output $status_n]}
 set read_gate [register_input_gate $block "u_regs.rdata_q\[1\]" D]
-set select ""
+set gates [list $read_gate]
 foreach iterm [$read_gate getITerms] {
-  if {[$iterm getNet] eq $reset_done && [regexp {^([A-Z]+)(\d)$} [[$iterm getMTerm] getName] -> term]} {
-    foreach partner [$read_gate getITerms] {
-      set name [[$partner getMTerm] getName]
-      if {[string match ${term}? $name] && [$partner getNet] ne $reset_done} {
-        set select [$partner getNet]
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        lappend gates [$driver getInst]
       }
     }
   }
 }
-if {$select eq ""} {
-  error "eco: no STATUS read select beside reset_done at [plain_name $read_gate]"
+set select_n ""
+foreach gate $gates {
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ($net ne $reset_done && $net ne $status_n)} {
+      continue
+    }
+    if {![regexp {^([A-Z]+)(\d)$} [[$iterm getMTerm] getName] -> term]} {
+      continue
+    }
+    foreach partner [$gate getITerms] {
+      set name [[$partner getMTerm] getName]
+      if {![string match ${term}? $name] || [$partner getNet] eq $net} {
+        continue
+      }
+      if {$net eq $reset_done} {
+        set select_n [inverter_output [$partner getNet]]
+      } else {
+        set select_n [$partner getNet]
+      }
+      puts "eco: STATUS read select [[$partner getNet] getName] beside [$net getName] at [plain_name $gate]"
+      break
+    }
+  }
+  if {$select_n ne ""} {
+    break
+  }
 }
-puts "eco: STATUS read select [$select getName] from [plain_name $read_gate]"
-set select_n [inverter_output $select]
+if {$select_n eq ""} {
+  error "eco: no STATUS read select beside reset_done in the logic of rdata_q\[1\]"
+}
 
 set read_register [register_cell $block "u_regs.rdata_q\[3\]"]
 set read_value [[$read_register findITerm D] getNet]
