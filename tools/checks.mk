@@ -7,7 +7,7 @@ KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: checks check-scan check-scan-slice check-scan-top check-scan-slice-placed check-scan-cases check-xprop check-xprop-rtl check-xprop-cases \
-  check-idle-power check-idle-power-cases check-flat-timing check-flat-timing-cases check-spares-cases
+  check-idle-power check-idle-power-b0 check-idle-power-cases check-flat-timing check-flat-timing-cases check-spares-cases
 
 checks: check-scan check-xprop check-idle-power check-flat-timing
 
@@ -125,6 +125,7 @@ POWER_TOP_NETLIST ?= build/gcu_top/6_final.v
 POWER_SLICE_SPEF ?= build/gcu_slice/6_final.spef
 POWER_TOP_SPEF ?= build/gcu_top/6_final.spef
 POWER_SDC := constraints/gcu_top.func.sdc
+POWER_BENCH ?= $(BENCH_FILES)
 POWER_NETLISTS := $(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST)
 POWER_LIBS := $(foreach flavor,RVT LVT SLVT,\
   $(foreach group,AO_$(flavor)_TT_nldm_211120 INVBUF_$(flavor)_TT_nldm_220122 OA_$(flavor)_TT_nldm_211120 \
@@ -132,7 +133,7 @@ POWER_LIBS := $(foreach flavor,RVT LVT SLVT,\
   $(KIT_LIBS)/asap7sc7p5t_SEQ_$(flavor)_TT_nldm_220123.lib) \
   $(KIT_LIBS)/fakeram7_128x64.lib $(KIT_LIBS)/fakeram7_64x256.lib
 POWER := $(CHECKS)/power
-POWER_FILES := checks/power_window.sv $(BENCH_FILES) $(POWER_NETLISTS) $(CELL_MODELS) $(MODEL_FILES)
+POWER_FILES := checks/power_window.sv $(POWER_BENCH) $(POWER_NETLISTS) $(CELL_MODELS) $(MODEL_FILES)
 power_env = POWER_LIBS="$(POWER_LIBS)" TOP_NETLIST=$(POWER_TOP_NETLIST) SLICE_NETLIST=$(POWER_SLICE_NETLIST) \
   TOP_SPEF=$(1) SLICE_SPEF=$(2) SDC_FILE=$(POWER_SDC) POWER_DIR=$(3) ACTIVITY_SCOPE=power_window/bench/dut
 
@@ -159,6 +160,12 @@ $(POWER)/idle.rpt: $(POWER)/idle/run.vcd $(POWER)/workload/run.vcd checks/power.
 $(POWER)/idle_power.log: $(POWER)/idle.rpt $(POWER)/workload.rpt checks/idle_power.py
 	$(PYTHON) checks/idle_power.py $(wordlist 1,2,$^) --breakdown $(POWER)/breakdown.txt > $@.run; \
 	  status=$$?; cat $@.run; [ $$status -eq 0 ] && mv $@.run $@
+
+# B0's routed netlists and SPEF, under B0's own bench as in its sign-off.
+check-idle-power-b0:
+	$(MAKE) --no-print-directory check-idle-power POWER=$(CHECKS)/b0/power POWER_BENCH=build/b0/tb/gcu_tb.sv \
+	  POWER_TOP_NETLIST=build/b0/gcu_top/6_final.v POWER_SLICE_NETLIST=build/b0/gcu_slice/6_final.v \
+	  POWER_TOP_SPEF=build/b0/gcu_top/6_final.spef POWER_SLICE_SPEF=build/b0/gcu_slice/6_final.spef
 
 # Each report pair must fail on the fault named in its first line. A SPEF of another design must
 # be refused before anything loads.
