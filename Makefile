@@ -37,7 +37,8 @@ include $(sort $(wildcard tools/*.mk))
 SLICE_EARLY_INPUT ?= $(SLICE_NETLIST)
 TOP_EARLY_INPUT ?= $(TOP_NETLIST)
 
-.PHONY: all ci synth-slice synth-top bench early-slice early-top signoff signoff-a0 signoff-b0 vt-share-check check-vt-routed
+.PHONY: all ci synth-slice synth-top bench early-slice early-top signoff signoff-a0 signoff-b0 vt-share-check check-vt-routed \
+  check-vt-routed-b0
 .DEFAULT_GOAL := all
 
 all: synth-slice synth-top eq-slice
@@ -74,6 +75,14 @@ check-vt-routed: $(VT_SLICE_NETLIST) $(VT_TOP_NETLIST) scripts/vt_share.py
 	$(PYTHON) scripts/vt_share.py $(VT_TOP_NETLIST) --name top
 	$(PYTHON) scripts/vt_share.py $(VT_TOP_NETLIST) $(VT_SLICE_NETLIST) --top gcu_top --name block
 
+B0_VT_SLICE_NETLIST := build/b0/gcu_slice/6_final.v
+B0_VT_TOP_NETLIST := build/b0/gcu_top/6_final.v
+
+check-vt-routed-b0: $(B0_VT_SLICE_NETLIST) $(B0_VT_TOP_NETLIST) scripts/vt_share.py
+	$(PYTHON) scripts/vt_share.py $(B0_VT_SLICE_NETLIST) --name slice_b0
+	$(PYTHON) scripts/vt_share.py $(B0_VT_TOP_NETLIST) --name top_b0
+	$(PYTHON) scripts/vt_share.py $(B0_VT_TOP_NETLIST) $(B0_VT_SLICE_NETLIST) --top gcu_top --name block_b0
+
 # BENCH
 # The slice is tested where it stands in the top's bench, so both levels share one set of runs.
 bench: build/gcu_top/bench.log build/gcu_slice/bench.log
@@ -108,12 +117,13 @@ signoff: signoff-a0 signoff-b0
 signoff-a0: $(SIGNOFF_BUILD)
 	signoff run signoff/gcu_slice.toml $(SIGNOFF_ARGS)
 	signoff run signoff/gcu_top.toml $(SIGNOFF_ARGS)
-	$(MAKE) checks check-floorplan-slice check-floorplan-top check-spares-routed check-vt-routed
+	$(MAKE) checks check-floorplan-slice check-floorplan-top check-spares-routed check-vt-routed check-clock-latency
 
 # Revision B0 starts from A0's final databases, so it follows A0's run.
 signoff-b0: signoff-a0
 	$(MAKE) layout-b0 rtl-b0 bench-b0 synth-b0
 	signoff run signoff/gcu_slice_b0.toml $(SIGNOFF_ARGS)
 	signoff run signoff/gcu_top_b0.toml $(SIGNOFF_ARGS)
-	$(MAKE) check-xor-slice check-xor-top checks-b0 eq-slice-b0 eq-top-b0 handoff
+	$(MAKE) check-xor-slice check-xor-top checks-b0 eq-slice-b0 eq-top-b0 handoff check-vt-routed-b0 \
+	  check-spares-routed-b0 check-idle-power-b0 check-clock-latency-b0
 	$(MAKE) check-flat-timing FLAT_TOP=build/signoff/gcu_top_b0 FLAT_SLICE=build/signoff/gcu_slice_b0 FLAT=build/checks/b0/flat

@@ -4,7 +4,7 @@ import re
 import sys
 from collections import defaultdict
 
-USAGE = "usage: floorplan_check.py [--spares-only] gcu_slice|gcu_top DEF SETTINGS LEF..."
+USAGE = "usage: floorplan_check.py [--spares-only | --unused-spares] gcu_slice|gcu_top DEF SETTINGS LEF..."
 TURNS = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
     "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
@@ -414,17 +414,45 @@ def trace_chains(report, design, library, ins, outs, balance):
         report.check("scan/balance", spread <= 0.05, f"chain lengths {min(lengths)} to {max(lengths)}")
 
 
-def spare_groups(design):
+def spare_groups(design, taken):
     groups = defaultdict(list)
     for name, component in design["components"].items():
         match = re.match(r"^(spare_g\d+)_", name)
-        if match:
+        if match and name not in taken:
             groups[match.group(1)].append(name)
-    return groups
+    return {group: names for group, names in groups.items()
+            if not all(design["components"][name]["master"].startswith("TIE") for name in names)}
 
 
-def check_spares(report, design, library, core, reach, share, inside):
-    groups = spare_groups(design)
+# A spare is inserted with every input but its clock and scan pins on its
+# group's tie net and, unless it is a flop, with no net on its output. A spare
+# that has left that state was taken by an ECO and counts as logic.
+def taken_spares(design, library):
+    pin_nets = defaultdict(dict)
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            if instance != "PIN":
+                pin_nets[instance][pin] = net
+    taken = set()
+    for name, component in design["components"].items():
+        match = re.match(r"^(spare_g\d+)_", name)
+        if not match:
+            continue
+        master = library["macros"][component["master"]]
+        tie = f"{match.group(1)}_low"
+        for pin, port in master["pins"].items():
+            net = pin_nets[name].get(pin)
+            if port["use"] in ("POWER", "GROUND"):
+                continue
+            if port["direction"] == "INPUT" and pin not in ("CLK", "SE", "SI") and net != tie:
+                taken.add(name)
+            if port["direction"] == "OUTPUT" and net is not None and not master["name"].startswith(("SDF", "TIE")):
+                taken.add(name)
+    return taken
+
+
+def check_spares(report, design, library, core, reach, share, inside, taken):
+    groups = spare_groups(design, taken)
     if not groups:
         report.check("spares/present", False, "no spare group")
         return groups
@@ -435,7 +463,7 @@ def check_spares(report, design, library, core, reach, share, inside):
         if master["class"] != "CORE":
             continue
         width, height = master["size"]
-        if name.startswith("spare_g"):
+        if name.startswith("spare_g") and name not in taken:
             if not component["master"].startswith("TIE"):
                 spare_area += width * height
         elif not component["master"].startswith(("TAPCELL", "FILLER", "DECAP")):
@@ -581,7 +609,7 @@ def check_slice(report, design, settings, library):
 
 # A routed layout is held to the spare targets alone, against its cell area
 # with the tree, hold and repair cells in it.
-def slice_spares(report, design, library, core, boxes=None, west=None, east=None, block=None):
+def slice_spares(report, design, library, core, boxes=None, west=None, east=None, block=None, taken=None):
     components = design["components"]
     if boxes is None:
         banks = [name for name, c in components.items() if c["master"] == "fakeram7_128x64"]
@@ -593,17 +621,24 @@ def slice_spares(report, design, library, core, boxes=None, west=None, east=None
         west = [name for name in banks if edges[name] == "east"]
         east = [name for name in banks if edges[name] == "west"]
         block = boxes[pending[0]]
-    groups = check_spares(report, design, library, core, 25.0, 0.02, lambda x, y: True)
-    channel_x = (max(boxes[n][2] for n in west) + min(boxes[n][0] for n in east)) / 2 if west and east else None
-    dense = []
-    for group, names in groups.items():
-        flops = sum(components[n]["master"].startswith("SDF") for n in names)
-        gates = sum(not components[n]["master"].startswith(("SDF", "TIE")) for n in names)
-        xs = [outline(components[n], library) for n in names]
-        centre = sum((b[0] + b[2]) / 2 for b in xs) / len(xs)
-        if channel_x is not None and abs(centre - channel_x) < 12.5 and flops >= 8 and gates >= 24:
-            dense.append(group)
-    report.check("spares/gather channel", bool(dense), f"dense groups in the channel: {dense}")
+    groups = check_spares(report, design, library, core, 25.0, 0.02, lambda x, y: True, taken or frozenset())
+
+    # The dense group is held for B0's gather change, which draws on it, so
+    # the spares left after an ECO are not asked for it.
+    if taken is None:
+        channel_x = (max(boxes[n][2] for n in west) + min(boxes[n][0] for n in east)) / 2 if west and east else None
+        dense = []
+        for group, names in groups.items():
+            flops = sum(components[n]["master"].startswith("SDF") for n in names)
+            gates = sum(not components[n]["master"].startswith(("SDF", "TIE")) for n in names)
+            xs = [outline(components[n], library) for n in names]
+            centre = sum((b[0] + b[2]) / 2 for b in xs) / len(xs)
+            if channel_x is not None and abs(centre - channel_x) < 12.5 and flops >= 8 and gates >= 24:
+                dense.append(group)
+        report.check("spares/gather channel", bool(dense), f"dense groups in the channel: {dense}")
+    else:
+        print("skip  spares/gather channel: the dense group was held for B0's gather change")
+
     west_groups = [g for g, names in groups.items()
                    if all(outline(components[n], library)[2] <= block[0] for n in names)]
     report.check("spares/west of pending", bool(west_groups), f"{len(west_groups)} groups west of the pending SRAM")
@@ -665,18 +700,20 @@ def check_top(report, design, settings, library):
     top_spares(report, design, library, core)
 
 
-def top_spares(report, design, library, core):
+def top_spares(report, design, library, core, taken=None):
     components = design["components"]
     slice_boxes = [outline(c, library) for c in components.values() if c["master"] == "gcu_slice"]
     if not slice_boxes:
         raise Unreadable("no slice in the top")
     groups = check_spares(report, design, library, core, 25.0, 0.02,
-                          lambda x, y: not any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in slice_boxes))
+                          lambda x, y: not any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in slice_boxes),
+                          taken or frozenset())
     check_spare_clocks(report, design, library, groups, 0)
 
 
 def main(argv):
-    spares_only = argv[:1] == ["--spares-only"]
+    unused_only = argv[:1] == ["--unused-spares"]
+    spares_only = unused_only or argv[:1] == ["--spares-only"]
     if spares_only:
         argv = argv[1:]
     if len(argv) < 4 or argv[0] not in ("gcu_slice", "gcu_top"):
@@ -701,7 +738,11 @@ def main(argv):
                 if instance != "PIN" and instance not in design["components"]:
                     raise Unreadable(f"net {net} names no component {instance}")
         if spares_only:
-            (slice_spares if level == "gcu_slice" else top_spares)(report, design, library, core_of(design, library))
+            taken = taken_spares(design, library) if unused_only else None
+            if unused_only:
+                print(f"spares: {len(taken)} spare cells taken by an ECO are counted as logic")
+            (slice_spares if level == "gcu_slice" else top_spares)(report, design, library, core_of(design, library),
+                                                                   taken=taken)
         else:
             (check_slice if level == "gcu_slice" else check_top)(report, design, settings, library)
     except (OSError, Unreadable, ValueError, IndexError, KeyError) as fault:

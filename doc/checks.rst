@@ -182,6 +182,10 @@ The check fails when:
 - a report has no power table with its ``Total`` and ``Macro`` rows
 - idle power is above 15% of the workload's
 
+``make check-idle-power-b0`` runs the same check on B0's routed netlists and
+SPEF under B0's own bench, and keeps its files in ``build/checks/b0/power``. It
+has not been run yet.
+
 ``make check-idle-power-cases`` runs the bad inputs, and each must fail on the
 fault named in its first line:
 
@@ -380,6 +384,10 @@ runs two bad inputs: a netlist that is 40% SLVT, and a block whose three slices
 take it to 35.3% only when each copy is counted and the slices' fill and tap
 cells are left out.
 
+``make check-vt-routed-b0`` counts B0's final netlists the same way. The ECOs
+only rewire spare cells, so B0 has the same cells as A0, and on the layouts of
+commit 07cbcae both give 5.51% (slice), 7.74% (top) and 6.03% (block).
+
 Flat timing
 -----------
 
@@ -433,6 +441,19 @@ area, spare reach and the top's channel widths. We add only its bad inputs at
 the top: ``make check-spares-cases`` moves one slice 2 um east, which must fail
 ``macros/channels``, and removes forty spare groups, which must fail
 ``spares/reach``.
+
+``make check-spares-routed-b0`` applies the spare rules to B0's routed layouts.
+B0's ECOs take spares into the logic, so the option ``--unused-spares`` counts
+a spare only while every input but its clock and scan pins is on its group's
+tie net and, for a gate, its output has no net. The cells taken count as
+logic, and the dense group in the gather channel, which was held for B0's
+change, is no longer required. On the layouts of commit 07cbcae the ECOs take
+23 spares in the slice and 15 at the top, which leaves 2.58% (slice) and
+2.15% (top), with the farthest point 20.9 um and 19.4 um from a group. On the
+A0 layouts the option changes no figure. A slice DEF whose tie nets of groups
+0 to 29 are renamed passes the A0 rules, which count spares by name, but fails
+``spares/area``, ``spares/reach`` and ``spares/west of pending`` with the
+option.
 
 Layer XOR
 ---------

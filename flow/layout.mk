@@ -102,6 +102,16 @@ check-spares-routed: $(SLICE)/6_final.def $(SLICE)/6_final.settings build/gcu_to
 	$(PYTHON) checks/floorplan_check.py --spares-only gcu_top build/gcu_top/6_final.def build/gcu_top/6_final.settings \
 	  $(CELL_LEFS) $(SLICE)/gcu_slice.lef
 
+# Revision B0 takes some spares into its logic, so only the ones still tied
+# off count as spares there.
+.PHONY: check-spares-routed-b0
+check-spares-routed-b0: build/b0/gcu_slice/6_final.def build/b0/gcu_slice/6_final.settings build/b0/gcu_top/6_final.def \
+    build/b0/gcu_top/6_final.settings build/b0/gcu_slice/gcu_slice.lef
+	$(PYTHON) checks/floorplan_check.py --unused-spares gcu_slice build/b0/gcu_slice/6_final.def \
+	  build/b0/gcu_slice/6_final.settings $(CELL_LEFS) $(SRAM_LEFS)
+	$(PYTHON) checks/floorplan_check.py --unused-spares gcu_top build/b0/gcu_top/6_final.def \
+	  build/b0/gcu_top/6_final.settings $(CELL_LEFS) build/b0/gcu_slice/gcu_slice.lef
+
 # Each case edits the placed slice's DEF or its settings, as the case's
 # name ends in .def.sed or .settings.sed, and must fail the check on the
 # rule named in its first line.
