@@ -1,0 +1,64 @@
+"""Count the hold cells of a routed DEF by the register pins that their chains feed."""
+import argparse
+import collections
+import re
+import sys
+
+GROUPS = ('u_vtx_input', 'u_idx_input', 'u_regs_core', 'u_regs', 'gen_column', 'u_dealer', 'u_output', 'gen_slice')
+
+
+def section(text, name):
+    start = text.find('\n' + name + ' ')
+    end = text.find('END ' + name, start)
+    if start < 0 or end < 0:
+        sys.exit(f'hold_cells: the DEF has no {name} section')
+    return text[start:end]
+
+
+def group_of(inst, pin):
+    inst = inst.replace('\\', '')
+    for group in GROUPS:
+        if inst.startswith(group + '.') or inst.startswith(group + '['):
+            return group + ('/SI' if pin == 'SI' else '/D')
+    return 'other' + ('/SI' if pin == 'SI' else '/D')
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('def_file')
+    args = parser.parse_args()
+    text = open(args.def_file).read()
+    names = re.findall(r'^\s*- (\S+) ', section(text, 'COMPONENTS'), re.M)
+    holds = {name for name in names if re.fullmatch(r'hold\d+', name)}
+
+    loads = {}
+    for net in section(text, 'NETS').split(';'):
+        pins = re.findall(r'\( (\S+) (\S+) \)', net)
+        for inst, pin in pins:
+            if inst in holds and pin == 'Y':
+                loads[inst] = [(i, p) for i, p in pins if (i, p) != (inst, 'Y')]
+
+    cells = collections.Counter()
+    ends = collections.defaultdict(set)
+    for hold in holds:
+        seen, pending, found = {hold}, [hold], set()
+        while pending:
+            for inst, pin in loads.get(pending.pop(), []):
+                if inst in holds:
+                    if inst not in seen:
+                        seen.add(inst)
+                        pending.append(inst)
+                elif pin in ('D', 'SI'):
+                    found.add((inst, pin))
+        for group in {group_of(inst, pin) for inst, pin in found}:
+            cells[group] += 1
+        for inst, pin in found:
+            ends[group_of(inst, pin)].add((inst, pin))
+
+    print(f'hold cells {len(holds)}')
+    for group, count in cells.most_common():
+        print(f'{group:16s} cells {count:6d} register pins {len(ends[group]):6d}')
+
+
+if __name__ == '__main__':
+    main()
