@@ -282,6 +282,85 @@ with an enable are gated below the root, and at the top every group with an
 enable has its gate. The synchronized reset opens every clock gate in both
 levels.
 
+Clock trees
+~~~~~~~~~~~
+
+The trees are sized from the clock slew limit and the sinks, and the
+insertion delay follows from the levels that they need. Every figure below is
+at the slow corner unless it says otherwise.
+
+The limit is 60 ps of slew at the registers' clock pins at the typical corner.
+The tree's buffers switch 1.40 to 1.44 times slower at the slow corner at the
+loads they drive (BUFx12 at 46 fF: 49.2 ps against 35.0 ps), so the limit is
+about 85 ps there. We keep 15% of it for the routed wire and uneven leaf loads
+and build both trees to 70 ps at the slow corner, which is about 50 ps at the
+typical one. A leaf buffer then drives 20 to 60 clock pins (0.6 fF each and
+their wire), and a stage costs 30 to 45 ps, the long trunk stages of the top
+up to 70 ps.
+
+.. list-table:: Clock tree of a slice
+   :header-rows: 1
+
+   * - item
+     - derivation
+   * - sinks
+     - 5,489 registers and 5 SRAM clock pins on a 164 x 80 um core
+   * - clock gates
+     - the root gate, 62 group gates behind it (33 to 231 registers each), and
+       3 input gates on the free clock
+   * - leaves
+     - 5,489 pins at 20 to 60 a leaf: about 190 leaf buffers
+   * - levels from the pin
+     - root buffer, root gate, one or two buffers out to the group gates, the
+       group gate, the leaf buffer: 5 to 7 cells
+   * - insertion delay
+     - 6 stages of about 32 ps: about 190 ps, and up to 215 ps on the longest
+       branches
+   * - skew bound
+     - 25 ps for the tree, which the builder keeps including a reserve for
+       routing
+
+The gates must drive their leaves directly, or every gated branch needs one
+more buffer below its gate and the builder lengthens every other branch to
+match. Release 1.0 kept the smallest gate (ICGx1) and a 45 ps slew bound: its
+tree had 7 to 8 levels and 270 to 277 ps from the pin. The root gate is now
+ICGx5 and the group gates ICGx3, and the SRAMs' clock buffers hang one level
+above the leaves, so that each stands in for a leaf. Behind the leaves they
+came 55 ps after their registers.
+
+.. list-table:: Clock tree of the top
+   :header-rows: 1
+
+   * - item
+     - derivation
+   * - sinks
+     - 20,484 registers, 117 clock gates and the 8 slice clock pins on
+       ``core_clk``, 218 registers and 2 gates on ``axi_clk``, on a
+       724 x 221 um die
+   * - slice pins
+     - from the root at the middle of the south edge, 4 stages along the
+       spine reach the farthest slice about 360 um east or west: about 200 ps
+   * - registers
+     - the slices' registers sit at the slice pin plus the view's insertion
+       delay (185 to 215 ps), so the top's registers are balanced to about
+       200 + 200 = 400 ps
+   * - skew at the slice pins
+     - the port budgets count from the mean register arrival in each level,
+       so the slice pins may spread by the tree's own skew (25 ps); port
+       registers stay within 5% of the period (47 ps) of the mean
+
+The top's own registers could be reached in about 250 ps, but they would then
+be 150 ps ahead of the slices' registers, and every path into a slice would
+need hold cells. The top's latency therefore follows from the trunk to the
+slice pins and the slice's own tree. It lies at the upper end of the 350 to
+400 ps that the sink count and die size alone suggest, because the slice pins
+are the far ends of a 724 um spine. At the fast corner the slice's tree is
+quicker than the top's in proportion (its view states 121 to 138 ps against
+185 to 215 ps), so the slice pins take delay buffers until the record
+outputs meet hold into the merge queues by 20 ps before repair. The
+``axi_clk`` tree takes small buffers at its root until its registers come
+within 20 ps of the core registers they feed.
+
 Idle power must stay at 15% of full-load standard-cell power. Idle, a slice
 clocks a few dozen flops and its gates on the free clock, and the top only its
 valid flags, pointers and counters, so the idle share is mostly the clock tree
