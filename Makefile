@@ -117,7 +117,7 @@ signoff: signoff-a0 signoff-b0
 signoff-a0: $(SIGNOFF_BUILD)
 	signoff run signoff/gcu_slice.toml $(SIGNOFF_ARGS)
 	signoff run signoff/gcu_top.toml $(SIGNOFF_ARGS)
-	$(MAKE) checks check-floorplan-slice check-floorplan-top check-spares-routed check-vt-routed check-clock-latency
+	$(MAKE) checks check-floorplan-slice check-floorplan-top check-spares-routed check-spares-cases check-vt-routed check-clock-latency
 
 # Revision B0 starts from A0's final databases, so it follows A0's run.
 signoff-b0: signoff-a0

@@ -1,2 +1,2 @@
 # fails: macros/channels
-/u_slice gcu_slice + FIXED ( 9936 135810 )/s/( 9936 /( 11936 /
+/gen_slice\\\[0\\\]\.u_slice gcu_slice + FIXED ( 9936 /s/( 9936 /( 11936 /
