@@ -46,9 +46,11 @@ detailed_route -output_drc $dir/5_2_route_drc.rpt -bottom_routing_layer M2 -top_
 # The routed clock tree moves the leaves' arrivals by up to 30 ps against
 # the estimate, which the scan links and the paths between the two clocks
 # see as hold misses, so the repair runs again on extracted parasitics.
-# Sign-off reads hold about 1 ps and setup about 2 ps below this stage, and
-# the margins keep the top at +12.9 ps of hold and +73.9 ps of setup.
-repair_routed_timing -setup_margin 80 -hold_margin 14 -extract_args [list -ext_model_file $platform/rcx_patterns.rules -exact] \
+# Sign-off reads hold about 1 ps below this stage. It reads the long wires
+# along the spine heavier than the flow's extraction, and put the worst path
+# into a slice 24 ps below this stage's figure, so setup is repaired to
+# 120 ps here to keep the top at +73.9 ps at sign-off.
+repair_routed_timing -setup_margin 120 -hold_margin 14 -extract_args [list -ext_model_file $platform/rcx_patterns.rules -exact] \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 write_stage 5_2_route
 
