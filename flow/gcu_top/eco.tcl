@@ -73,11 +73,39 @@ set clamped_next [spare_net $block b0_clamped_seen_next]
 set clamped_n [spare_flop group $clamped_next]
 set clear_seen_n [spare_flop group $clear_request]
 
+#
+# Where the nearest copy is further than 30 um from the group, a spare
+# buffer of the group nearest that copy's pin takes the tap, so that the
+# source net carries one buffer input and not the long wire to the group.
+# On the release 1.1 A0 top, sent_clamped[2] had no copy nearer than
+# 121.6 um, and with that wire on its net the CLAMPED counter's carry path
+# became the top's worst, at +41.5 ps against A0's +110.5 ps (slow corner,
+# flow's extraction).
+proc tap_near {block net x y} {
+  set copy [nearest_copy $net $x $y]
+  set best ""
+  foreach iterm [$copy getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list [$iterm getInst] $distance]
+    }
+  }
+  if {[lindex $best 1] <= 30 * [$block getDbUnitsPerMicron]} {
+    return $copy
+  }
+  set near [spare_group_near $block [lindex $best 0]]
+  set tapped [spare_net $block b0_tap_[$copy getName]]
+  set buffer [spare_gate near BUFx2 [list A $copy] $tapped]
+  puts "eco: [$copy getName] tapped by spare [plain_name $buffer] beside [plain_name [lindex $best 0]]"
+  return $tapped
+}
+
 set sent_n {}
 for {set bit 0} {$bit < 3} {incr bit} {
-  lappend sent_n [nearest_copy [register_output $block "u_output.sent_clamped\[$bit\]" QN] $centre_x $centre_y]
+  lappend sent_n [tap_near $block [register_output $block "u_output.sent_clamped\[$bit\]" QN] $centre_x $centre_y]
 }
-set in_reset [nearest_copy [register_output $block top_rst_n_q QN] $centre_x $centre_y]
+set in_reset [tap_near $block [register_output $block top_rst_n_q QN] $centre_x $centre_y]
 
 set keep [spare_net $block b0_clamped_keep]
 spare_gate group AOI21x1 [list A1 $clear_request A2 $clear_seen_n B $clamped_n] $keep
