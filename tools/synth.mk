@@ -1,8 +1,11 @@
 SYNTH := gatesyn
 
-# The top reads the slice's slow timing view once the layout has written it; until then the slice is
-# a black box whose pins are timed by the synthesis tool's guesses.
-SLICE_VIEW ?= $(wildcard build/gcu_slice/gcu_slice_slow.lib)
+# The top reads the slice's slow timing view, so the slice is laid out and its view written first.
+# The view was once optional (a wildcard read when make starts). From an empty build, the first
+# make then synthesized the top without it and the next one again with it: in a rebuild of
+# release 1.1's A0, the top's sign-off read a database of the second netlist and a GDS merged
+# from the first, and failed its layout checks.
+SLICE_VIEW := build/gcu_slice/gcu_slice_slow.lib
 
 $(SLICE_NETLIST): tools/synth.tcl constraints/gcu_slice.func.sdc $(SLICE_RTL)
 	@mkdir -p $(@D)/synthesis
