@@ -79,7 +79,7 @@ set clear_seen_n [spare_flop group $clear_request]
 # source net carries one buffer input and not the long wire to the group.
 # On the release 1.1 A0 top, sent_clamped[2] had no copy nearer than
 # 121.6 um, and with that wire on its net the CLAMPED counter's carry path
-# became the top's worst, at +41.5 ps against A0's +110.5 ps (slow corner,
+# became the top's worst, at +41.5 ps against A0's +110.6 ps (slow corner,
 # flow's extraction).
 proc tap_near {block net x y} {
   set copy [nearest_copy $net $x $y]
