@@ -7,18 +7,18 @@ gcu_slice,bench_strip_triangles_per_cycle,4
 gcu_slice,bench_triangles_per_cycle,4
 gcu_slice,bench_window_end_ns,4427.4
 gcu_slice,bench_window_start_ns,3107.2
-gcu_slice,cell_area_um2,3789.28
+gcu_slice,cell_area_um2,3637.65
 gcu_slice,core_area_um2,13119.7
 gcu_slice,die_area_um2,14192.8
 gcu_slice,excepted_endpoints,0
 gcu_slice,exceptions,2
-gcu_slice,hold_slack_ns,0.009001
+gcu_slice,hold_slack_ns,0.012385
 gcu_slice,period_ns,0.943
-gcu_slice,power_mw,26.4723
-gcu_slice,setup_slack_ns,0.027734
+gcu_slice,power_mw,26.1562
+gcu_slice,setup_slack_ns,0.046367
 gcu_slice,synth_cells,16620
 gcu_slice,timed_endpoints,23212
-gcu_slice,wire_length_um,148202
+gcu_slice,wire_length_um,143353
 gcu_slice_b0,bench_b0_forced_cycles_bank0,17
 gcu_slice_b0,bench_b0_forced_cycles_bank1,16
 gcu_slice_b0,bench_b0_forced_cycles_bank2,16
@@ -31,18 +31,18 @@ gcu_slice_b0,bench_strip_triangles_per_cycle,4
 gcu_slice_b0,bench_triangles_per_cycle,4
 gcu_slice_b0,bench_window_end_ns,4427.4
 gcu_slice_b0,bench_window_start_ns,3107.2
-gcu_slice_b0,cell_area_um2,3789.28
+gcu_slice_b0,cell_area_um2,3637.65
 gcu_slice_b0,core_area_um2,13119.7
 gcu_slice_b0,die_area_um2,14192.8
 gcu_slice_b0,excepted_endpoints,0
 gcu_slice_b0,exceptions,2
-gcu_slice_b0,hold_slack_ns,0.009001
+gcu_slice_b0,hold_slack_ns,0.012392
 gcu_slice_b0,period_ns,0.943
-gcu_slice_b0,power_mw,26.4739
-gcu_slice_b0,setup_slack_ns,0.021463
+gcu_slice_b0,power_mw,26.1581
+gcu_slice_b0,setup_slack_ns,0.046375
 gcu_slice_b0,synth_cells,16627
 gcu_slice_b0,timed_endpoints,23224
-gcu_slice_b0,wire_length_um,148491
+gcu_slice_b0,wire_length_um,143644
 gcu_top,bench_cycles,5975
 gcu_top,bench_idle_return_triangles_per_cycle,4
 gcu_top,bench_latency_cycles,20
@@ -51,19 +51,19 @@ gcu_top,bench_strip_triangles_per_cycle,4
 gcu_top,bench_triangles_per_cycle,4
 gcu_top,bench_window_end_ns,4427.4
 gcu_top,bench_window_start_ns,3107.2
-gcu_top,cell_area_um2,10942.5
+gcu_top,cell_area_um2,11041
 gcu_top,core_area_um2,159435
 gcu_top,die_area_um2,159826
 gcu_top,excepted_endpoints,16
 gcu_top,exceptions,6
-gcu_top,hold_slack_ns,0.012887
+gcu_top,hold_slack_ns,0.015756
 gcu_top,max_delays_ns,0.943
 gcu_top,period_ns,0.943
-gcu_top,power_mw,239.106
-gcu_top,setup_slack_ns,0.040062
-gcu_top,synth_cells,38507
+gcu_top,power_mw,237.093
+gcu_top,setup_slack_ns,0.086269
+gcu_top,synth_cells,38458
 gcu_top,timed_endpoints,90872
-gcu_top,wire_length_um,946088
+gcu_top,wire_length_um,959911
 gcu_top_b0,bench_b0_forced_cycles_bank0,17
 gcu_top_b0,bench_b0_forced_cycles_bank1,16
 gcu_top_b0,bench_b0_forced_cycles_bank2,16
@@ -76,16 +76,16 @@ gcu_top_b0,bench_strip_triangles_per_cycle,4
 gcu_top_b0,bench_triangles_per_cycle,4
 gcu_top_b0,bench_window_end_ns,4427.4
 gcu_top_b0,bench_window_start_ns,3107.2
-gcu_top_b0,cell_area_um2,10942.5
+gcu_top_b0,cell_area_um2,11041
 gcu_top_b0,core_area_um2,159435
 gcu_top_b0,die_area_um2,159826
 gcu_top_b0,excepted_endpoints,16
 gcu_top_b0,exceptions,6
-gcu_top_b0,hold_slack_ns,0.012887
+gcu_top_b0,hold_slack_ns,0.015756
 gcu_top_b0,max_delays_ns,0.943
 gcu_top_b0,period_ns,0.943
-gcu_top_b0,power_mw,239.02
-gcu_top_b0,setup_slack_ns,0.040066
-gcu_top_b0,synth_cells,37650
+gcu_top_b0,power_mw,237.013
+gcu_top_b0,setup_slack_ns,0.086274
+gcu_top_b0,synth_cells,38091
 gcu_top_b0,timed_endpoints,90876
-gcu_top_b0,wire_length_um,946260
+gcu_top_b0,wire_length_um,960240
