@@ -114,3 +114,56 @@ Checks on B0
      - pass: func setup +21.2 ps (slow), hold +9.0 ps (fast); shift +924.2
        and +9.0 ps
      -
+
+Release 1.1
+-----------
+
+Release 1.1 rebuilt both clock trees of A0 (runs/clock_trees_1_1.rst), and
+``make layout-b0`` built B0 again on those databases. The slice's ECO stage
+ran unchanged. It took the same 6 spare flops and 17 gates, from the dense
+group in the gather channel and the group 2.2 um from the ready flag's
+inverter, and routed 36 nets again. The top's ECO stage needed two changes:
+
+- The new A0 top is synthesized against the new slice view, and synthesis
+  built the decodes of the held write word in other forms: bits 9 and 8 and
+  bits 7 to 4 as OR terms of the true bits, with no gate for bits 3 and 2,
+  and the STATUS read select beside the inverted ``reset_done`` in an OR
+  term. The stage now looks for each decode in either form and makes a
+  missing term from spares: an inverter after the OR4 of bits 7 to 4, and
+  an AOI22 with its inputs paired for bits 3 and 2, since the group's NOR2s
+  are all taken by the rest of the change.
+- The nearest copy of ``sent_clamped[2]`` was 121.6 um from the group. With
+  that wire on its net, the ``CLAMPED`` counter's carry became the top's
+  worst path at +41.5 ps in the flow's extraction, against A0's +110.6 ps.
+  A copy further than 30 um from the group is now tapped through a spare
+  BUFx2 of the group nearest that copy (``spare_g111``, 11.2 um away), and
+  B0's worst path is A0's again, at +110.6 ps.
+
+The top takes 2 spare flops and 13 gates of the dense group (an INVx1, an
+AOI22x1, 4 NAND2x1, 4 NOR2x1, 2 AOI21x1 and an XOR2x1) and one BUFx2 of
+``spare_g111``: 16 cells, where release 1.0 took 13. The stage changes 31
+nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's extraction, ``6_final``)
+     - A0 slice
+     - B0 slice
+     - A0 top
+     - B0 top
+   * - setup, slow corner
+     - +38.4 ps
+     - +38.4 ps
+     - +110.6 ps
+     - +110.6 ps
+   * - hold, fast corner
+     - +9.9 ps
+     - +9.9 ps
+     - +18.0 ps
+     - +18.0 ps
+   * - gather loop, slow corner
+     - +197.5 ps
+     - +194.0 ps
+     -
+     -
