@@ -45,27 +45,28 @@ Checks and latest figures
        the workload's measurement window, on the routed netlists with their
        clock trees and extracted wires
      - 15%
-     - 7.4% (5.18 mW idle against 69.48 mW under load, routed netlists
-       of the closure, typical corner, pass)
+     - 7.40% (4.99 mW idle against 67.42 mW under load, routed netlists
+       of release 1.1, typical corner, pass; 7.46% in release 1.0)
      - ``make check-idle-power``
    * - SLVT share after layout
      - SLVT cells as a share of the logic cells of the final netlists, fill and
        tap cells left out
      - 35%
-     - slice 5.06%, top 7.40%, block 5.58% (routed A0 netlists of the closure,
-       pass)
+     - slice 5.51%, top 7.78%, block 6.04% (routed A0 netlists of release
+       1.1, pass; B0 the same)
      - ``make check-vt-routed``
    * - flat timing
      - setup and hold of the routed top with each slice's routed netlist and
        parasitics, at the slow and fast corners in both modes
      - no negative slack
-     - pass: func setup +21.1 ps at slow, hold +9.0 ps at fast; shift
-       setup +924.2 ps, hold +9.0 ps
+     - pass: func setup +41.0 ps at slow, hold +11.8 ps at fast; shift
+       setup +776.7 ps, hold +12.4 ps (release 1.1, A0)
      - ``make check-flat-timing``
    * - spare area
      - spare cells as a share of each level's routed cell area
      - 2% per level
-     - slice 2.57%, top 2.19%, pass
+     - slice 2.68%, top 2.17%, pass (release 1.1, A0; B0's unused spares
+       2.58% and 2.15%)
      - ``make check-spares-routed``
    * - spare reach
      - distance from any core point to the nearest spare group, points inside
@@ -207,6 +208,14 @@ closure's layouts (clean ``make signoff`` at commit 215bc0c) it gave 7.4% again,
 5.18 mW idle against 69.48 mW under load. Both runs annotated all 989,900 pins, and
 every driver with a load had parasitics (5,289 drivers without a load had
 none).
+
+On the layouts of release 1.1, whose clock trees were rebuilt, it gave
+4.989 mW idle against 67.417 mW under load, 7.40%: sequential 1.885,
+combinational 0.124 and clock 2.981 mW idle, and 28.224, 24.966 and 14.249 mW
+under load (962,149 pins annotated in both runs). The always-running part of
+the top's tree, 216 cells and 2.15 mW, is 43% of the idle figure
+(*Clock trees of release 1.1*). ``make check-idle-power-b0`` runs the same
+check on B0's routed netlists under B0's bench.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +395,7 @@ cells are left out.
 
 ``make check-vt-routed-b0`` counts B0's final netlists the same way. The ECOs
 only rewire spare cells, so B0 has the same cells as A0, and on the layouts of
-commit 07cbcae both give 5.51% (slice), 7.74% (top) and 6.03% (block).
+release 1.1 both give 5.51% (slice), 7.78% (top) and 6.04% (block).
 
 Flat timing
 -----------
@@ -433,6 +442,10 @@ on the routed slice, so it stays out of CI:
   put on ``rst_n``, which must fail because the register clock pins have no
   clock arrival
 
+On the routed slice of release 1.1 both cases failed as they must (the first
+on the SPEF's design, the second on "register clock pins have no clock
+arrival"). The figures of both trees are in *Clock trees of release 1.1*.
+
 Spare cells and channels
 ------------------------
 
@@ -447,8 +460,8 @@ B0's ECOs take spares into the logic, so the option ``--unused-spares`` counts
 a spare only while every input but its clock and scan pins is on its group's
 tie net and, for a gate, its output has no net. The cells taken count as
 logic, and the dense group in the gather channel, which was held for B0's
-change, is no longer required. On the layouts of commit 07cbcae the ECOs take
-23 spares in the slice and 15 at the top, which leaves 2.58% (slice) and
+change, is no longer required. On the layouts of release 1.1 the ECOs take
+23 spares in the slice and 16 at the top, which leaves 2.58% (slice) and
 2.15% (top), with the farthest point 20.9 um and 19.4 um from a group. On the
 A0 layouts the option changes no figure. A slice DEF whose tie nets of groups
 0 to 29 are renamed passes the A0 rules, which count spares by name, but fails

@@ -11,14 +11,36 @@ enter on the south edge through the middle channel. What is seen at the ports
 and registers is specified in *Aster-GCU interface*. These notes collect what
 the chip needs around it.
 
-Release 1.0 is commit 0284344, and both revisions are signed off there. One
-``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of that commit
-rebuilt A0 at both levels to GDS, built B0 by its ECO stages on A0's final
-databases, and gave SIGNOFF PASS with the release bars at ``gcu_slice``,
-``gcu_top``, ``gcu_slice_b0`` and ``gcu_top_b0``. The same run compared A0 and
-B0 by layer XOR, proved both B0 netlists equal to the patched RTL and wrote
-the hand-off views of both revisions (*Release 1.0*). Nothing is open in the
-sign-off's pending list.
+Release 1.1 is commit 927791c. It rebuilt the clock trees of both levels of
+A0 to the insertion delay derived in *Aster-GCU plan*, section "Clock
+trees", and built B0 again by its ECO stages on the new databases (*Clock
+trees of release 1.1*). The RTL, the ports and their budgets, the outline,
+the floorplan and the spare groups are those of release 1.0 (commit
+0284344). The record runs of 1.1 gave SIGNOFF PASS at ``gcu_slice``,
+``gcu_slice_b0`` and ``gcu_top_b0``, and at ``gcu_top`` every check but
+``drc`` and ``lvs``, which passed when run alone on the GDS of the recorded
+database. A clean ``make signoff SIGNOFF_ARGS=--release`` of the release
+commit was still running when these notes were written. Nothing is open in the sign-off's
+pending list.
+
+What changed at the boundary from release 1.0:
+
+- The clock latency inside each level is shorter, so the arcs of every
+  timing view are shorter too. The slice's slow view states 185 to 215 ps of
+  insertion delay on ``clk`` (release 1.0: 286 to 351 ps), and its fast view
+  121 to 138 ps. At the top, the sign-off's mean clock arrival at the
+  registers is 380 ps at the slow corner, 302 ps at the typical and 260 ps at
+  the fast one. The timing-view table under "What was run" gives each level.
+- Since the port budgets count from the mean register arrival, the chip's
+  tree must reach ``clk`` and ``axi_clk`` ahead of its own registers on these
+  interfaces by about 380 ps at the slow corner (the sign-off's mean
+  arrival). The clock latency report, which adds the late derate, gives
+  393 ps at the top's core registers against 536 ps in release 1.0.
+- The ports, their budgets, the pins and the abstract's outline and
+  blockages are unchanged. The top's timing figures at sign-off are +86.3 ps
+  of setup (slow) and +15.8 ps of hold (fast), against +40.1 and +12.9 ps.
+- B0's top takes three more spare gates than in release 1.0 (16 cells), and
+  its register behaviour is unchanged.
 
 Hand-off views
 --------------
@@ -206,7 +228,7 @@ The block has 17 chains of scan flops (``SDFH``), stitched by the layout flow:
    * - chain
      - clock
      - contents
-     - length (release 1.0)
+     - length (release 1.1)
    * - 0 to 15
      - ``clk``
      - slice ``c / 2`` chains ``2 (c mod 2)`` and ``2 (c mod 2) + 1``, then the
@@ -228,9 +250,10 @@ must be held high during shift, as in our shift simulation.
 
 The shift simulation of the whole top (*Aster-GCU own checks*, "Scan shift")
 runs on the routed netlists, with the top's chains as stitched again after the
-clock tree. In the release run it passed for A0 and B0 and found the lengths
-in the table at both revisions, since B0's new flops are spare flops that
-were already on the chains (*Release 1.0*).
+clock tree. In the release run of 1.1 it passed for A0 and B0 and found the
+lengths in the table at both revisions, since B0's new flops are spare flops
+that were already on the chains (*Release 1.1*). Release 1.0 had the same
+lengths.
 
 Capture is timed only as the functional mode, with ``scan_en`` low. The block
 has no ATPG patterns.
@@ -258,18 +281,19 @@ top of the block's 3%.
      - static drop, A0 and B0
    * - ``gcu_slice``
      - 1% (6.3 mV)
-     - 0.46% (2.9 mV)
+     - 0.46%
    * - ``gcu_top``
      - 2% (12.6 mV)
-     - 1.33% (8.4 mV)
+     - 1.32%
    * - block, from the top's pins to a slice's cells
      - 3%
-     - 1.79%, the sum of the two
+     - 1.78%, the sum of the two
 
-The drops are those of the sign-off of all four configurations in the release
-run (*Release 1.0*). Power on the sustained workload is 239.1 mW for the whole
-A0 block and 239.0 mW for B0, eight slices included. Both are the sign-off's
-recorded figures, which every sign-off run of the release matched.
+The drops are those of the sign-off of all four configurations in release
+1.1 (*Release 1.1*). Power on the sustained workload is 237.1 mW for the whole
+A0 block and 237.0 mW for B0, eight slices included (release 1.0: 239.1
+and 239.0 mW). Both are the sign-off's recorded figures, which every sign-off
+run of the release matched.
 
 SRAM views
 ----------
@@ -331,8 +355,8 @@ rules are in *Aster-GCU interface*, section "Revision B0".
      - 
      - no cell added, removed, resized or moved, and the tree frozen. The
        slice takes 6 spare flops and 17 spare gates and routes 36 nets again,
-       the top 2 flops and 11 gates and 26 nets. The flops stay on their
-       clock leaves and scan chains
+       the top 2 flops and 14 gates and 31 nets. The flops stay on
+       their clock leaves and scan chains
    * - equivalence with the patched RTL
      - 
      - proved for the routed netlists of both levels, the slice from the end
@@ -341,7 +365,7 @@ rules are in *Aster-GCU interface*, section "Revision B0".
      - set A0
      - set B0, with A0's outline
 
-The figures are those of the release run (*Release 1.0*).
+The figures are those of the release run of 1.1 (*Release 1.1*).
 
 The sticky bit is ``STATUS`` bit 3. A write to ``STATUS`` with
 ``axi_wstrb[0]`` high and data bit 3 at 1 clears it, and other bits of the
@@ -423,17 +447,17 @@ rest ran through ``make check-xor-cases``. All ran before the release on a
 frozen copy of routed A0 databases, on four threads, which deep mode used as
 about one core. In the release run ``make check-xor-slice check-xor-top``
 compared B0 with A0 and found the 16 base layers of the slice and the 17 of
-the top equal (*Release 1.0*).
+the top equal, in release 1.0 and again in release 1.1 (*Release 1.1*).
 
 What was run
 ------------
 
-``make handoff`` ran in the release run and wrote sets A0 and B0 of both
-levels from the databases that the same run signed off (*Release 1.0*). The
-release record keeps no slack report of the sessions that wrote the timing
-views. The timing-view table therefore gives the sign-off figures of each
-database from that run, and clock latencies from the earlier runs named in
-it.
+``make handoff`` ran in the release run of 1.1 and wrote sets A0 and B0 of
+both levels from the databases that the same run signed off (*Release 1.1*).
+The table gives each database's sign-off figures, which the release run
+matched to the record runs of 1.1 (*Clock trees of release 1.1*), and the
+insertion delay that each view states for ``clk`` (``max_clock_tree_path``,
+over its table of input slews).
 
 .. list-table::
    :header-rows: 1
@@ -442,40 +466,42 @@ it.
      - setup slack, slow
      - hold slack, fast
      - port skew, slow
-     - core clock latency
+     - ``clk`` insertion delay in the views: slow, typical, fast
    * - A0 ``gcu_slice``
-     - +27.7 ps
-     - +9.0 ps
-     - 11.0 ps
-     - 231 ps at TT (*Slice sign-off*, whole run)
+     - +46.4 ps
+     - +12.4 ps
+     - 13.1 ps
+     - 185 to 215, 143 to 165, 121 to 138 ps
    * - A0 ``gcu_top``
-     - +40.1 ps
-     - +12.9 ps
-     - 22.5 ps
-     - 442 ps (*Top sign-off*, second run)
+     - +86.3 ps
+     - +15.8 ps
+     - 30.3 ps
+     - 406 to 430, 324 to 341, 282 to 295 ps (``axi_clk`` 375 to 396 ps
+       slow)
    * - B0 ``gcu_slice``
-     - +21.5 ps
-     - +9.0 ps
-     - 11.0 ps
-     - as A0, the tree is frozen
+     - +46.4 ps
+     - +12.4 ps
+     - 13.1 ps
+     - as A0 within 0.1 ps, the tree is frozen
    * - B0 ``gcu_top``
-     - +40.1 ps
-     - +12.9 ps
-     - 22.5 ps
-     - as A0, the tree is frozen
+     - +86.3 ps
+     - +15.8 ps
+     - 30.3 ps
+     - as A0 within 0.1 ps, the tree is frozen
 
-Both latencies were measured on layouts from before the closure of A0, and
-no run record gives the latency of the release layouts. The release top's
-core clock tree has ten levels against seven in the run quoted (*Hold cells
-of the top*), so the chip should take the latency from the timing views.
+Release 1.0's views stated 286 to 351 ps for the slice at the slow corner.
+The sessions that write the views report their own slack with the flow's
+extraction, each with only its corner loaded: the slice's slow view +38.4 ps
+of setup, its fast view +9.7 ps of hold, the top's +110.6 and +16.8 ps, in
+A0 and B0 alike.
 
-Flat timing across both levels in the release run gave +21.1 ps of setup
-(slow) and +9.0 ps of hold (fast) for A0 and +21.2 and +9.0 ps for B0, in the
-functional mode.
+Flat timing across both levels gave +41.0 ps of setup (slow) and +11.8 ps of
+hold (fast) for A0 in the functional mode, and the same for B0 (release 1.0:
++21.1 and +9.0 ps for A0, +21.2 and +9.0 ps for B0).
 
-Before the closure, OpenROAD read the LEF and the three Liberty views of both
-levels of an earlier A0 set back. Each LEF had the die size above (168.48 x
-84.24 um for the slice), and its signal pins matched those of the Liberty
-views in number, 1,187 at the top and 604 at the slice. That read-back has
-not been repeated on the release sets, and nothing else in the views has
-been checked against the layouts.
+Before the closure of release 1.0, OpenROAD read the LEF and the three
+Liberty views of both levels of an earlier A0 set back. Each LEF had the die
+size above (168.48 x 84.24 um for the slice), and its signal pins matched
+those of the Liberty views in number, 1,187 at the top and 604 at the slice.
+That read-back has not been repeated on the sets of 1.0 or 1.1, and nothing
+else in the views has been checked against the layouts.

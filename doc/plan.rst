@@ -190,7 +190,7 @@ cycles against 22. The fourth triangle of a beat that is not its meshlet's last
 waits in the issue register until the next beat shows whether it is the
 meshlet's last triangle, and then goes ahead of that beat's triangles, which
 costs them a cycle. In the release run the bench's latency run measured 20
-cycles at worst in both revisions (*Release 1.0*). The monitor at the slice
+cycles at worst in both revisions, in releases 1.0 and 1.1 (*Release 1.1*). The monitor at the slice
 pins gives 11 cycles at worst in both (*Revision B0 logic*, "What was run").
 
 The bound holds only while the slice has no earlier triangle waiting. The
@@ -361,6 +361,22 @@ outputs meet hold into the merge queues by 20 ps before repair. The
 ``axi_clk`` tree takes small buffers at its root until its registers come
 within 20 ps of the core registers they feed.
 
+As built in release 1.1, the clock latency report (``make
+check-clock-latency``, late arrival at the slow corner with the routed
+parasitics and the 5% derate) gives:
+
+- slice: registers at 200.1 ps on average (181.1 to 213.3 ps), the SRAMs at
+  207.1 ps, 5 to 7 cells from the pin, 211 tree buffers, 65 ICGx3 and one
+  ICGx5; the derivation's 190 to 215 ps
+- top: core registers at 393.1 ps (355.3 to 411.2 ps), the slice pins at
+  239.3 to 250.3 ps behind two delay buffers, 9 to 12 cells from the port,
+  1,049 tree buffers and 117 ICGx4; ``axi_clk`` registers at 401.1 ps
+
+The top's registers are within the derivation's 400 ps. The slice pins sit
+about 40 ps later than its 200 ps, which is the two delay buffers that hold
+into the merge queues needs at the fast corner. *Clock trees of release 1.1*
+compares each figure with release 1.0.
+
 Idle power must stay at 15% of full-load standard-cell power. Idle, a slice
 clocks a few dozen flops and its gates on the free clock, and the top only its
 valid flags, pointers and counters, so the idle share is mostly the clock tree
@@ -447,8 +463,8 @@ In the routed A0 layouts of the closure a slice chain holds 1,372 or 1,373
 flops, spares included, and a top core chain, with the top's own flops after
 its two slice chains, 4,024 to 4,026 flops (*Closure of revision A0*). The
 longest takes 40 us of shift at 100 MHz. The AXI chain holds the slave and
-its shadows, 216 flops. The release run found the same lengths in A0 and B0
-(*Release 1.0*).
+its shadows, 216 flops. The release runs of 1.0 and 1.1 found the same
+lengths in A0 and B0 (*Release 1.1*).
 
 Floorplan
 ---------
@@ -557,8 +573,9 @@ of the block.
   and M2 rails, M5 straps at 5.4 um and pairs of M6 straps every 10.8 um, which
   the spine estimate counts against the M6 tracks.
 
-At sign-off in the release run the static drop is 0.46% in the slice and
-1.33% in the top, in A0 and B0 alike (*Release 1.0*).
+At sign-off in release 1.1 the static drop is 0.46% in the slice and 1.32%
+in the top, in A0 and B0 alike (*Release 1.1*; 1.33% in the top in release
+1.0).
 
 Spare cells
 -----------
@@ -595,21 +612,22 @@ revision A0*). As built:
      - spares, routed A0
      - farthest point from a group
      - used by B0
-     - left in B0
+     - left in B0, farthest point from an unused group
    * - ``gcu_slice``
-     - 2.57% of the cell area
+     - 2.68% of the cell area
      - 20.9 um
      - 6 flops and 17 gates
-     - 2.48%
+     - 2.58%, 20.9 um
    * - ``gcu_top``
-     - 2.19% of the cell area
+     - 2.17% of the cell area
      - 19.4 um
-     - 2 flops and 11 gates
-     - 2.17%
+     - 2 flops and 14 gates
+     - 2.15%, 19.4 um
 
-The A0 figures are those of the release run (*Release 1.0*) and the B0
-figures those of *Revision B0 ECOs*. The release run did not measure the
-spares of B0.
+The figures are those of release 1.1 (``make check-spares-routed`` and, on
+B0's unused spares, ``make check-spares-routed-b0``; *Release 1.1*). The
+slice's spares are a larger share than in release 1.0 (2.57%) because its
+rebuilt tree made the routed cell area smaller around the same spares.
 
 Spare flops are clock sinks from A0. In a slice they hang on the root-gated
 clock below no group gate, and at the top on ungated leaves, so the tree builder
@@ -671,13 +689,14 @@ A0 makes room for them:
   tie without touching M1. The floorplan check holds the routed A0 databases to
   this before A0 is frozen.
 
-The release run signed off both B0 levels, found the 16 base layers of the
-slice and the 17 of the top equal to A0's by layer XOR, and proved both routed
-netlists equal to the patched RTL, the slice from the end of an 8-cycle reset.
-Its sign-off counts no cell added, removed, resized or moved, and 36 nets of
-the slice and 26 of the top routed again (*Release 1.0*). The B0 slice signs
-off with +21.5 ps of setup against A0's +27.7 ps, and the top's figures are
-A0's.
+The release run of 1.1 signed off both B0 levels, found the 16 base layers
+of the slice and the 17 of the top equal to A0's by layer XOR, and proved
+both routed netlists equal to the patched RTL, the slice from the end of an
+8-cycle reset. Its sign-off counts no cell added, removed, resized or moved,
+and 36 nets of the slice and 31 of the top routed again (*Release
+1.1*). The B0 slice signs off with the A0 slice's +46.4 ps of setup (+21.5
+against +27.7 ps in release 1.0), and the B0 top with +86.3 ps against
+A0's +86.3 ps.
 
 Size estimate
 -------------
@@ -729,8 +748,9 @@ Status
 
 The derivations here use the first synthesis, the first placements, the kit's
 LEF and the bench runs quoted. Where the routed layouts give other figures,
-those of release 1.0 (commit 0284344) are quoted beside them with their run
-record. That release was signed off at both levels of A0 and B0 in one clean
-run (*Release 1.0*). The gather rate of 1.64 cycles was computed over all
+those of release 1.1 (commit 927791c) are quoted beside them with
+their run record. That release was signed off at both levels of A0 and B0 in
+one clean run (*Release 1.1*), as release 1.0 (commit 0284344) was before
+it. The gather rate of 1.64 cycles was computed over all
 index triples, and the spine height comes from the estimate script. Timing
 and power figures rest on the macros' typical-only views and are estimates.

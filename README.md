@@ -12,68 +12,82 @@ register logic around the eight slices. The block has 40 SRAM macros.
 
 ![Routed gcu_top: eight slices around the spine, M1 to M7](runs/gcu_top_route.png)
 
-Release 1.0 is commit 0284344, and both revisions are **signed off** there.
-One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that
-commit rebuilt A0 at both levels to GDS, built B0 by its ECO stages on A0's
-final databases, and gave SIGNOFF PASS with the release bars at all four
-levels (`gcu_slice`, `gcu_top`, `gcu_slice_b0`, `gcu_top_b0`). In the same run
-the layer XOR showed no change through M1 at either level, both B0 netlists
-were proved equal to the patched RTL, the hand-off views were built and every
-own check passed (runs/release_1_0.rst). Nothing is open in
+Release 1.1 is commit 927791c. Its record runs gave SIGNOFF PASS at `gcu_slice`,
+`gcu_slice_b0` and `gcu_top_b0`; at `gcu_top` every check passed but `drc`
+and `lvs`, which read a stale GDS and passed when run alone on the GDS of the
+recorded database (runs/clock_trees_1_1.rst). The clean release run of that
+commit was still running when this was written. It rebuilt the clock trees of both levels of A0 to the insertion delay
+derived in the plan (doc/plan.rst, "Clock trees"), and built B0 again by its
+ECO stages on the new databases (runs/clock_trees_1_1.rst). The RTL, the
+ports and their budgets, the outline, the floorplan and the spare groups are
+those of release 1.0. Nothing is open in
 `signoff/pending`. The RTL of A0 is frozen (runs/rtl_freeze.rst), and B0 is
 A0 with the patches of eco/ (doc/revision_b0.rst, runs/b0_eco.rst).
 
-Left open, with the release signed off: the B0 slice catches 26 of 30
-mutants, which is the bar itself; the top's setup slack is
-33.8 ps below an earlier run's for a cause not found; and the stream inputs
-keep 1,723 hold cells (runs/release_1_0.rst). After the release, a B0
-bench case was added for a wrong write rule that counts losses across banks,
-which the release's bench let pass. The case changes the bench only, and was
-run with the bench, coverage and mutant checks but not in a whole sign-off.
+| release | commit | headline figures (A0 slice / top, B0 slice / top) |
+|---|---|---|
+| 1.0 | 0284344 | SIGNOFF PASS at all four levels with the release bars; setup +27.7 / +40.1 ps (SS), hold +9.0 / +12.9 ps (FF); B0 slice setup +21.5 ps; flat timing +21.1 ps; idle power 7.4%; clock power 1.35 / 4.97 mW (runs/release_1_0.rst) |
+| 1.1 | 927791c | record runs (release run pending); setup +46.4 / +86.3 ps (SS), hold +12.4 / +15.8 ps (FF); B0 setup +46.4 / +86.3 ps, hold +12.4 / +15.8 ps; flat timing +41.0 ps; idle power 7.40%; clock power 1.10 / 4.79 mW (runs/release_1_1.rst) |
+
+Closed in 1.1: the top's setup slack is back above the third run's +73.9 ps
+(+86.3 ps), the cause of the `rec_ready` path's growth is found (its port
+buffering, into a clock gate clocked early with the smallest gate's setup
+time), and the clock power of both levels and the idle ratio are lower than
+in 1.0. Left open: the stream inputs keep 1,356 hold cells, against the
+target of 861, half of 1.0's 1,723, after three tries
+(runs/clock_trees_1_1.rst); the B0 slice catches 26 of 30 mutants, which is
+the bar itself. The part of the B0 bench added after release 1.0 (commit
+2eb3e5e), which catches a wrong write rule that counts losses across banks,
+is in the locked bench and ran in every B0 sign-off of 1.1.
 
 ## Targets and results
 
-Figures are from the release run at 0284344 unless the last column names
-another. The A0 closure run at 215bc0c gave the same figures.
+Figures are from the record runs of release 1.1 (runs/clock_trees_1_1.rst)
+unless the last column names another.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS with the release bars, both modes, three corners | `make signoff` |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS with the release bars, both modes, three corners | `make signoff` |
-| core clock, slice (routed) | 943 ps | setup +27.7 ps at SS, hold +9.0 ps at FF | slice sign-off |
-| core clock, top (routed) | 943 ps | setup +40.1 ps at SS, hold +12.9 ps at FF, both modes | top sign-off |
-| gather loop setup slack | 150 ps or more (room for revision B0) | +209.1 ps A0, +192.6 ps B0 (flow's extraction) | `make final-slice`, `make gds-slice-b0` |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, both modes, three corners | `make signoff` |
+| sign-off, top | SIGNOFF PASS | every check passed, both modes, three corners; `drc` and `lvs` in a run of their own on the recorded database's GDS | `make signoff` |
+| core clock, slice (routed) | 943 ps | setup +46.4 ps at SS, hold +12.4 ps at FF | slice sign-off |
+| core clock, top (routed) | 943 ps | setup +86.3 ps at SS, hold +15.8 ps at FF, both modes | top sign-off |
+| gather loop setup slack | 150 ps or more (room for revision B0) | +197.5 ps A0, +194.0 ps B0 (flow's extraction) | `make final-slice`, `make gds-slice-b0` |
 | sustained throughput | 4.0 records a cycle | 4.0000 | bench `+test=workload` |
 | latency, idle block | 22 cycles at the top ports | 20 | bench `+test=latency` |
-| latency at the slice pins | 12 cycles, written vertices, no conflict | 11 (109 triangles judged) | `make sim-slice-latency` |
-| SLVT share | 35% of cells at most | slice 5.06%, top 7.40%, block 5.58% (routed, fill and taps aside) | `make check-vt-routed` |
-| idle power | 15% of full-load standard-cell power | 7.4% (5.18 mW idle against 69.48 mW, routed netlists with trees and extracted wires, TT) | `make check-idle-power`, doc/checks.rst |
-| static IR drop | 1% slice, 2% top | slice 0.46%, top 1.33% | both sign-off runs |
-| slice outline | 1:2, 52% utilization | die 168.48 x 84.24 um, core 164.16 x 79.92 um, 51.7% routed | slice sign-off |
+| latency at the slice pins | 12 cycles, written vertices, no conflict | 11 (109 triangles judged; release 1.0's run, RTL unchanged) | `make sim-slice-latency` |
+| SLVT share | 35% of cells at most | slice 5.51%, top 7.78%, block 6.04% (routed, fill and taps aside) | `make check-vt-routed` |
+| idle power | 15% of full-load standard-cell power | 7.40% (4.99 mW idle against 67.42 mW, routed netlists with trees and extracted wires, TT) | `make check-idle-power`, doc/checks.rst |
+| clock power (sign-off, TT workload) | lower than release 1.0 (goal) | slice 1.10 mW (1.0: 1.35), top 4.79 mW (1.0: 4.97) | both sign-off runs |
+| static IR drop | 1% slice, 2% top | slice 0.46%, top 1.32% | both sign-off runs |
+| slice outline | 1:2, 52% utilization | die 168.48 x 84.24 um, core 164.16 x 79.92 um, 51.1% routed | slice sign-off |
 | top outline | two rows of four slices, channels of 10 um at most | die 723.654 x 220.86 um, widest channel 9.99 um | `make check-floorplan-top` |
-| spare cells | 2% of cell area, every point within 25 um | slice 2.57% of routed cell area, 20.9 um; top 2.19%, 19.4 um | `make check-spares-routed` |
+| spare cells | 2% of cell area, every point within 25 um | slice 2.68% of routed cell area, 20.9 um; top 2.17%, 19.4 um | `make check-spares-routed` |
 | scan | four chains a slice, sixteen core and one AXI chain at the top | every chain shifts on the routed netlists | `make check-scan` |
 | no unknown control output after reset | none | none (RTL and routed netlists) | `make check-xprop` |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 27 of 30 and 17 or 18 of 20 | `make bench` |
-| cells of the block | about 194,000 | 199,221 placed, 238,701 routed (8 slices) | runs/gcu_top_hold_recovery.rst |
-| top hold cells | recovered at their cause | 3,463, from 9,319 | runs/gcu_top_hold_recovery.rst |
-| flat timing across the hierarchy | no negative slack | func: setup +21.1 ps (slow), hold +9.0 ps (fast); shift: +924.2 and +9.0 ps | `make check-flat-timing` |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 27 of 30 and 18 of 20 (slice), 27 of 30 and 17 of 20 (top) | `make bench` |
+| clock latency (slow, late derate) | derived in the plan: about 200 ps slice, 350 to 400 ps top | slice registers 200.1 ps, top core registers 393.1 ps (1.0: 269.8 and 535.5 ps) | `make check-clock-latency` |
+| top hold cells on the stream inputs | half of 1.0's 1,723 (goal of 1.1) | 1,356, missed (3,442 in the whole top) | runs/clock_trees_1_1.rst |
+| flat timing across the hierarchy | no negative slack | func: setup +41.0 ps (slow), hold +11.8 ps (fast); shift: +776.7 and +12.4 ps | `make check-flat-timing` |
 
 Timing of paths into the SRAMs rests on their typical-only views with a 10%
 derate, so those figures are estimates.
 
-Revision B0, built by `make layout-b0` on the same A0 databases in the release run:
+Revision B0, built by `make layout-b0` on the same A0 databases:
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off, slice and top | SIGNOFF PASS | SIGNOFF PASS with the release bars at both (`gcu_slice_b0`, `gcu_top_b0`) | `make signoff` |
-| core clock (routed) | 943 ps | slice +21.5 ps setup, +9.0 ps hold; top +40.1 and +12.9 ps | B0 sign-off |
-| metal only | no cell added, moved or resized, clock tree frozen | 0 cells added, removed, resized or moved; 36 and 26 nets routed again | sign-off's frozen check |
+| sign-off, slice and top | SIGNOFF PASS | SIGNOFF PASS at both (`gcu_slice_b0`, `gcu_top_b0`) | `make signoff` |
+| core clock (routed) | 943 ps | slice +46.4 ps setup, +12.4 ps hold; top +86.3 ps and +15.8 ps | B0 sign-off |
+| metal only | no cell added, moved or resized, clock tree frozen | 0 cells added, removed, resized or moved; 36 and 31 nets routed again | sign-off's frozen check |
 | layers through M1 | equal to A0 by layer XOR | slice 16, top 17 base layers equal | `make check-xor-slice check-xor-top` |
-| gather loop | closes in one cycle at the slow corner | +192.6 ps (flow's extraction) | `make gds-slice-b0` |
-| spares used | spare cells only | slice 6 flops and 17 gates, top 2 flops and 11 gates | runs/b0_eco.rst |
+| gather loop | closes in one cycle at the slow corner | +194.0 ps (flow's extraction) | `make gds-slice-b0` |
+| spares used | spare cells only | slice 6 flops and 17 gates, top 2 flops and 14 gates | runs/b0_eco.rst |
+| spares left | 2% of cell area, every point within 25 um | slice 2.58%, 20.9 um; top 2.15%, 19.4 um | `make check-spares-routed-b0` |
+| SLVT share | 35% of cells at most | slice 5.51%, top 7.78%, block 6.04% | `make check-vt-routed-b0` |
+| idle power | 15% | 7.40% (4.99 mW idle against 67.46 mW, routed B0 netlists under B0's bench, TT) | `make check-idle-power-b0` |
 | sustained throughput, latency | 4.0 records a cycle, 22 cycles | 4.0000, 20 | `make sim-b0` |
-| equivalence with the patched RTL | proved by the equivalence tool, seen to fail on a wrong patch | equivalent at both levels (slice from the end of reset); both wrong patches fail | `make eq-slice-b0 eq-top-b0 eq-slice-b0-wrong eq-top-b0-wrong` |
+| equivalence with the patched RTL | proved by the equivalence tool, seen to fail on a wrong patch | equivalent at both levels (slice from the end of reset); both wrong patches fail, on `we_in` of a bank and on `axi_rdata[3]` | `make eq-slice-b0 eq-top-b0 eq-slice-b0-wrong eq-top-b0-wrong` |
+| flat timing across the B0 hierarchy | no negative slack | func: setup +41.0 ps (slow), hold +11.8 ps (fast); shift: +776.7 and +12.4 ps | `make check-flat-timing` on B0 |
 
 
 ## Building and testing
@@ -81,7 +95,9 @@ Revision B0, built by `make layout-b0` on the same A0 databases in the release r
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the bench at both levels through the sign-off command
 (`--only lock,design,bench`, with coverage and mutants), synthesis of both
-levels, the flow through placement of `gcu_slice`, equivalence of the placed
+levels (the top's reads the slice's slow timing view, so the slice is first
+laid out and its view written), the flow through placement of `gcu_slice`,
+equivalence of the placed
 slice with its RTL, the early sign-off checks of both levels, the model's
 unit tests, the vector check, the slice latency monitor, and the project's own
 floorplan, scan, four-state, idle power, flat timing and SLVT checks on their
@@ -90,16 +106,18 @@ bad inputs. `make` redoes a stage only when the content of its inputs changes.
 `make signoff` rebuilds everything from a clean checkout. `make signoff-a0`
 takes both levels of A0 to GDS, runs the whole sign-off of each and then the
 project's own checks on the routed layouts (scan shift, four-state reset,
-idle power, flat timing, floorplan, spares and SLVT). `make signoff-b0` then
+idle power, flat timing, floorplan, spares, SLVT and the clock latency
+report). `make signoff-b0` then
 builds B0 with `make layout-b0` (the ECO stages of both levels on A0's final
 databases, the final stages, the GDS and the slice's views), runs the B0
 bench and synthesis, the sign-off of `gcu_slice_b0` and `gcu_top_b0`, the
 layer XOR of A0 and B0 (`make check-xor-slice check-xor-top`), scan shift and
 four-state reset on B0, equivalence with the patched RTL (`make eq-slice-b0
 eq-top-b0`), the hand-off views of both levels and revisions (`make handoff`,
-doc/integration.rst) and flat timing across the B0 hierarchy.
+doc/integration.rst), SLVT share, spare share and reach, idle power and the
+clock latency report on B0, and flat timing across the B0 hierarchy.
 `SIGNOFF_ARGS=--release` applies the release bars to all four sign-off runs.
-The release run took 3 h 43 min.
+The release run of 1.0 took 3 h 43 min.
 
 Other targets: `make sim` and `make sim-verilator` run the bench in the
 simulator and in Verilator, and `make gds-slice` and `make gds-top` build
