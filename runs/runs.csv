@@ -48,3 +48,11 @@ release_slice,gcu_slice,signoff,27.7,0.0,9.0,0,0,,release_1_0.rst
 release_top,gcu_top,signoff,40.1,0.0,12.9,0,0,,release_1_0.rst
 release_slice_b0,gcu_slice,signoff,21.5,0.0,9.0,0,0,,release_1_0.rst
 release_top_b0,gcu_top,signoff,40.1,0.0,12.9,0,0,,release_1_0.rst
+clock_1_1_slice,gcu_slice,6_final,38.4,0.0,9.9,,0,,clock_trees_1_1.rst
+clock_1_1_top,gcu_top,6_final,110.6,0.0,18.0,,0,,clock_trees_1_1.rst
+clock_1_1_slice_signoff,gcu_slice,signoff,46.4,0.0,12.4,,0,,clock_trees_1_1.rst
+clock_1_1_top_signoff,gcu_top,signoff,86.3,0.0,15.8,,0,,clock_trees_1_1.rst
+b0_1_1_slice_eco,gcu_slice,6_final,38.4,0.0,9.9,,0,,b0_eco.rst
+b0_1_1_top_eco,gcu_top,6_final,110.6,0.0,18.0,,0,,b0_eco.rst
+b0_1_1_slice_signoff,gcu_slice,signoff,46.4,0.0,12.4,,0,,b0_eco.rst
+b0_1_1_top_signoff,gcu_top,signoff,86.3,0.0,15.8,,0,,b0_eco.rst
