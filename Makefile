@@ -22,7 +22,7 @@ SLICE_NETLIST := build/gcu_slice/synth.v
 TOP_NETLIST := build/gcu_top/synth.v
 
 # Targets that CI runs; the included files add their own.
-CI_TARGETS := bench synth-slice synth-top eq-slice early-slice early-top vt-share-check
+CI_TARGETS := bench synth-slice synth-top eq-slice early-slice early-top vt-share-check report-hold-cells-cases
 
 # Targets that make signoff rebuilds before the full sign-off of each level.
 SIGNOFF_BUILD :=
@@ -38,6 +38,7 @@ SLICE_EARLY_INPUT ?= $(SLICE_NETLIST)
 TOP_EARLY_INPUT ?= $(TOP_NETLIST)
 
 .PHONY: all ci synth-slice synth-top bench early-slice early-top signoff signoff-a0 signoff-b0 vt-share-check check-vt-routed \
+  report-hold-cells report-hold-cells-cases \
   check-vt-routed-b0
 .DEFAULT_GOAL := all
 
@@ -82,6 +83,19 @@ check-vt-routed-b0: $(B0_VT_SLICE_NETLIST) $(B0_VT_TOP_NETLIST) scripts/vt_share
 	$(PYTHON) scripts/vt_share.py $(B0_VT_SLICE_NETLIST) --name slice_b0
 	$(PYTHON) scripts/vt_share.py $(B0_VT_TOP_NETLIST) --name top_b0
 	$(PYTHON) scripts/vt_share.py $(B0_VT_TOP_NETLIST) $(B0_VT_SLICE_NETLIST) --top gcu_top --name block_b0
+
+# HOLD CELLS
+# The top's hold cells, counted by the register pins that each chain of them feeds. A DEF with no
+# cell named holdN is no level after hold repair, and the count must refuse it.
+report-hold-cells: build/gcu_top/6_final.def scripts/hold_cells.py
+	$(PYTHON) scripts/hold_cells.py $< > build/gcu_top/hold_cells.txt
+	@cat build/gcu_top/hold_cells.txt
+
+report-hold-cells-cases:
+	@if $(PYTHON) scripts/hold_cells.py tests/cases/hold_cells_none.def >/dev/null 2>&1; then \
+	  echo "hold_cells.py counted a DEF without hold cells"; exit 1; \
+	else echo "hold_cells.py refuses a DEF without hold cells"; fi
+
 
 # BENCH
 # The slice is tested where it stands in the top's bench, so both levels share one set of runs.

@@ -206,7 +206,11 @@ Hold cells on the stream inputs
 -------------------------------
 
 ``scripts/hold_cells.py`` counts the hold cells of a routed DEF by the
-register pins that each chain feeds.
+register pins that each chain feeds; ``make report-hold-cells`` runs it on
+the routed top, and ``make report-hold-cells-cases`` (in CI) shows it
+refusing a DEF without hold cells. The 1.0 column's totals are those of
+*Hold cells of the top* (``top_r5``, release 1.0's layout); its split between
+the two stream inputs is the script's count on that layout.
 
 .. list-table::
    :header-rows: 1

@@ -30,6 +30,8 @@ def main():
     text = open(args.def_file).read()
     names = re.findall(r'^\s*- (\S+) ', section(text, 'COMPONENTS'), re.M)
     holds = {name for name in names if re.fullmatch(r'hold\d+', name)}
+    if not holds:
+        sys.exit('hold_cells: no cell named holdN in the DEF, so it is not a level after hold repair')
 
     loads = {}
     for net in section(text, 'NETS').split(';'):
