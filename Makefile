@@ -116,7 +116,9 @@ early-top: build/gcu_top/early.log
 build/gcu_slice/early.log: $(SLICE_EARLY_INPUT) constraints/gcu_slice.func.sdc constraints/gcu_slice.shift.sdc $(SLICE_CONFIG)
 	@$(STAMP) --log $@ $@ $^ -- signoff run signoff/gcu_slice.toml --early $<
 
-build/gcu_top/early.log: $(TOP_EARLY_INPUT) constraints/gcu_top.func.sdc constraints/gcu_top.shift.sdc $(TOP_CONFIG)
+# The top's synthesis reads the slice's slow view, and then the sign-off times the slice by its
+# views at every corner, so all of them come first.
+build/gcu_top/early.log: $(TOP_EARLY_INPUT) constraints/gcu_top.func.sdc constraints/gcu_top.shift.sdc $(TOP_CONFIG) $(SLICE_VIEWS)
 	@$(STAMP) --log $@ $@ $^ -- signoff run signoff/gcu_top.toml --early $<
 
 # SIGN-OFF
