@@ -666,7 +666,10 @@ registers, equations and gates.
   response is taken, and the core takes its rising edge as it does for the
   counters' clear requests, so the clear acts in exactly one core cycle. The
   change takes two ``core_clk`` flops (the edge register and the sticky bit)
-  and eleven gates, since it reuses three of A0's decodes of the write word.
+  and eleven gates in release 1.0, since it reused three of A0's decodes of
+  the write word. On release 1.1's A0, whose synthesis built those decodes in
+  other forms, it takes fourteen: two decode terms made from spares and a
+  spare buffer on a long tap (*Revision B0 ECOs*, "Release 1.1").
 
 A0 makes room for them:
 
