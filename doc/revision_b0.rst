@@ -210,7 +210,11 @@ The group beside the registers (``spare_g00``) holds two sets: 4 ``SDFHx1``
 and 24 gates. The top's ECO script builds the bit from 2 flops and 11 gates of
 that group and takes nothing from other groups. It finds its inputs through
 register names, and it reuses three decodes of ``write_word_q`` that A0 already
-has, so the word compare costs one gate.
+has, so the word compare costs one gate. These are release 1.0's figures. On
+release 1.1's A0, which synthesis maps differently, the script makes two
+decode terms from the group's spares and taps ``sent_clamped[2]`` through a
+spare buffer of another group: 2 flops and 14 gates, 31 nets (*Revision B0
+ECOs*, "Release 1.1").
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +354,8 @@ estimates, which put hold at ``status_clear_seen`` 13 ps short where the
 extracted wires leave 37 ps, hold at ``rdata_q[3]`` 54 ps better than
 extracted, and the counter 4.8 ps short of setup. These are the flow's
 figures. At sign-off the B0 top gives +40.1 ps of setup at the slow corner and
-+12.9 ps of hold at the fast one, as A0 does (runs/b0_eco.rst).
++12.9 ps of hold at the fast one, as A0 does (runs/b0_eco.rst). In release
+1.1 both give +86.3 and +15.8 ps.
 
 Equivalence
 -----------
@@ -608,4 +613,5 @@ The bench runs above were made on the gather patch with ``write_free``. The
 gather loop's timing in B0 is measured on the database that the ECO builds,
 since synthesis of the B0 RTL restructures the loop: the ECO leaves it at
 +192.6 ps at the slow corner (flow's extraction), and the B0 slice signs off
-with +21.5 ps of setup (runs/b0_eco.rst).
+with +21.5 ps of setup (runs/b0_eco.rst). In release 1.1 the loop keeps
++194.0 ps in B0 and the B0 slice signs off at A0's +46.4 ps.
