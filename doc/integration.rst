@@ -16,12 +16,14 @@ A0 to the insertion delay derived in *Aster-GCU plan*, section "Clock
 trees", and built B0 again by its ECO stages on the new databases (*Clock
 trees of release 1.1*). The RTL, the ports and their budgets, the outline,
 the floorplan and the spare groups are those of release 1.0 (commit
-0284344). The record runs of 1.1 gave SIGNOFF PASS at ``gcu_slice``,
-``gcu_slice_b0`` and ``gcu_top_b0``, and at ``gcu_top`` every check but
-``drc`` and ``lvs``, which passed when run alone on the GDS of the recorded
-database. A clean ``make signoff SIGNOFF_ARGS=--release`` of the release
-commit was still running when these notes were written. Nothing is open in the sign-off's
-pending list.
+0284344). Both revisions are signed off at the release commit. One
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of it rebuilt
+A0 at both levels to GDS, built B0 by its ECO stages on A0's final
+databases, and gave SIGNOFF PASS with the release bars at ``gcu_slice``,
+``gcu_top``, ``gcu_slice_b0`` and ``gcu_top_b0``. The same run compared A0
+and B0 by layer XOR, proved both B0 netlists equal to the patched RTL and
+wrote the hand-off views of both revisions (*Release 1.1*). Nothing is open
+in the sign-off's pending list.
 
 What changed at the boundary from release 1.0:
 
@@ -35,7 +37,7 @@ What changed at the boundary from release 1.0:
   tree must reach ``clk`` and ``axi_clk`` ahead of its own registers on these
   interfaces by about 380 ps at the slow corner (the sign-off's mean
   arrival). The clock latency report, which adds the late derate, gives
-  393 ps at the top's core registers against 536 ps in release 1.0.
+  397 ps at the top's core registers against 536 ps in release 1.0.
 - The ports, their budgets, the pins and the abstract's outline and
   blockages are unchanged. The top's timing figures at sign-off are +86.3 ps
   of setup (slow) and +15.8 ps of hold (fast), against +40.1 and +12.9 ps.

@@ -368,9 +368,9 @@ parasitics and the 5% derate) gives:
 - slice: registers at 200.1 ps on average (181.1 to 213.3 ps), the SRAMs at
   207.1 ps, 5 to 7 cells from the pin, 211 tree buffers, 65 ICGx3 and one
   ICGx5; the derivation's 190 to 215 ps
-- top: core registers at 393.1 ps (355.3 to 411.2 ps), the slice pins at
-  239.3 to 250.3 ps behind two delay buffers, 9 to 12 cells from the port,
-  1,049 tree buffers and 117 ICGx4; ``axi_clk`` registers at 401.1 ps
+- top: core registers at 397.3 ps (355.5 to 410.2 ps), the slice pins at
+  228.4 to 248.9 ps behind two delay buffers, 8 to 11 cells from the port,
+  1,056 tree buffers and 117 ICGx4; ``axi_clk`` registers at 398.4 ps
 
 The top's registers are within the derivation's 400 ps. The slice pins sit
 about 40 ps later than its 200 ps, which is the two delay buffers that hold

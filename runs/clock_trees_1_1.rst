@@ -84,19 +84,19 @@ Latency and tree
      - 211, 65 ICGx3 and 1 ICGx5
    * - top core registers, mean (spread)
      - 535.5 ps (500.8 to 554.7, sd 9.0)
-     - 393.1 ps (355.3 to 411.2, sd 7.8)
+     - 397.3 ps (355.5 to 410.2, sd 5.9)
    * - top slice clock pins
      - 315.6 to 329.5 ps, 4 delay buffers (96 ps)
-     - 239.3 to 250.3 ps (mean 243.6), 2 delay buffers
+     - 228.4 to 248.9 ps (mean 238.1), 2 delay buffers
    * - top levels, port to register
      - 13 to 15
-     - 9 to 12 (mean 10.3)
+     - 8 to 11 (mean 9.9)
    * - top tree buffers, gates
      - 1,455, 117 ICGx1
-     - 1,049, 117 ICGx4
+     - 1,056, 117 ICGx4
    * - ``axi_clk`` registers, root buffers
      - 534.9 ps, 21 cells in series ahead of the tree (426 ps)
-     - 401.1 ps, 18 cells in series ahead of the tree (316.6 ps), 3 of them
+     - 398.4 ps, 16 cells in series ahead of the tree (298.5 ps), 3 of them
        delay buffers
 
 Sign-off before and after
@@ -288,3 +288,9 @@ database and its extraction. The view is now a prerequisite of the top's
 synthesis (tools/synth.mk), the GDS was merged again from the recorded
 database, and ``signoff run signoff/gcu_top.toml --only drc,lvs`` on it
 passed both (``PASS  lvs  7 of 7``, ``PASS  drc  3 of 3``).
+
+The latency table of this record was first filled from the same session's
+``make check-clock-latency``, which has no prerequisites by design and, in a
+make run with two jobs, read the top's database before the second synthesis
+had rebuilt it. The table now holds the figures of the release run, which
+read the recorded database (*Release 1.1*).

@@ -56,3 +56,7 @@ b0_1_1_slice_eco,gcu_slice,6_final,38.4,0.0,9.9,,0,,b0_eco.rst
 b0_1_1_top_eco,gcu_top,6_final,110.6,0.0,18.0,,0,,b0_eco.rst
 b0_1_1_slice_signoff,gcu_slice,signoff,46.4,0.0,12.4,,0,,b0_eco.rst
 b0_1_1_top_signoff,gcu_top,signoff,86.3,0.0,15.8,,0,,b0_eco.rst
+release_1_1_slice,gcu_slice,signoff,46.4,0.0,12.4,,0,,release_1_1.rst
+release_1_1_top,gcu_top,signoff,86.3,0.0,15.8,,0,,release_1_1.rst
+release_1_1_slice_b0,gcu_slice,signoff,46.4,0.0,12.4,,0,,release_1_1.rst
+release_1_1_top_b0,gcu_top,signoff,86.3,0.0,15.8,,0,,release_1_1.rst

@@ -12,22 +12,27 @@ register logic around the eight slices. The block has 40 SRAM macros.
 
 ![Routed gcu_top: eight slices around the spine, M1 to M7](runs/gcu_top_route.png)
 
-Release 1.1 is commit 927791c. Its record runs gave SIGNOFF PASS at `gcu_slice`,
-`gcu_slice_b0` and `gcu_top_b0`; at `gcu_top` every check passed but `drc`
-and `lvs`, which read a stale GDS and passed when run alone on the GDS of the
-recorded database (runs/clock_trees_1_1.rst). The clean release run of that
-commit was still running when this was written. It rebuilt the clock trees of both levels of A0 to the insertion delay
+Release 1.1 is commit 927791c, and both revisions are **signed off** there.
+It rebuilt the clock trees of both levels of A0 to the insertion delay
 derived in the plan (doc/plan.rst, "Clock trees"), and built B0 again by its
 ECO stages on the new databases (runs/clock_trees_1_1.rst). The RTL, the
 ports and their budgets, the outline, the floorplan and the spare groups are
-those of release 1.0. Nothing is open in
-`signoff/pending`. The RTL of A0 is frozen (runs/rtl_freeze.rst), and B0 is
+those of release 1.0. One `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of that commit, with an empty build folder and home, rebuilt A0 at
+both levels to GDS, built B0 by its ECO stages on A0's final databases, and
+gave SIGNOFF PASS with the release bars at all four levels (`gcu_slice`,
+`gcu_top`, `gcu_slice_b0`, `gcu_top_b0`), every figure equal to the record
+runs. In the same run the layer XOR showed no change through M1 at either
+level, both B0 netlists were proved equal to the patched RTL, the hand-off
+views were built and every own check passed, on A0 and on B0
+(runs/release_1_1.rst). Later commits change only CI and report targets and
+documents. Nothing is open in `signoff/pending`. The RTL of A0 is frozen (runs/rtl_freeze.rst), and B0 is
 A0 with the patches of eco/ (doc/revision_b0.rst, runs/b0_eco.rst).
 
 | release | commit | headline figures (A0 slice / top, B0 slice / top) |
 |---|---|---|
 | 1.0 | 0284344 | SIGNOFF PASS at all four levels with the release bars; setup +27.7 / +40.1 ps (SS), hold +9.0 / +12.9 ps (FF); B0 slice setup +21.5 ps; flat timing +21.1 ps; idle power 7.4%; clock power 1.35 / 4.97 mW (runs/release_1_0.rst) |
-| 1.1 | 927791c | record runs (release run pending); setup +46.4 / +86.3 ps (SS), hold +12.4 / +15.8 ps (FF); B0 setup +46.4 / +86.3 ps, hold +12.4 / +15.8 ps; flat timing +41.0 ps; idle power 7.40%; clock power 1.10 / 4.79 mW (runs/release_1_1.rst) |
+| 1.1 | 927791c | SIGNOFF PASS at all four levels with the release bars; setup +46.4 / +86.3 ps (SS), hold +12.4 / +15.8 ps (FF); B0 setup +46.4 / +86.3 ps, hold +12.4 / +15.8 ps; flat timing +41.0 ps; idle power 7.40%; clock power 1.10 / 4.79 mW (runs/release_1_1.rst) |
 
 Closed in 1.1: the top's setup slack is back above the third run's +73.9 ps
 (+86.3 ps), the cause of the `rec_ready` path's growth is found (its port
@@ -42,13 +47,14 @@ is in the locked bench and ran in every B0 sign-off of 1.1.
 
 ## Targets and results
 
-Figures are from the record runs of release 1.1 (runs/clock_trees_1_1.rst)
-unless the last column names another.
+Figures are from the release run of 1.1 at 927791c (runs/release_1_1.rst),
+which matched the record runs (runs/clock_trees_1_1.rst), unless the last
+column names another.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, both modes, three corners | `make signoff` |
-| sign-off, top | SIGNOFF PASS | every check passed, both modes, three corners; `drc` and `lvs` in a run of their own on the recorded database's GDS | `make signoff` |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS with the release bars, both modes, three corners | `make signoff` |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS with the release bars, both modes, three corners | `make signoff` |
 | core clock, slice (routed) | 943 ps | setup +46.4 ps at SS, hold +12.4 ps at FF | slice sign-off |
 | core clock, top (routed) | 943 ps | setup +86.3 ps at SS, hold +15.8 ps at FF, both modes | top sign-off |
 | gather loop setup slack | 150 ps or more (room for revision B0) | +197.5 ps A0, +194.0 ps B0 (flow's extraction) | `make final-slice`, `make gds-slice-b0` |
@@ -65,7 +71,7 @@ unless the last column names another.
 | scan | four chains a slice, sixteen core and one AXI chain at the top | every chain shifts on the routed netlists | `make check-scan` |
 | no unknown control output after reset | none | none (RTL and routed netlists) | `make check-xprop` |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 27 of 30 and 18 of 20 (slice), 27 of 30 and 17 of 20 (top) | `make bench` |
-| clock latency (slow, late derate) | derived in the plan: about 200 ps slice, 350 to 400 ps top | slice registers 200.1 ps, top core registers 393.1 ps (1.0: 269.8 and 535.5 ps) | `make check-clock-latency` |
+| clock latency (slow, late derate) | derived in the plan: about 200 ps slice, 350 to 400 ps top | slice registers 200.1 ps, top core registers 397.3 ps (1.0: 269.8 and 535.5 ps) | `make check-clock-latency` |
 | top hold cells on the stream inputs | half of 1.0's 1,723 (goal of 1.1) | 1,356, missed (3,442 in the whole top) | runs/clock_trees_1_1.rst |
 | flat timing across the hierarchy | no negative slack | func: setup +41.0 ps (slow), hold +11.8 ps (fast); shift: +776.7 and +12.4 ps | `make check-flat-timing` |
 
@@ -76,7 +82,7 @@ Revision B0, built by `make layout-b0` on the same A0 databases:
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off, slice and top | SIGNOFF PASS | SIGNOFF PASS at both (`gcu_slice_b0`, `gcu_top_b0`) | `make signoff` |
+| sign-off, slice and top | SIGNOFF PASS | SIGNOFF PASS with the release bars at both (`gcu_slice_b0`, `gcu_top_b0`) | `make signoff` |
 | core clock (routed) | 943 ps | slice +46.4 ps setup, +12.4 ps hold; top +86.3 ps and +15.8 ps | B0 sign-off |
 | metal only | no cell added, moved or resized, clock tree frozen | 0 cells added, removed, resized or moved; 36 and 31 nets routed again | sign-off's frozen check |
 | layers through M1 | equal to A0 by layer XOR | slice 16, top 17 base layers equal | `make check-xor-slice check-xor-top` |
@@ -117,7 +123,7 @@ eq-top-b0`), the hand-off views of both levels and revisions (`make handoff`,
 doc/integration.rst), SLVT share, spare share and reach, idle power and the
 clock latency report on B0, and flat timing across the B0 hierarchy.
 `SIGNOFF_ARGS=--release` applies the release bars to all four sign-off runs.
-The release run of 1.0 took 3 h 43 min.
+The release run of 1.1 took 2 h 26 min (1.0's: 3 h 43 min).
 
 Other targets: `make sim` and `make sim-verilator` run the bench in the
 simulator and in Verilator, and `make gds-slice` and `make gds-top` build
