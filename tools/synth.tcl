@@ -52,14 +52,25 @@ read_sdc -read_dir /opt/signoff $sdc
 set_timing_derate -late 1.10 -cell_delay
 
 # Revision B0 adds two flops and twelve gates inside the gather loop, so its ends keep 150 ps free.
+# The speed grade carries B0's terms, so its loop ends at every gather register (GATHER_ENDS) and
+# keeps only the margin for its own later metal changes (GATHER_MARGIN). Its count holds the loop's
+# clock gate twice, as the wrapper and the cell inside it.
+set gather_registers u_gather.c_mask*
+set gather_margin 150
+set gather_count 39
+if {[info exists ::env(GATHER_ENDS)] && $::env(GATHER_ENDS) eq "registers"} {
+  set gather_registers u_gather.*
+  set gather_margin $::env(GATHER_MARGIN)
+  set gather_count $::env(GATHER_SYNTH_ENDPOINTS)
+}
 if {$top eq "gcu_slice"} {
   set gather_ends [concat \
     [get_pins {g_bank[*].u_bank.u_macro/addr_in* g_bank[*].u_bank.u_macro/ce_in g_bank[*].u_bank.u_macro/we_in}] \
-    [get_cells u_gather.c_mask*]]
-  if {[llength $gather_ends] != 39} {
-    error "the gather loop's ends are [llength $gather_ends] pins and registers, not 39"
+    [get_cells $gather_registers]]
+  if {[llength $gather_ends] != $gather_count} {
+    error "the gather loop's ends are [llength $gather_ends] pins and registers, not $gather_count"
   }
-  set_path_margin 150 -to $gather_ends
+  set_path_margin $gather_margin -to $gather_ends
 }
 
 # The clock gate wrappers must survive where the enable is constant.
@@ -76,7 +87,7 @@ report_self_check > $out/synth_self_check.txt
 if {$top eq "gcu_slice"} {
   report_checks -to [concat \
     [get_pins {g_bank[*].u_bank.u_macro/addr_in* g_bank[*].u_bank.u_macro/ce_in g_bank[*].u_bank.u_macro/we_in}] \
-    [get_cells u_gather.c_mask*]] -path_count 5 -as_given > $out/synth_gather.txt
+    [get_cells $gather_registers]] -path_count 5 -as_given > $out/synth_gather.txt
 }
 write_register_record -flat $out/synth_registers.tsv
 set listing [open $out/libraries.txt w]
