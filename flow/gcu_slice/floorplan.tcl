@@ -36,6 +36,19 @@ set macro_grid 2.16
 set margin $macro_grid
 set core_height [expr {(-2 * $margin + sqrt(4 * $margin * $margin + 8 * $core_area)) / 4}]
 set core_height [expr {ceil($core_height / $macro_grid) * $macro_grid}]
+
+# DROP-IN OUTLINE
+# A speed grade replaces the released slice in the same place, so its core
+# is the one in the outline record, whatever its own netlist would ask for.
+if {[info exists ::env(OUTLINE_RECORD)]} {
+  set record [open $::env(OUTLINE_RECORD)]
+  foreach line [split [read $record] \n] {
+    if {[lindex $line 0] eq "core"} {
+      set core_height [expr {[lindex $line 4] - [lindex $line 2]}]
+    }
+  }
+  close $record
+}
 set core_width [expr {2 * $core_height + 2 * $margin}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

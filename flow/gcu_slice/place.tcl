@@ -114,11 +114,16 @@ report_gather_loop
 report_design_area
 
 # Static drop on both rails, an estimate with an input activity of 0.2 and
-# 1.5 mW for each SRAM. Sign-off measures it from the workload.
+# 1.5 mW for each SRAM (SRAM_POWER_W for a speed grade). Sign-off measures
+# it from the workload.
+set sram_power 0.0015
+if {[info exists ::env(SRAM_POWER_W)]} {
+  set sram_power $::env(SRAM_POWER_W)
+}
 set_power_activity -input -activity 0.2
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power 0.0015 -corner slow
+    set_pdnsim_inst_power -inst [$inst getName] -power $sram_power -corner slow
   }
 }
 report_power -corner slow

@@ -38,7 +38,14 @@ set columns [expr {($slice_count + 1) / 2}]
 # tracks, and rounding down keeps every channel within 10 um. The core and
 # the slices stop a row short of the north and south edges, so that no rail
 # lies half outside the die, and the north row sits on the row grid.
-source $::env(SPINE_TCL)
+# A speed grade keeps the released outline: its spine ends where the record
+# places the north row of slices, and every pin stands where it stood.
+set record_lines {}
+if {[info exists ::env(OUTLINE_RECORD)]} {
+  set record [open $::env(OUTLINE_RECORD)]
+  set record_lines [split [read $record] \n]
+  close $record
+}
 set channel 10.0
 set row 0.270
 set edge $row
@@ -46,7 +53,13 @@ set column_pitch [snap_down [expr {$slice_width + $channel}] 0.432]
 set first_column [snap_down $channel 0.432]
 set die_width [snap_down [expr {$first_column + ($columns - 1) * $column_pitch + $slice_width + $channel}] 0.054]
 set spine_bottom [format %.3f [expr {$edge + $slice_height}]]
-set spine_top [format %.3f [expr {$edge + ceil(($slice_height + $spine_height) / $row - 1e-6) * $row}]]
+if {[llength $record_lines]} {
+  set north [lsearch -inline -glob $record_lines {macro * gcu_slice * * N}]
+  set spine_top [format %.3f [lindex $north 4]]
+} else {
+  source $::env(SPINE_TCL)
+  set spine_top [format %.3f [expr {$edge + ceil(($slice_height + $spine_height) / $row - 1e-6) * $row}]]
+}
 set die_height [format %.3f [expr {$spine_top + ceil($slice_height / $row - 1e-6) * $row + $edge}]]
 puts [format "floorplan: slices %.3f x %.3f um, spine %.3f um, die %.3f x %.3f um" \
   $slice_width $slice_height [expr {$spine_top - $spine_bottom}] $die_width $die_height]
@@ -131,9 +144,20 @@ set clock_pin {0.024 0.084}
 place_pin -pin_name clk -layer M5 -location "$middle 0.042" -pin_size $clock_pin
 place_pin -pin_name axi_clk -layer M5 -location "[expr {$middle + 0.768}] 0.042" -pin_size $clock_pin
 
-set_io_pin_constraint -pin_names [get_ports {vtx_* idx_*}] -region "left:$spine_bottom-$spine_top"
-set_io_pin_constraint -pin_names [get_ports rec_*] -region "right:$spine_bottom-$spine_top"
-set_io_pin_constraint -pin_names [get_ports {axi_* rst_n axi_rst_n scan_*}] -region "bottom:$middle_west-$middle_east"
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 1 -min_distance_in_tracks
+if {[llength $record_lines]} {
+  foreach line $record_lines {
+    lassign $line kind name direction layer x0 y0 x1 y1
+    if {$kind ne "pin" || $direction eq "INOUT" || $name in {clk axi_clk}} {
+      continue
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  }
+} else {
+  set_io_pin_constraint -pin_names [get_ports {vtx_* idx_*}] -region "left:$spine_bottom-$spine_top"
+  set_io_pin_constraint -pin_names [get_ports rec_*] -region "right:$spine_bottom-$spine_top"
+  set_io_pin_constraint -pin_names [get_ports {axi_* rst_n axi_rst_n scan_*}] -region "bottom:$middle_west-$middle_east"
+  place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 1 -min_distance_in_tracks
+}
 
 write_stage 2_floorplan
