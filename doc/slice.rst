@@ -279,9 +279,12 @@ Every input of the loop is a register. In a cycle with the ready flag set:
 The next triangle is loaded in the cycle in which the current one is done, so
 a triangle without conflicts takes one cycle.
 
-Revision B0 lets a write that has waited two cycles take its bank ahead of the
-gather. That adds a wait count per bank and a term to each bank's grant, which
-is why the loop is kept this shallow (see Timing below).
+In revision B0 a queued write that has lost its bank in each of the last two
+cycles forces one cycle in which the gather's triangle reads as not ready, so
+that no vertex requests a bank and every queued write takes its own. Each
+bank keeps one flop (``waited_once``) for a loss in the last cycle, and ``write_free`` is
+their joint term on the triangle's ready. This is why the loop is kept this
+shallow (see Timing below).
 
 Credits
 -------
