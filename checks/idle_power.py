@@ -7,7 +7,7 @@ import sys
 
 LIMIT = 0.15
 ANNOTATED = 0.95
-CORE_PERIOD_S = 943e-12
+CORE_PERIOD_NS = 0.943
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 SLICE = re.compile(r"^gen_slice\[(\d+)\]\.u_slice/(.*)$")
 
@@ -169,27 +169,27 @@ def fold(name):
     return re.sub(r"\d+", "N", name)
 
 
-def state(density):
+def state(density, period_ns):
     if density is None:
         return "no clock pin"
     # Half the core clock's edge rate, so that the AXI clock counts as running.
-    if density >= 0.5 / CORE_PERIOD_S:
+    if density >= 0.5e9 / period_ns:
         return "running"
     if density > 0.0:
         return "partly"
     return "stopped"
 
 
-def classify(local, reference, tree, clock_density, output_density):
+def classify(local, reference, tree, clock_density, output_density, period_ns):
     if reference.startswith("fakeram"):
         return "SRAM macro"
     if tree and reference.startswith("ICG"):
         return f"clock gate, {'open' if output_density else 'closed'}"
     if tree:
-        return f"clock tree, {state(output_density)}"
+        return f"clock tree, {state(output_density, period_ns)}"
     if clock_density is not None:
         owner = "spare flop" if local.startswith("spare_") else "flop"
-        return f"{owner}, clock {state(clock_density)}"
+        return f"{owner}, clock {state(clock_density, period_ns)}"
     if local.startswith("hold"):
         return "hold buffer"
     if local.startswith("spare_"):
@@ -197,7 +197,7 @@ def classify(local, reference, tree, clock_density, output_density):
     return "other logic"
 
 
-def breakdown(directory, out_path):
+def breakdown(directory, out_path, period_ns):
     """Idle and load power by level and kind of cell, written to out_path."""
     cells = read_instances(os.path.join(directory, "instances.txt"))
     idle = read_instance_power(os.path.join(directory, "idle.cells"))
@@ -218,7 +218,7 @@ def breakdown(directory, out_path):
         level, local = split_level(name)
         clock_density = densities.get(f"{name}/CLK")
         output_density = densities.get(f"{name}/Y", densities.get(f"{name}/GCLK"))
-        kind = classify(local, reference, tree, clock_density, output_density)
+        kind = classify(local, reference, tree, clock_density, output_density, period_ns)
         kinds[name] = kind
         if kind == "SRAM macro":
             continue
@@ -309,13 +309,14 @@ def main(argv):
     parser.add_argument("idle_report")
     parser.add_argument("workload_report")
     parser.add_argument("--limit", type=float, default=LIMIT)
+    parser.add_argument("--period-ns", type=float, default=CORE_PERIOD_NS, help="core clock period of the runs")
     parser.add_argument("--breakdown", help="write idle and load power by kind of cell to this file, "
                         "from the instance files beside the idle report")
     args = parser.parse_args(argv)
     try:
         passed = judge(args.idle_report, args.workload_report, args.limit)
         if args.breakdown:
-            breakdown(os.path.dirname(args.idle_report) or ".", args.breakdown)
+            breakdown(os.path.dirname(args.idle_report) or ".", args.breakdown, args.period_ns)
     except Fault as fault:
         print(f"IDLE POWER FAIL: {fault}")
         return 1

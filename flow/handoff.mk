@@ -1,11 +1,12 @@
 # Hand-off views and the layer XOR of the two revisions. A0's levels are
 # routed under build/gcu_LEVEL/ and B0's, once its ECOs have run, under
-# build/b0/gcu_LEVEL/.
+# build/b0/gcu_LEVEL/. The 833 ps grade's are under build/fast/gcu_LEVEL/.
 A0_LEVELS ?= build
 B0_LEVELS ?= build/b0
+FAST_LEVELS ?= build/fast
 HANDOFF_LEVELS := gcu_slice gcu_top
 
-.PHONY: handoff check-xor-slice check-xor-top check-xor-cases
+.PHONY: handoff handoff-fast check-xor-slice check-xor-top check-xor-cases
 
 # HAND-OFF VIEWS
 # Every view is written again from the revision's routed database, so that a
@@ -14,7 +15,10 @@ HANDOFF_LEVELS := gcu_slice gcu_top
 HANDOFF ?= build/handoff
 HANDOFF_REVISIONS ?= A0 $(if $(wildcard $(B0_LEVELS)/gcu_*/6_final.odb),B0)
 HANDOFF_CORNERS := slow typical fast
-revision_levels = $(if $(filter A0,$(1)),$(A0_LEVELS),$(B0_LEVELS))
+revision_levels = $(if $(filter A0,$(1)),$(A0_LEVELS),$(if $(filter FAST,$(1)),$(FAST_LEVELS),$(B0_LEVELS)))
+
+# The grade has constraints of its own, handed off under the level's name.
+revision_constraints = constraints/$(2)$(if $(filter FAST,$(1)),_fast)
 
 # The kit's extraction rules hold one RC model, so each level has one SPEF,
 # named rc0 after it, which serves every timing corner.
@@ -23,7 +27,10 @@ handoff_views = $(addprefix $(HANDOFF)/$(1)/$(2)/,$(2).gds $(2).lef $(foreach co
 
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(revision),$(level))))
 
-# $(1) level, $(2) routed folder, $(3) views folder, $(4) work folder
+# The grade is handed off on its own target, so that handoff stays A0's and B0's.
+handoff-fast: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,FAST,$(level)))
+
+# $(1) level, $(2) routed folder, $(3) views folder, $(4) work folder, $(5) constraints without the mode
 define handoff_copies
 $(3)/$(1).gds: $(2)/6_final.gds
 	@mkdir -p $$(@D)
@@ -37,13 +44,13 @@ $(3)/$(1)_rc0.spef: $(2)/6_final.spef
 	@mkdir -p $$(@D)
 	@$$(STAMP) $$@ $$< -- cp $$< $$@
 
-$(3)/$(1).%.sdc: constraints/$(1).%.sdc
+$(3)/$(1).%.sdc: $(5).%.sdc
 	@mkdir -p $$(@D)
 	@$$(STAMP) $$@ $$< -- cp $$< $$@
 
 # As in the layout flow, the timing views come from the constraints without
 # set_driving_cell, whose cell would otherwise be counted into every arc.
-$(4)/abstract.sdc: constraints/$(1).func.sdc
+$(4)/abstract.sdc: $(5).func.sdc
 	@mkdir -p $$(@D)
 	@$$(STAMP) $$@ $$< -- sh -c "grep -v '^set_driving_cell' $$< > $$@"
 
@@ -72,11 +79,13 @@ handoff_routed = $(call revision_levels,$(1))/$(2)
 handoff_folder = $(HANDOFF)/$(1)/$(2)
 handoff_work = $(HANDOFF)/work/$(1)/$(2)
 
-$(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
-  $(eval $(call handoff_copies,$(level),$(call handoff_routed,$(revision),$(level)),$(call handoff_folder,$(revision),$(level)),$(call handoff_work,$(revision),$(level))))))
-$(foreach revision,$(HANDOFF_REVISIONS),\
+handoff_rules = $(sort $(HANDOFF_REVISIONS) FAST)
+
+$(foreach revision,$(handoff_rules),$(foreach level,$(HANDOFF_LEVELS),\
+  $(eval $(call handoff_copies,$(level),$(call handoff_routed,$(revision),$(level)),$(call handoff_folder,$(revision),$(level)),$(call handoff_work,$(revision),$(level)),$(call revision_constraints,$(revision),$(level))))))
+$(foreach revision,$(handoff_rules),\
   $(eval $(call handoff_slice,$(call handoff_routed,$(revision),gcu_slice),$(call handoff_folder,$(revision),gcu_slice),$(call handoff_work,$(revision),gcu_slice))))
-$(foreach revision,$(HANDOFF_REVISIONS),\
+$(foreach revision,$(handoff_rules),\
   $(eval $(call handoff_top,$(call handoff_routed,$(revision),gcu_top),$(call handoff_folder,$(revision),gcu_top),$(call handoff_work,$(revision),gcu_top),$(call handoff_folder,$(revision),gcu_slice))))
 
 # LAYER XOR

@@ -146,4 +146,70 @@ $(SLICE)/signoff.log: $(SLICE_CONFIG) runs/signoff.csv $(SLICE_NETLIST) $(SLICE)
     constraints/gcu_slice.func.sdc constraints/gcu_slice.shift.sdc $(SLICE_RTL) $(BENCH_FILES) $(BENCH_DATA) $(MODEL_FILES)
 	$(STAMP) --log $@ $@ $^ -- signoff run signoff/gcu_slice.toml
 
+# SPEED GRADE
+# The routed checks of the 833 ps grade, whose levels flow/fast.mk builds
+# under build/fast. FAST_ROUTED names another folder of routed levels, such
+# as build/b0, to try the rules on.
+FAST_ROUTED ?= build/fast
+FAST_CHECKS ?= build/checks/fast
+
+.PHONY: check-vt-routed-fast check-spares-routed-fast report-hold-cells-fast report-area-fast report-area-cases \
+  checks-fast-all
+
+check-vt-routed-fast: $(FAST_ROUTED)/gcu_slice/6_final.v $(FAST_ROUTED)/gcu_top/6_final.v scripts/vt_share.py
+	$(PYTHON) scripts/vt_share.py $(FAST_ROUTED)/gcu_slice/6_final.v --name slice_fast
+	$(PYTHON) scripts/vt_share.py $(FAST_ROUTED)/gcu_top/6_final.v --name top_fast
+	$(PYTHON) scripts/vt_share.py $(FAST_ROUTED)/gcu_top/6_final.v $(FAST_ROUTED)/gcu_slice/6_final.v --top gcu_top \
+	  --name block_fast
+
+# The grade keeps every spare for its own later metal changes, so all of
+# them count, as in A0.
+check-spares-routed-fast: $(FAST_ROUTED)/gcu_slice/6_final.def $(FAST_ROUTED)/gcu_slice/6_final.settings \
+    $(FAST_ROUTED)/gcu_top/6_final.def $(FAST_ROUTED)/gcu_top/6_final.settings $(FAST_ROUTED)/gcu_slice/gcu_slice.lef
+	$(PYTHON) checks/floorplan_check.py --spares-only gcu_slice $(FAST_ROUTED)/gcu_slice/6_final.def \
+	  $(FAST_ROUTED)/gcu_slice/6_final.settings $(CELL_LEFS) $(SRAM_LEFS)
+	$(PYTHON) checks/floorplan_check.py --spares-only gcu_top $(FAST_ROUTED)/gcu_top/6_final.def \
+	  $(FAST_ROUTED)/gcu_top/6_final.settings $(CELL_LEFS) $(FAST_ROUTED)/gcu_slice/gcu_slice.lef
+
+# The listing is kept only when the count succeeds.
+report-hold-cells-fast: $(FAST_ROUTED)/gcu_top/6_final.def scripts/hold_cells.py
+	@mkdir -p $(FAST_CHECKS)
+	$(PYTHON) scripts/hold_cells.py $< > $(FAST_CHECKS)/hold_cells.txt.run
+	@mv $(FAST_CHECKS)/hold_cells.txt.run $(FAST_CHECKS)/hold_cells.txt
+	@cat $(FAST_CHECKS)/hold_cells.txt
+
+# AREA GROWTH OF THE GRADE
+# Each level's routed cell area against release 1.1's routed A0, with the
+# slice's growth bounded by 52% of its fixed core and the spares held at 2%
+# of cell area. A0's layouts are read, never made: a missing one fails.
+AREA_REFERENCE := build
+
+report-area-fast: $(FAST_ROUTED)/gcu_slice/6_final.def $(FAST_ROUTED)/gcu_top/6_final.def \
+    $(FAST_ROUTED)/gcu_slice/gcu_slice.lef scripts/area_growth.py
+	$(PYTHON) scripts/area_growth.py gcu_slice $(AREA_REFERENCE)/gcu_slice/6_final.def $(FAST_ROUTED)/gcu_slice/6_final.def \
+	  $(CELL_LEFS) $(SRAM_LEFS)
+	$(PYTHON) scripts/area_growth.py gcu_top $(AREA_REFERENCE)/gcu_top/6_final.def $(FAST_ROUTED)/gcu_top/6_final.def \
+	  $(CELL_LEFS) $(FAST_ROUTED)/gcu_slice/gcu_slice.lef
+
+# Each case is a small slice DEF, taken as the grade against A0's slice,
+# that must fail on the fault named in its first line.
+report-area-cases: scripts/area_growth.py
+	@mkdir -p $(FAST_CHECKS)/cases
+	@for case in tests/cases/area_*.def; do \
+	  name=$$(basename $$case .def); fault=$$(sed -n '1s/^# fails: //p' $$case); \
+	  if $(PYTHON) scripts/area_growth.py gcu_slice $(AREA_REFERENCE)/gcu_slice/6_final.def $$case $(CELL_LEFS) $(SRAM_LEFS) \
+	      > $(FAST_CHECKS)/cases/$$name.log 2>&1; then \
+	    echo "$$name: the area report passed a bad layout"; exit 1; \
+	  elif ! grep '^AREA FAIL' $(FAST_CHECKS)/cases/$$name.log | grep -qF "$$fault"; then \
+	    echo "$$name: the area report failed, but not on '$$fault'"; cat $(FAST_CHECKS)/cases/$$name.log; exit 1; \
+	  else echo "$$name: fails on '$$fault', as it must"; fi; \
+	done
+
+# ALL CHECKS OF THE GRADE
+# After make signoff-fast: flat timing reads both sign-off runs, and every
+# other check the grade's routed levels and synthesis. The hand-off views
+# are made by handoff-fast.
+checks-fast-all: report-area-fast check-vt-routed-fast check-spares-routed-fast report-hold-cells-fast \
+  check-clock-latency-fast check-flat-timing-fast eq-slice-fast eq-top-fast checks-fast check-idle-power-fast
+
 -include flow/gcu_top/top.mk
