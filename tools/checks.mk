@@ -124,7 +124,8 @@ POWER_SLICE_NETLIST ?= build/gcu_slice/6_final.v
 POWER_TOP_NETLIST ?= build/gcu_top/6_final.v
 POWER_SLICE_SPEF ?= build/gcu_slice/6_final.spef
 POWER_TOP_SPEF ?= build/gcu_top/6_final.spef
-POWER_SDC := constraints/gcu_top.func.sdc
+POWER_SDC ?= constraints/gcu_top.func.sdc
+POWER_PERIOD_NS ?= 0.943
 POWER_BENCH ?= $(BENCH_FILES)
 POWER_NETLISTS := $(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST)
 POWER_LIBS := $(foreach flavor,RVT LVT SLVT,\
@@ -142,7 +143,7 @@ check-idle-power: $(POWER)/idle_power.log
 $(POWER)/%/run.vcd: $(POWER_FILES) $(BENCH_DATA)
 	@mkdir -p $(@D)
 	$(POPPY) sim -nospecify $(POWER_FILES) --top power_window --seed 1 --cache $(POWER)/cache \
-	  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) +power=$* +test=workload +period_ns=0.943 \
+	  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) +power=$* +test=workload +period_ns=$(POWER_PERIOD_NS) \
 	  +dump=$@ > $(@D)/sim.log 2>&1 || { tail -n 5 $(@D)/sim.log; exit 1; }
 	@! grep -q 'FAIL' $(@D)/sim.log || { grep 'FAIL' $(@D)/sim.log; rm -f $@; exit 1; }
 	@grep -q '^POWER WINDOW END' $(@D)/sim.log || { echo "$(@D): the run ended before its window"; rm -f $@; exit 1; }
@@ -157,8 +158,11 @@ $(POWER)/idle.rpt: $(POWER)/idle/run.vcd $(POWER)/workload/run.vcd checks/power.
 	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/power.tcl > $(POWER)/sta.log 2>&1 \
 	  || { grep 'FAIL' $(POWER)/sta.log || tail -n 5 $(POWER)/sta.log; rm -f $(POWER)/idle.rpt $(POWER)/workload.rpt; exit 1; }
 
+# The judge takes A0's period unless told otherwise, so A0's command stays as it was.
+power_period = $(if $(filter-out 0.943,$(POWER_PERIOD_NS)), --period-ns $(POWER_PERIOD_NS))
+
 $(POWER)/idle_power.log: $(POWER)/idle.rpt $(POWER)/workload.rpt checks/idle_power.py
-	$(PYTHON) checks/idle_power.py $(wordlist 1,2,$^) --breakdown $(POWER)/breakdown.txt > $@.run; \
+	$(PYTHON) checks/idle_power.py $(wordlist 1,2,$^)$(power_period) --breakdown $(POWER)/breakdown.txt > $@.run; \
 	  status=$$?; cat $@.run; [ $$status -eq 0 ] && mv $@.run $@
 
 # B0's routed netlists and SPEF, under B0's own bench as in its sign-off.
@@ -194,7 +198,8 @@ check-idle-power-cases:
 FLAT := $(CHECKS)/flat
 FLAT_TOP ?= build/signoff/gcu_top
 FLAT_SLICE ?= build/signoff/gcu_slice
-flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_DIR=$(FLAT) SDC_FILE=constraints/gcu_top.$(1).sdc \
+FLAT_CONSTRAINTS ?= constraints/gcu_top
+flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_DIR=$(FLAT) SDC_FILE=$(FLAT_CONSTRAINTS).$(1).sdc \
   TOP_NETLIST=$(FLAT_TOP)/layout/final.v SLICE_NETLIST=$(FLAT_SLICE)/layout/final.v \
   TOP_SPEF=$(FLAT_TOP)/parasitics/$(FLAT_SPEF_$(2)).spef SLICE_SPEF=$(FLAT_SLICE)/parasitics/$(FLAT_SPEF_$(2)).spef
 
@@ -204,7 +209,7 @@ FLAT_SPEF_fast := FF
 
 check-flat-timing: $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT)/$(mode)_$(corner).log))
 
-$(FLAT)/%.log: checks/flat_timing.tcl constraints/gcu_top.func.sdc constraints/gcu_top.shift.sdc
+$(FLAT)/%.log: checks/flat_timing.tcl $(FLAT_CONSTRAINTS).func.sdc $(FLAT_CONSTRAINTS).shift.sdc
 	@mkdir -p $(@D)
 	env $(call flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
 	  $(PNR) -no_init -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl > $@.run 2>&1; \
@@ -228,14 +233,14 @@ check-flat-timing-cases:
 # prerequisites, so that the check never starts a layout stage, and it fails when one is missing.
 LATENCY := $(CHECKS)/latency
 latency_env = LATENCY_LEVEL=$(1) INPUT_DB=$(2)/6_final.odb SPEF_FILE=$(2)/6_final.spef \
-  SDC_FILE=constraints/$(1).func.sdc SLICE_LIB_SLOW=$(3)/gcu_slice_slow.lib
+  SDC_FILE=$(or $(4),constraints/$(1).func.sdc) SLICE_LIB_SLOW=$(3)/gcu_slice_slow.lib
 latency_run = $(PNR) -no_init -threads $(CHECK_THREADS) -exit checks/clock_latency.tcl
 
-# $(1) level, $(2) its folder, $(3) the slice's folder, $(4) log
+# $(1) level, $(2) its folder, $(3) the slice's folder, $(4) log, $(5) constraints, when not the level's own
 define clock_latency
 	@mkdir -p $(dir $(4))
 	@rm -f $(4)
-	env $(call latency_env,$(1),$(2),$(3)) $(latency_run) > $(4).run 2>&1; \
+	env $(call latency_env,$(1),$(2),$(3),$(5)) $(latency_run) > $(4).run 2>&1; \
 	  status=$$?; grep '^CLOCK LATENCY\|^FIGURE\|^latency:' $(4).run; \
 	  [ $$status -eq 0 ] && grep -q '^CLOCK LATENCY PASS' $(4).run && mv $(4).run $(4)
 endef
