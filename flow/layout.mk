@@ -191,13 +191,16 @@ report-area-fast: $(FAST_ROUTED)/gcu_slice/6_final.def $(FAST_ROUTED)/gcu_top/6_
 	$(PYTHON) scripts/area_growth.py gcu_top $(AREA_REFERENCE)/gcu_top/6_final.def $(FAST_ROUTED)/gcu_top/6_final.def \
 	  $(CELL_LEFS) $(FAST_ROUTED)/gcu_slice/gcu_slice.lef
 
-# Each case is a small slice DEF, taken as the grade against A0's slice,
-# that must fail on the fault named in its first line.
+# Each case is a small slice DEF, read as both reference and grade, that
+# must fail on the fault named in its first line.
+CI_TARGETS += report-area-cases
+
 report-area-cases: scripts/area_growth.py
 	@mkdir -p $(FAST_CHECKS)/cases
 	@for case in tests/cases/area_*.def; do \
 	  name=$$(basename $$case .def); fault=$$(sed -n '1s/^# fails: //p' $$case); \
-	  if $(PYTHON) scripts/area_growth.py gcu_slice $(AREA_REFERENCE)/gcu_slice/6_final.def $$case $(CELL_LEFS) $(SRAM_LEFS) \
+	  [ -n "$$fault" ] || { echo "$$name: the case names no failure in its first line"; exit 1; }; \
+	  if $(PYTHON) scripts/area_growth.py gcu_slice $$case $$case $(CELL_LEFS) $(SRAM_LEFS) \
 	      > $(FAST_CHECKS)/cases/$$name.log 2>&1; then \
 	    echo "$$name: the area report passed a bad layout"; exit 1; \
 	  elif ! grep '^AREA FAIL' $(FAST_CHECKS)/cases/$$name.log | grep -qF "$$fault"; then \
