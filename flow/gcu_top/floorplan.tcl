@@ -145,13 +145,21 @@ place_pin -pin_name clk -layer M5 -location "$middle 0.042" -pin_size $clock_pin
 place_pin -pin_name axi_clk -layer M5 -location "[expr {$middle + 0.768}] 0.042" -pin_size $clock_pin
 
 if {[llength $record_lines]} {
+  # The record's shapes are copied as they stand, since place_pin would
+  # round a pin of odd length by a database unit.
+  set tech [[ord::get_db] getTech]
   foreach line $record_lines {
     lassign $line kind name direction layer x0 y0 x1 y1
     if {$kind ne "pin" || $direction eq "INOUT" || $name in {clk axi_clk}} {
       continue
     }
-    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
-      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }]
+    $bpin setPlacementStatus PLACED
   }
 } else {
   set_io_pin_constraint -pin_names [get_ports {vtx_* idx_*}] -region "left:$spine_bottom-$spine_top"
