@@ -125,11 +125,12 @@ build/gcu_top/early.log: $(TOP_EARLY_INPUT) constraints/gcu_top.func.sdc constra
 # SIGN-OFF
 # Every level is rebuilt to its GDS, the slice is judged first and the top then reads its verdict.
 # The project's own checks follow, since flat timing reads both runs' netlists and parasitics.
-# Revision B0 is then built from A0's final databases and judged the same way.
+# Revision B0 is then built from A0's final databases and judged the same way, and the 833 ps grade
+# last, from its own build (flow/fast.mk).
 # SIGNOFF_ARGS passes options to every sign-off run, such as --record after a change of layout.
 SIGNOFF_ARGS ?=
 
-signoff: signoff-a0 signoff-b0
+signoff: signoff-a0 signoff-b0 signoff-fast
 
 signoff-a0: $(SIGNOFF_BUILD)
 	signoff run signoff/gcu_slice.toml $(SIGNOFF_ARGS)

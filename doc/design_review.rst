@@ -281,3 +281,74 @@ not exist yet.
        triangle that is still waiting for the gather. The bench already sends
        each beat only after the records of the one before have left.
      - ``+test=latency``.
+
+The 1.2 GHz grade
+-----------------
+
+The grade's plan (*Aster-GCU design plan*, "The 1.2 GHz grade") was reviewed
+by reading, against the statement of work and the grade's limits, with the
+budgets worked again at 833 ps. The port budgets (335, 425 and
+638 ps), the port skew (30.3 ps against 41.7 ps), the SRAM reads, hold, IR
+drop, idle power and the SLVT headroom were found sound. F1 to F4 are the
+faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - F1
+     - The top's worst pair at 943 ps runs from the dealer into slice 6
+       (+86.3 ps) and from slice 6's ``vtx_ready`` back into the dealer
+       (+88.0 ps). At 833 ps they are -23.7 and -22.0 ps, and moving the slice
+       pins' clock only moves slack from one to the other, so the pair sums to
+       -45.7 ps.
+     - high
+     - The slice pins' clock is dropped as a lever for this pair. Repeater
+       flavour and size, the layers over the spine and the registers' places
+       must gain 46 ps over the pair. Setup repair at 833 ps gained 181 ps
+       with SLVT inverter chains on the spine, so the layers stayed as they
+       are.
+     - *Closure of the 1.2 GHz grade*, "Trial route of the top", with both
+       paths before and after; the sign-off of ``gcu_top_fast``.
+   * - F2
+     - The loop's path group ends at the bank pins and the three pending-mask
+       registers. B0's terms, built from spares, sit outside it, so B0's
+       +194 ps does not cover them. Built natively, the path from the pending
+       mask through the write-lost state to ``write_free`` and back is about
+       three cells longer and could fall to about -50 ps at 833 ps.
+     - high
+     - The grade's group ends at every ``u_gather`` register, the loop's
+       clock gate and the bank pins, and its margin is read from B0's RTL
+       synthesized and placed at 833 ps. The routed grade slice has +83.8 ps
+       in the group.
+     - The gather loop report of each layout stage of ``gcu_slice_fast``
+       (``write_free`` among its 159 endpoints), which stops the flow on any
+       other endpoint count; *Closure of the 1.2 GHz grade*, "Gather loop".
+   * - F3
+     - A die-area ceiling alone lets a 170.0 x 83.5 um slice (14,195
+       um\ :sup:`2`) or a 724.4 um wide top pass, neither of which drops into
+       the GPU floorplan. The sign-off command has no figure for die width or
+       height.
+     - medium
+     - The locked goals bound die area from both sides, and the project's
+       outline check compares the die, the core, the macro places and every
+       pin shape with release 1.1's.
+     - ``make check-outline-fast`` on both grade levels; ``make
+       check-outline-cases`` fails it on a slice die of 170.0 x 83.487 um, a
+       top die of 724.4 x 220.633 um (same areas, other shapes) and a moved
+       slice pin.
+   * - F4
+     - The slice keeps about 120 um\ :sup:`2` (3.4% of its cell area) below 52%
+       utilization, and the top's spares, 2.17% of cell area in 1.1, fall below
+       2% if its cell area grows 8.5% by repeaters.
+     - medium
+     - Flavour swaps cost no area and come first. Spare groups are sized from
+       the grade's own cell area, and each level's area growth is reported
+       against both budgets.
+     - The spare share and reach check and the floorplan utilization check
+       on the grade's routed levels; ``make report-area-fast``.

@@ -701,6 +701,159 @@ and 36 nets of the slice and 31 of the top routed again (*Release
 against +27.7 ps in release 1.0), and the B0 top with +86.3 ps against
 A0's +86.3 ps.
 
+The 1.2 GHz grade
+-----------------
+
+The grade serves the GPU's higher bins. It is revision B0's function (the RTL
+of ``rtl/`` with the two RTL patches of ``eco/``) built natively on a full
+mask set at 833 ps, and it drops into the GPU floorplan in place of the 943 ps
+block: same die, slice places and pins. A0 and B0 at 943 ps stay as released.
+Everything else in this plan holds, the units, memories, pipeline, cycle
+counts, clock and scan structure, floorplan and spare groups included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0 and B0
+     - 1.2 GHz grade
+   * - sign-off configurations
+     - ``gcu_slice``, ``gcu_top``, ``gcu_slice_b0``, ``gcu_top_b0``
+     - ``gcu_slice_fast``, ``gcu_top_fast`` (modules ``gcu_slice``, ``gcu_top``)
+   * - ``core_clk``, ``axi_clk``
+     - 943 ps, 1,886 ps
+     - 833 ps, 1,666 ps
+   * - build folder, constraints
+     - ``build/gcu_*``, ``constraints/gcu_*.*.sdc``
+     - ``build/fast/gcu_*``, ``constraints/gcu_*_fast.*.sdc``
+   * - SRAM power for IR
+     - 1.5 mW each
+     - 1.7 mW each, scaled with the clock
+
+Scan shift, uncertainty, OCV, the port budgets outside the block and every
+other limit are those of A0.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+- Stream inputs: 833 - 470 - 28 = 335 ps for the input buffer, the wire to the
+  input registers at the west edge and their setup.
+- Records: 833 - 380 - 28 = 425 ps from the output registers' clock to the
+  east edge.
+- AXI4-Lite: 1,666 - 1,000 - 28 = 638 ps.
+- Slice pins. A crossing is one register, the spine wire and the other
+  level's register. On release 1.1's top, timed at the slow corner with
+  sign-off's extraction, ``vtx_ready`` of the farthest slice crosses the spine
+  through a BUFx6f and six SLVT INVx11 in 199 ps, and an SDFHx1 takes 90 to
+  123 ps from clock to output, about 300 ps for wire and register. Neither
+  depends on the period, so the top keeps the 450 ps it has at 943 ps, which
+  leaves it about 150 ps for logic at the far end. The slice keeps 833 - 450 =
+  383 ps, 355 ps after the uncertainty. Its inputs enter registers after one
+  buffer, and its outputs leave registers about 180 ps after their clock (the
+  view's 374 ps from the clock pin less the 195 ps tree), so both fit. Both
+  levels' constraints use this split.
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 943 ps the slice had +46.4 ps at sign-off, so about 64 ps were missing at
+833 ps, mostly in the carry chain from the bounds' coarse sum into the Morton
+code. The three flavours of a cell share one footprint, and at the slow corner
+LVT is about 20% and SLVT about 32% faster than RVT, so the grade closes first
+by flavour on the paths that need it, then by size, and last by logic
+structure. Repair swaps flavours in its setup moves. No change to the RTL was
+needed (*Closure of the 1.2 GHz grade*).
+
+The top's worst pair at 943 ps runs from the dealer into slice 6 (+86.3 ps)
+and from slice 6's ``vtx_ready`` back into the dealer's head flags (+88.0 ps).
+Timed at 833 ps the same layout gives -23.7 and -22.0 ps. A later or earlier
+slice clock moves slack from one to the other, so the pair sums to -45.7 ps
+whatever the clock does, and repeater flavour and size, the layers over the
+spine and the registers' places must gain at least 46 ps over the pair.
+
+At 943 ps the dealer-to-slice net met timing after slew repair alone: a chain
+of four lone buffers (BUFx2 to BUFx4, two of them LVT) took 542 ps from the
+register's output to the slice pin. Setup repair at 833 ps rebuilds such nets
+as chains of SLVT inverters (INVx2 to INVx4). The trial route of the top at
+833 ps, timed with sign-off's extraction, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - release 1.1 at 833 ps
+     - trial route at 833 ps
+   * - dealer into slice 6
+     - -23.7 ps (spine 542 ps)
+     - +73.3 ps (spine 428 ps)
+   * - slice 6 ``vtx_ready`` into the dealer
+     - -22.0 ps (498 ps behind the pin)
+     - +62.2 ps (445 ps behind the pin)
+   * - pair
+     - -45.7 ps
+     - +135.5 ps
+
+The pair gained 181 ps: 167 ps on the spine and in the dealer's logic (114
+and 53 ps), 33 ps at the dealer's register, whose output now drives one
+buffer, and 21 ps in the grade slice's ``vtx_ready``, less 44 ps in the grade
+slice's input setup as its view states it. The layers over the spine were
+left as they are (M2 to M7), since the pair met without them.
+
+Gather loop
+~~~~~~~~~~~
+
+The loop's path group of A0 ends at the bank pins and the three pending-mask
+registers. B0's terms sit outside it, because the ECO built them from spares.
+Built natively, they add a path from the pending mask through the write-lost
+state to ``write_free`` and back through the ready term. In the grade the
+group therefore ends at every register of ``u_gather`` as well as the bank
+pins: 36 bank pins, the D pins of 122 registers and the enable of the loop's
+clock gate, 159 endpoints, which the flow counts at each stage and stops on
+any other count (160 in synthesis, where the clock gate's wrapper counts too).
+
+The loop keeps 40 ps in synthesis and in repair, for the grade's own later
+metal changes. The routed slice has +83.8 ps in the group at the slow corner
+in the flow's extraction, with ``check_held[3]`` at its worst. ``write_free``
+reaches the bank addresses with +170.4 ps. The margin left in the loop is
+about 80 ps, room for two spare gates and their wires.
+
+SRAM reads, clock trees and flavours
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The worst SRAM read, from the pending SRAM into the pending mask, has
+  +101.6 ps in the routed slice.
+- The trees are built as at 943 ps. Their insertion delay does not depend on
+  the period, and their power rises with the clock (about 13%).
+- SLVT goes where repair needs it, within the limit of 35% of cells at each
+  level. In the grade's first routed pass it is 9.5% of the slice, 10.7% of
+  the top's own cells and 9.8% of the block.
+
+Power, IR drop and area
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Power rises with the clock, about 13%, and the SRAMs are counted at 1.7 mW.
+The static drop rises with it (about 0.52% and 1.49% against the limits of 1%
+and 2%), and the idle ratio changes little.
+
+The slice core is 13,120 um\ :sup:`2`, and 52% of it is 6,822 um\ :sup:`2`,
+against about 6,700 um\ :sup:`2` used in release 1.1. Flavour swaps cost no
+area. The top's spares were 2.17% of its cell area in 1.1 and fall below 2%
+if its cell area grows by 8.5%, so the grade's spare groups are sized from its
+own placed cell area, as in A0, and ``make report-area-fast`` reports each
+level's growth against these budgets.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The grade is built under ``build/fast`` by the stage scripts of A0, with the
+settings of ``flow/fast.mk``. Its floorplans take the die, the core, the slice
+places and every pin shape from outline records of release 1.1
+(``flow/outline``, written by ``scripts/outline_record.py``), and ``make
+check-outline-fast`` compares the placed grade with them. The locked limits
+bound die area from both sides, since the sign-off command has no figure for
+the die's sides. Its own constraints, views, hand-off set and sign-off
+configurations follow A0's. ``make signoff`` builds A0, B0 and the grade.
+
 Size estimate
 -------------
 

@@ -198,7 +198,9 @@ $(FAST)/design.log: $(FAST_TOP_RTL) $(B0_BENCH_FILES) $(FAST_SLICE_CONFIG) $(FAS
 CI_TARGETS += check-outline-cases-slice early-slice-fast early-top-fast design-fast
 
 # SIGN-OFF
-# The grade's own build, then both levels, the slice first, as for A0.
+# The grade's own build, then both levels, the slice first, as for A0, and then the project's own
+# checks, the outline and the hand-off views.
 signoff-fast: gds-slice-fast abstract-slice-fast gds-top-fast
 	signoff run signoff/gcu_slice_fast.toml $(SIGNOFF_ARGS)
 	signoff run signoff/gcu_top_fast.toml $(SIGNOFF_ARGS)
+	$(MAKE) checks-fast-all check-floorplan-fast check-outline-fast handoff-fast
