@@ -7,7 +7,11 @@
 #   the bank pins, since B0's terms are now inside it, and its count of endpoints is checked;
 # - GATHER_MARGIN, GATHER_RESERVE: the margin that the loop keeps for the grade's own later metal
 #   changes, in synthesis and in repair (doc/plan.rst, "The 1.2 GHz grade");
-# - SRAM_POWER_W: 1.7 mW an SRAM in the flow's drop estimate.
+# - SRAM_POWER_W: 1.7 mW an SRAM in the flow's drop estimate;
+# - STREAM_LEAD: the bound on the vertex input registers' lead over the mean port register at the
+#   tree stage, since the port skew limit falls to 41.7 ps with the period and their gates' move up
+#   the tree gave 45.4 ps at sign-off. The tree stage read that lead as 24.8 ps, 20 ps short of the
+#   routed figure, so 12 ps there aims at about 32 ps routed.
 FAST := build/fast
 FAST_SLICE := $(FAST)/gcu_slice
 FAST_TOP := $(FAST)/gcu_top
@@ -25,7 +29,7 @@ FAST_TOP_CONFIG := signoff/gcu_top_fast.toml signoff/gcu_top_fast.limits.toml de
 FAST_GATHER := GATHER_ENDS=registers GATHER_SYNTH_ENDPOINTS=160 GATHER_ENDPOINTS=159 GATHER_MARGIN=40 GATHER_RESERVE=40
 FAST_SLICE_ENV := $(FAST_GATHER) OUTLINE_RECORD=flow/outline/gcu_slice.txt SRAM_POWER_W=0.0017 \
   SDC_FILE=$(FAST_SLICE_SDC) RESULTS_DIR=$(FAST_SLICE)
-FAST_TOP_ENV := OUTLINE_RECORD=flow/outline/gcu_top.txt SLICE_LEF=$(FAST_SLICE)/gcu_slice.lef \
+FAST_TOP_ENV := OUTLINE_RECORD=flow/outline/gcu_top.txt STREAM_LEAD=12 SLICE_LEF=$(FAST_SLICE)/gcu_slice.lef \
   SLICE_LIB_SLOW=$(FAST_SLICE)/gcu_slice_slow.lib SLICE_LIB_FAST=$(FAST_SLICE)/gcu_slice_fast.lib \
   SDC_FILE=$(FAST_TOP_SDC) RESULTS_DIR=$(FAST_TOP)
 FAST_TOP_SLICE_VIEWS := $(FAST_SLICE)/gcu_slice.lef $(FAST_SLICE)/gcu_slice_slow.lib $(FAST_SLICE)/gcu_slice_fast.lib
@@ -204,3 +208,19 @@ signoff-fast: gds-slice-fast abstract-slice-fast gds-top-fast
 	signoff run signoff/gcu_slice_fast.toml $(SIGNOFF_ARGS)
 	signoff run signoff/gcu_top_fast.toml $(SIGNOFF_ARGS)
 	$(MAKE) checks-fast-all check-floorplan-fast check-outline-fast handoff-fast
+
+# PICTURES
+.PHONY: pictures-fast
+pictures-fast: runs/gcu_slice_fast_route.png runs/gcu_top_fast_place_layout.png runs/gcu_top_fast_route.png
+
+runs/gcu_slice_fast_route.png: $(FAST_SLICE)/6_final.gds scripts/gds_picture.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --layer-properties $(word 3,$^) \
+	  --layers 30/0,40/0,50/0,60/0 --width 800 -o $@
+
+runs/gcu_top_fast_place_layout.png: $(FAST_TOP)/3_place.def flow/gcu_top/picture.py $(CELL_LEFS) $(FAST_SLICE)/gcu_slice.lef
+	$(PYTHON_EXE) flow/gcu_top/picture.py --def $< $(addprefix --lef ,$(abspath $(CELL_LEFS) $(FAST_SLICE)/gcu_slice.lef)) \
+	  --width 1000 -o $@
+
+runs/gcu_top_fast_route.png: $(FAST_TOP)/6_final.gds scripts/gds_picture.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --layer-properties $(word 3,$^) \
+	  --layers 19/0,20/0,30/0,40/0,50/0,60/0,70/0 --levels 3 --stipple --width 1200 -o $@

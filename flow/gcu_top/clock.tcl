@@ -122,6 +122,44 @@ for {set stage 0} {$stage < 16} {incr stage} {
 puts [format "clock: %d buffers ahead of the axi_clk tree, its registers at %.1f ps, the core registers they feed at %.1f ps" \
   $stage [mean_clock_arrival_of $axi_registers] $core_mean]
 
+# LEAD OF THE VERTEX INPUT REGISTERS
+# The port skew limit is 5% of the period. At 833 ps the vertex input gates,
+# moved one level up the tree, put their registers 45 ps ahead of the mean
+# arrival at the port registers, over the limit of 41.7 ps. Where
+# STREAM_LEAD is given (in ps), buffers go ahead of both gates until the
+# earliest of their registers leads that mean by no more than it.
+set core_port_registers [lmap pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  set register [$pin instance]
+  set name [get_full_name $register]
+  if {![string match u_vtx_input.* $name] && ![string match u_idx_input.* $name] && ![string match u_output.* $name]} continue
+  set register
+}]
+set stream_gates {u_vtx_input.u_main_gate.u_icg u_vtx_input.u_skid_gate.u_icg}
+proc stream_register_lead {} {
+  global core_port_registers
+  set earliest 1e9
+  foreach register [get_cells {u_vtx_input.main_entry_q* u_vtx_input.skid_entry_q*}] {
+    set earliest [expr {min($earliest, [get_property [get_pins -of_objects $register -filter "name == CLK"] arrival_max_rise])}]
+  }
+  expr {[mean_clock_arrival_of $core_port_registers] - $earliest}
+}
+if {[info exists ::env(STREAM_LEAD)]} {
+  for {set stage 0} {$stage < 6} {incr stage} {
+    set lead [stream_register_lead]
+    puts [format "clock: vertex input registers %.1f ps ahead of the mean of %d port registers" $lead \
+      [llength $core_port_registers]]
+    if {$lead <= $::env(STREAM_LEAD)} {
+      break
+    }
+    foreach gate $stream_gates {
+      insert_buffer -load_pins [list [get_pins $gate/CLK]] -buffer_cell BUFx2_ASAP7_75t_SL \
+        -buffer_name stream_clock_delay -net_name stream_clock_delay
+    }
+    estimate_parasitics -placement
+  }
+  puts "clock: $stage buffers ahead of each vertex input gate"
+}
+
 # SCAN CHAINS BY LEAF
 set leaves 0
 for {set chain 0} {$chain <= 16} {incr chain} {
