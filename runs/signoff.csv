@@ -43,6 +43,30 @@ gcu_slice_b0,setup_slack_ns,0.046375
 gcu_slice_b0,synth_cells,16627
 gcu_slice_b0,timed_endpoints,23224
 gcu_slice_b0,wire_length_um,143644
+gcu_slice_fast,bench_b0_forced_cycles_bank0,17
+gcu_slice_fast,bench_b0_forced_cycles_bank1,16
+gcu_slice_fast,bench_b0_forced_cycles_bank2,16
+gcu_slice_fast,bench_b0_forced_cycles_bank3,16
+gcu_slice_fast,bench_cycles,5975
+gcu_slice_fast,bench_idle_return_triangles_per_cycle,4
+gcu_slice_fast,bench_latency_cycles,20
+gcu_slice_fast,bench_recovered_triangles_per_cycle,4
+gcu_slice_fast,bench_strip_triangles_per_cycle,4
+gcu_slice_fast,bench_triangles_per_cycle,4
+gcu_slice_fast,bench_window_end_ns,3910.9
+gcu_slice_fast,bench_window_start_ns,2744.7
+gcu_slice_fast,cell_area_um2,3646.36
+gcu_slice_fast,core_area_um2,13119.7
+gcu_slice_fast,die_area_um2,14192.8
+gcu_slice_fast,excepted_endpoints,0
+gcu_slice_fast,exceptions,2
+gcu_slice_fast,hold_slack_ns,0.012271
+gcu_slice_fast,period_ns,0.833
+gcu_slice_fast,power_mw,29.5976
+gcu_slice_fast,setup_slack_ns,0.032868
+gcu_slice_fast,synth_cells,16674
+gcu_slice_fast,timed_endpoints,23232
+gcu_slice_fast,wire_length_um,144324
 gcu_top,bench_cycles,5975
 gcu_top,bench_idle_return_triangles_per_cycle,4
 gcu_top,bench_latency_cycles,20
@@ -89,3 +113,28 @@ gcu_top_b0,setup_slack_ns,0.086274
 gcu_top_b0,synth_cells,38091
 gcu_top_b0,timed_endpoints,90876
 gcu_top_b0,wire_length_um,960240
+gcu_top_fast,bench_b0_forced_cycles_bank0,17
+gcu_top_fast,bench_b0_forced_cycles_bank1,16
+gcu_top_fast,bench_b0_forced_cycles_bank2,16
+gcu_top_fast,bench_b0_forced_cycles_bank3,16
+gcu_top_fast,bench_cycles,5975
+gcu_top_fast,bench_idle_return_triangles_per_cycle,4
+gcu_top_fast,bench_latency_cycles,20
+gcu_top_fast,bench_recovered_triangles_per_cycle,4
+gcu_top_fast,bench_strip_triangles_per_cycle,4
+gcu_top_fast,bench_triangles_per_cycle,4
+gcu_top_fast,bench_window_end_ns,3910.9
+gcu_top_fast,bench_window_start_ns,2744.7
+gcu_top_fast,cell_area_um2,10917.2
+gcu_top_fast,core_area_um2,159435
+gcu_top_fast,die_area_um2,159826
+gcu_top_fast,excepted_endpoints,16
+gcu_top_fast,exceptions,6
+gcu_top_fast,hold_slack_ns,0.013306
+gcu_top_fast,max_delays_ns,0.833
+gcu_top_fast,period_ns,0.833
+gcu_top_fast,power_mw,267.947
+gcu_top_fast,setup_slack_ns,0.015233
+gcu_top_fast,synth_cells,37365
+gcu_top_fast,timed_endpoints,90880
+gcu_top_fast,wire_length_um,961510
