@@ -96,6 +96,24 @@ Revision B0, built by `make layout-b0` on the same A0 databases:
 | flat timing across the B0 hierarchy | no negative slack | func: setup +41.0 ps (slow), hold +11.8 ps (fast); shift: +776.7 and +12.4 ps | `make check-flat-timing` on B0 |
 
 
+## The 1.2 GHz grade (in progress)
+
+The 833 ps grade (`gcu_slice_fast`, `gcu_top_fast`) is revision B0's RTL built natively in release 1.1's
+outline (`make signoff-fast`, flow/fast.mk). Release 2.0 is not cut and the grade is not signed off in a
+clean release run yet. Its record runs gave SIGNOFF PASS at both levels (runs/grade_1_2ghz.rst):
+
+| target | limit | grade, record runs |
+|---|---|---|
+| setup, slow corner | 0 ps | +32.9 ps slice, +15.2 ps top |
+| hold, fast corner | 0 ps | +12.3 ps slice, +13.3 ps top |
+| port skew | 41.7 ps | 17.5 ps slice, 25.4 ps top |
+| static IR drop | 1% slice, 2% top | 0.52%, 1.49% |
+| SLVT share | 35% | 9.5% slice, 10.7% top, 9.8% block |
+| spares within 25 um | 2% | 2.68% slice, 2.14% top |
+
+Flat timing across the grade, its hand-off views and the own checks on its final top database have not
+been run.
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
