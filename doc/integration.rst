@@ -507,3 +507,121 @@ size above (168.48 x 84.24 um for the slice), and its signal pins matched
 those of the Liberty views in number, 1,187 at the top and 604 at the slice.
 That read-back has not been repeated on the sets of 1.0 or 1.1, and nothing
 else in the views has been checked against the layouts.
+
+The 1.2 GHz grade
+-----------------
+
+The grade (sign-off configurations ``gcu_slice_fast`` and ``gcu_top_fast``)
+is revision B0's function built natively on a full mask set at 833 ps, for
+the GPU's higher bins (*Aster-GCU plan*, section "The 1.2 GHz grade"). Its
+modules keep the names ``gcu_slice`` and ``gcu_top``, and it drops into the
+GPU floorplan in place of the 943 ps block. Its register behaviour, the B0
+rules and the driver notes above are those of B0. This section gives only
+what differs at the boundary.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die (723.654 x 220.86 um), the core, the eight slice places and every
+pin shape are those of release 1.1. The floorplans of both levels read them
+from outline records written from release 1.1's placed layouts
+(``flow/outline``), and ``make check-outline-fast`` compares the placed grade
+with the records: die, core, the eight slice places and 4,673 pin shapes of
+the top, and the slice's die, core, five SRAM places and pins, all equal. The
+abstracts have the same size as A0's, and a comparison of their ``PIN``
+blocks, made once by hand on the views that ``make handoff-fast`` wrote from
+the record-run databases, found all 1,189 of the top and 606 of the slice
+equal to A0's, supply pins included. The blockages and supply straps are
+built as in A0.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0 and B0
+     - 1.2 GHz grade
+   * - ``core_clk`` on ``clk``
+     - 943 ps
+     - 833 ps
+   * - ``axi_clk`` on ``axi_clk``
+     - 1,886 ps
+     - 1,666 ps, still ``clk`` divided by two with aligned rising edges
+   * - shift
+     - 10 ns
+     - 10 ns
+   * - uncertainty, setup and hold
+     - 28 and 8 ps
+     - 28 and 8 ps
+   * - resets, bound inside the block
+     - 943 ps from the pin to the synchronizers
+     - 833 ps
+   * - minimum low time of ``rst_n`` and ``axi_rst_n``
+     - 8 ``clk`` and 4 ``axi_clk`` cycles
+     - the same cycle counts, so 6.7 and 6.7 ns
+
+Ports and budgets
+~~~~~~~~~~~~~~~~~
+
+Every budget outside the block is the same number of picoseconds as in the
+table under "Ports and budgets" (470, 380, 1,000, 250 and 1,000 ps, counted
+from the mean register arrival), so the chip's side of each interface needs
+no change and the block's side has 110 ps less at ``core_clk`` (220 ps at
+``axi_clk``). Inside the block the slice pins keep the top 450 ps, and the
+slice has 383 ps (*Aster-GCU plan*, section "Budgets at 833 ps").
+
+Timing views and clock latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-fast`` writes the grade's set into
+``build/handoff/FAST/LEVEL/``, with the same file names as A0's and B0's,
+from the grade's routed databases under ``build/fast/gcu_LEVEL/`` and its
+constraints ``constraints/gcu_LEVEL_fast.*.sdc``, handed off under the
+level's name. A chip that uses the grade must take the grade's views at every
+corner: A0's views would time the block at 943 ps and with A0's arcs. The
+grade's clock trees are built as A0's, so the latency moves little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``clk`` insertion delay in the views: slow, typical, fast
+     - A0 and B0, slow
+   * - ``gcu_slice``
+     - 192 to 222, 147 to 169, 124 to 141 ps
+     - 185 to 215 ps
+   * - ``gcu_top``
+     - 411 to 435, 326 to 344, 283 to 296 ps (``axi_clk`` 375 to 396 ps
+       slow)
+     - 406 to 430 ps
+
+These are the views that ``make handoff-fast`` wrote from the databases of
+the grade's record runs (*Closure of the 1.2 GHz grade*). The sign-off's mean
+clock arrival at the top's registers is 384 ps at the slow corner, 306 ps at
+the typical and 265 ps at the fast one (A0: 380, 302 and 260 ps), so the
+chip's tree must lead the block's pins by about 384 ps at the slow corner, as
+for A0. The sessions that wrote the views report their own slack in the
+flow's extraction: the slice's slow view +22.3 ps of setup and its fast view
++7.9 ps of hold, the top's +34.3 and +13.8 ps.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Power rises with the clock. The sign-off's figure on the sustained workload
+is 267.9 mW for the whole grade, eight slices included, against 237.0 mW for
+B0 at 943 ps, and the clock trees take 5.47 mW at the top and 1.26 mW in
+each slice (B0: 4.79 and 1.10 mW). The SRAMs are counted at 1.7 mW each in
+the static drop, against 1.5 mW at 943 ps. The drop is 0.52% in the slice and
+1.49% in the top, 2.01% from the top's pins to a slice's cells against the
+block's 3%, with the same split of 1% and 2% and the same feed along the M7
+straps. The chip's grid must therefore carry about 13% more current into the
+same straps.
+
+Scan
+~~~~
+
+The chains, their clocks, their order and the shift mode are those of A0.
+The stitching follows the grade's own placement, so the lengths differ by a
+flop or two from release 1.1's and are in the grade's netlist.
