@@ -56,8 +56,8 @@ Steps
    * - top, second record run
      - +15.2 ps
      - +13.3 ps
-     -
-     - +1.69% cell area on 1.1
+     - 8.8%
+     - -1.15% cell area on 1.1
 
 Trial route (F1)
 ----------------
@@ -90,10 +90,32 @@ Other figures
 - IR drop 0.52% and 1.49%, clock power 1.26 and 5.47 mW, mutants 86.7% and
   90.0%.
 - Own checks on the grade with the first top database: latency, SLVT, spares
-  (2.68% and 2.14%), area, hold cells (4,872; 590 on the stream inputs),
-  equivalence of both levels, scan shift, four-state reset and idle power
-  passed. They were not run again on the second top database, and flat timing
-  and the grade's hand-off views were not run.
+  (2.68% and 2.14%), area (+1.69% at the top), hold cells (4,872; 590 on the
+  stream inputs), equivalence of both levels, scan shift, four-state reset and
+  idle power passed.
+- Own checks on the second top database, the one that the second record run
+  signed off (``make checks-fast-all check-floorplan-fast check-outline-fast
+  handoff-fast`` on the record runs' build), all passed:
+
+  - flat timing across the grade, func: setup +12.8 ps (slow), hold +11.2 ps
+    (fast); shift: +770.0 and +12.3 ps. The path from ``rst_n`` into
+    ``u_core_reset_sync`` meets the 833 ps bound with +770.0 ps (recovery,
+    slow). A check of the flat timing target on B0's 943 ps layout timed
+    with the grade's constraints had reported -69 ps on that path; that
+    layout is not the grade's, and that report was not examined further.
+  - SLVT share 9.5% slice, 8.8% top, 9.4% block; spares 2.68% (20.9 um) and
+    2.20% (19.4 um); cell area +0.25% slice and -1.15% top on release 1.1.
+  - hold cells 3,236 in the top, 675 of them on the stream inputs' data pins
+    (560 ``u_vtx_input``, 115 ``u_idx_input``), against release 1.1's 1,356.
+  - clock latency: slice registers 213.6 ps, top core registers 401.4 ps,
+    ``axi_clk`` registers 399.0 ps (slow, late derate).
+  - equivalence of both routed netlists with B0's patched RTL, scan shift
+    (top chains of 4,027 and 4,028 flops and the AXI chain of 216), four-state
+    reset on the routed netlists, idle power 7.45% (5.711 mW against
+    76.696 mW, TT, at 833 ps).
+  - the outline equal to the record (8 slice places and 4,673 pin shapes),
+    the floorplan checks of both levels, and the hand-off views of both
+    levels under ``build/handoff/FAST``.
 
 Not done
 --------
