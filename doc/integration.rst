@@ -11,6 +11,12 @@ enter on the south edge through the middle channel. What is seen at the ports
 and registers is specified in *Aster-GCU interface*. These notes collect what
 the chip needs around it.
 
+Release 2.0 is commit a5b238d. It adds the 1.2 GHz grade, B0's function at
+833 ps in the same outline, signed off at both levels in the same clean run
+that rebuilt A0 and B0 to release 1.1's figures (*Release 2.0*). The grade's
+differences at the boundary are in the last section, "The 1.2 GHz grade".
+Everything before it describes A0 and B0, which are unchanged since 1.1.
+
 Release 1.1 is commit 927791c. It rebuilt the clock trees of both levels of
 A0 to the insertion delay derived in *Aster-GCU plan*, section "Clock
 trees", and built B0 again by its ECO stages on the new databases (*Clock
@@ -598,7 +604,9 @@ grade's clock trees are built as A0's, so the latency moves little:
      - 406 to 430 ps
 
 These are the views that ``make handoff-fast`` wrote from the databases of
-the grade's record runs (*Closure of the 1.2 GHz grade*). The sign-off's mean
+the grade's record runs (*Closure of the 1.2 GHz grade*); the release run of
+2.0 rebuilt those databases byte for byte and wrote the views again
+(*Release 2.0*). The sign-off's mean
 clock arrival at the top's registers is 384 ps at the slow corner, 306 ps at
 the typical and 265 ps at the fast one (A0: 380, 302 and 260 ps), so the
 chip's tree must lead the block's pins by about 384 ps at the slow corner, as
@@ -623,5 +631,9 @@ Scan
 ~~~~
 
 The chains, their clocks, their order and the shift mode are those of A0.
-The stitching follows the grade's own placement, so the lengths differ by a
-flop or two from release 1.1's and are in the grade's netlist.
+The stitching follows the grade's own placement and B0's registers are
+native, so the lengths differ from release 1.1's: chains 0 to 15 hold 4,027
+or 4,028 flops (A0: 4,024 to 4,026), the slice's chains 1,373 and 1,374, and
+chain 16 216 flops. The shift simulation passed on the grade's routed
+netlists in the release run of 2.0 (*Release 2.0*). The pattern tool must take
+each chain's length and inversion from the grade's own netlist.

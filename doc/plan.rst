@@ -826,7 +826,8 @@ SRAM reads, clock trees and flavours
   the period, and their power rises with the clock (about 13%).
 - SLVT goes where repair needs it, within the limit of 35% of cells at each
   level. In the grade's first routed pass it is 9.5% of the slice, 10.7% of
-  the top's own cells and 9.8% of the block.
+  the top's own cells and 9.8% of the block; in the released grade 9.52%,
+  8.82% and 9.35% (*Release 2.0*).
 
 Power, IR drop and area
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -907,6 +908,9 @@ LEF and the bench runs quoted. Where the routed layouts give other figures,
 those of release 1.1 (commit 927791c) are quoted beside them with
 their run record. That release was signed off at both levels of A0 and B0 in
 one clean run (*Release 1.1*), as release 1.0 (commit 0284344) was before
-it. The gather rate of 1.64 cycles was computed over all
+it. Release 2.0 (commit a5b238d) adds the 1.2 GHz grade, signed off at both
+of its levels in one clean run together with A0 and B0, which rebuilt to
+release 1.1's figures (*Release 2.0*); the grade's figures in the section
+"The 1.2 GHz grade" come from its record runs, which that run repeated. The gather rate of 1.64 cycles was computed over all
 index triples, and the spine height comes from the estimate script. Timing
 and power figures rest on the macros' typical-only views and are estimates.

@@ -103,7 +103,7 @@ Other figures
     slow). A check of the flat timing target on B0's 943 ps layout timed
     with the grade's constraints had reported -69 ps on that path; that
     layout is not the grade's, and that report was not examined further.
-  - SLVT share 9.5% slice, 8.8% top, 9.4% block; spares 2.68% (20.9 um) and
+  - SLVT share 9.52% slice, 8.82% top, 9.35% block; spares 2.68% (20.9 um) and
     2.20% (19.4 um); cell area +0.25% slice and -1.15% top on release 1.1.
   - hold cells 3,236 in the top, 675 of them on the stream inputs' data pins
     (560 ``u_vtx_input``, 115 ``u_idx_input``), against release 1.1's 1,356.
@@ -117,7 +117,10 @@ Other figures
     the floorplan checks of both levels, and the hand-off views of both
     levels under ``build/handoff/FAST``.
 
-Not done
---------
+Release
+-------
 
-The clean ``make signoff SIGNOFF_ARGS=--release`` of release 2.0 was not run.
+The clean ``make signoff SIGNOFF_ARGS=--release`` of release 2.0 rebuilt the
+grade with routed DEF and Verilog byte-identical to those of the record runs,
+gave SIGNOFF PASS at both grade levels with every figure equal to the record,
+and repeated every own check above with the same figures (*Release 2.0*).

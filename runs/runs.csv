@@ -64,3 +64,9 @@ grade_slice_signoff,gcu_slice,signoff,32.9,0.0,12.3,,0,,grade_1_2ghz.rst
 grade_top_trial,gcu_top,signoff,30.0,0.0,13.6,,,,grade_1_2ghz.rst
 grade_top_signoff_1,gcu_top,signoff,30.5,0.0,15.3,,0,,grade_1_2ghz.rst
 grade_top_signoff_2,gcu_top,signoff,15.2,0.0,13.3,,0,,grade_1_2ghz.rst
+release_2_0_slice,gcu_slice,signoff,46.4,0.0,12.4,,0,,release_2_0.rst
+release_2_0_top,gcu_top,signoff,86.3,0.0,15.8,,0,,release_2_0.rst
+release_2_0_slice_b0,gcu_slice,signoff,46.4,0.0,12.4,,0,,release_2_0.rst
+release_2_0_top_b0,gcu_top,signoff,86.3,0.0,15.8,,0,,release_2_0.rst
+release_2_0_slice_fast,gcu_slice,signoff,32.9,0.0,12.3,,0,,release_2_0.rst
+release_2_0_top_fast,gcu_top,signoff,15.2,0.0,13.3,,0,,release_2_0.rst

@@ -12,27 +12,32 @@ register logic around the eight slices. The block has 40 SRAM macros.
 
 ![Routed gcu_top: eight slices around the spine, M1 to M7](runs/gcu_top_route.png)
 
-Release 1.1 is commit 927791c, and both revisions are **signed off** there.
-It rebuilt the clock trees of both levels of A0 to the insertion delay
-derived in the plan (doc/plan.rst, "Clock trees"), and built B0 again by its
-ECO stages on the new databases (runs/clock_trees_1_1.rst). The RTL, the
-ports and their budgets, the outline, the floorplan and the spare groups are
-those of release 1.0. One `make signoff SIGNOFF_ARGS=--release` from a clean
-checkout of that commit, with an empty build folder and home, rebuilt A0 at
-both levels to GDS, built B0 by its ECO stages on A0's final databases, and
-gave SIGNOFF PASS with the release bars at all four levels (`gcu_slice`,
-`gcu_top`, `gcu_slice_b0`, `gcu_top_b0`), every figure equal to the record
-runs. In the same run the layer XOR showed no change through M1 at either
-level, both B0 netlists were proved equal to the patched RTL, the hand-off
-views were built and every own check passed, on A0 and on B0
-(runs/release_1_1.rst). Later commits change only CI and report targets and
-documents. Nothing is open in `signoff/pending`. The RTL of A0 is frozen (runs/rtl_freeze.rst), and B0 is
-A0 with the patches of eco/ (doc/revision_b0.rst, runs/b0_eco.rst).
+Release 2.0 is commit a5b238d. It adds the 1.2 GHz grade (`gcu_slice_fast`,
+`gcu_top_fast`): revision B0's function built natively at 833 ps in release
+1.1's outline, for the GPU's higher bins (see "The 1.2 GHz grade" below).
+A0 and B0 at 943 ps are those of release 1.1 (commit 927791c). One `make
+signoff SIGNOFF_ARGS=--release` from a clean checkout of a5b238d, with an
+empty build folder and home, rebuilt A0 at both levels to GDS, built B0 by
+its ECO stages on A0's final databases, built the grade from B0's patched
+RTL, and gave SIGNOFF PASS with the release bars at all six configurations,
+every figure equal to the record runs. In the same run every own check
+passed on A0, B0 and the grade, the layer XOR showed no change through M1
+between A0 and B0, all four B0 and grade netlists were proved equal to the
+patched RTL, and the hand-off views of A0, B0 and the grade were built
+(runs/release_2_0.rst). Later commits change only documents. Nothing is
+open in `signoff/pending`. The RTL of A0 is frozen (runs/rtl_freeze.rst),
+and B0 is A0 with the patches of eco/ (doc/revision_b0.rst, runs/b0_eco.rst).
+
+Release 1.1 rebuilt the clock trees of both levels of A0 to the insertion
+delay derived in the plan (doc/plan.rst, "Clock trees"), and built B0 again
+by its ECO stages on the new databases (runs/clock_trees_1_1.rst). Its RTL,
+ports, budgets, outline, floorplan and spare groups are those of release 1.0.
 
 | release | commit | headline figures (A0 slice / top, B0 slice / top) |
 |---|---|---|
 | 1.0 | 0284344 | SIGNOFF PASS at all four levels with the release bars; setup +27.7 / +40.1 ps (SS), hold +9.0 / +12.9 ps (FF); B0 slice setup +21.5 ps; flat timing +21.1 ps; idle power 7.4%; clock power 1.35 / 4.97 mW (runs/release_1_0.rst) |
 | 1.1 | 927791c | SIGNOFF PASS at all four levels with the release bars; setup +46.4 / +86.3 ps (SS), hold +12.4 / +15.8 ps (FF); B0 setup +46.4 / +86.3 ps, hold +12.4 / +15.8 ps; flat timing +41.0 ps; idle power 7.40%; clock power 1.10 / 4.79 mW (runs/release_1_1.rst) |
+| 2.0 | a5b238d | A0 and B0 as in 1.1, rebuilt to its figures; 1.2 GHz grade SIGNOFF PASS at both levels with the release bars: setup +32.9 / +15.2 ps (SS), hold +12.3 / +13.3 ps (FF), port skew 17.5 / 25.4 ps, flat timing +12.8 ps, idle power 7.45% (runs/release_2_0.rst) |
 
 Closed in 1.1: the top's setup slack is back above the third run's +73.9 ps
 (+86.3 ps), the cause of the `rec_ready` path's growth is found (its port
@@ -47,9 +52,9 @@ is in the locked bench and ran in every B0 sign-off of 1.1.
 
 ## Targets and results
 
-Figures are from the release run of 1.1 at 927791c (runs/release_1_1.rst),
+Figures of A0 are from the release run of 1.1 at 927791c (runs/release_1_1.rst),
 which matched the record runs (runs/clock_trees_1_1.rst), unless the last
-column names another.
+column names another. The release run of 2.0 gave the same figures again.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -96,23 +101,37 @@ Revision B0, built by `make layout-b0` on the same A0 databases:
 | flat timing across the B0 hierarchy | no negative slack | func: setup +41.0 ps (slow), hold +11.8 ps (fast); shift: +776.7 and +12.4 ps | `make check-flat-timing` on B0 |
 
 
-## The 1.2 GHz grade (in progress)
+## The 1.2 GHz grade
 
-The 833 ps grade (`gcu_slice_fast`, `gcu_top_fast`) is revision B0's RTL built natively in release 1.1's
-outline (`make signoff-fast`, flow/fast.mk). Release 2.0 is not cut and the grade is not signed off in a
-clean release run yet. Its record runs gave SIGNOFF PASS at both levels (runs/grade_1_2ghz.rst):
+The 833 ps grade (`gcu_slice_fast`, `gcu_top_fast`) is revision B0's function, the RTL of rtl/ with the
+two RTL patches of eco/, built natively on a full mask set in release 1.1's outline: the same die, slice
+places and pins (doc/plan.rst, "The 1.2 GHz grade"; doc/integration.rst, "The 1.2 GHz grade"). It is
+built by `make signoff-fast` under build/fast with the settings of flow/fast.mk, and judged by B0's
+bench. Figures are from the release run of 2.0 (runs/release_2_0.rst), which matched the grade's record
+runs (runs/grade_1_2ghz.rst), unless the last column names another.
 
-| target | limit | grade, record runs |
-|---|---|---|
-| setup, slow corner | 0 ps | +32.9 ps slice, +15.2 ps top |
-| hold, fast corner | 0 ps | +12.3 ps slice, +13.3 ps top |
-| port skew | 41.7 ps | 17.5 ps slice, 25.4 ps top |
-| static IR drop | 1% slice, 2% top | 0.52%, 1.49% |
-| SLVT share | 35% | 9.5% slice, 10.7% top, 9.8% block |
-| spares within 25 um | 2% | 2.68% slice, 2.14% top |
+| target | specification | measured | from |
+|---|---|---|---|
+| sign-off, slice and top | SIGNOFF PASS, both modes | SIGNOFF PASS with the release bars at `gcu_slice_fast` and `gcu_top_fast` | `make signoff` |
+| core clock, slice (routed) | 833 ps | setup +32.9 ps at SS, hold +12.3 ps at FF | slice sign-off |
+| core clock, top (routed) | 833 ps, `axi_clk` 1,666 ps | setup +15.2 ps at SS, hold +13.3 ps at FF, both modes | top sign-off |
+| port skew | 5% of the period (41.7 ps) | slice 17.5 ps, top 25.4 ps | both sign-off runs |
+| flat timing across the hierarchy | no negative slack | func: setup +12.8 ps (slow), hold +11.2 ps (fast); shift: +770.0 and +12.3 ps | `make check-flat-timing-fast` |
+| gather loop | one cycle, its group of 159 endpoints | +83.8 ps at SS, 159 endpoints counted at every stage (flow's extraction) | `make final-slice-fast` |
+| SLVT share | 35% of cells at most | slice 9.52%, top 8.82%, block 9.35% (routed, fill and taps aside) | `make check-vt-routed-fast` |
+| idle power | 15% of full-load standard-cell power | 7.45% (5.711 mW idle against 76.696 mW, TT, at 833 ps) | `make check-idle-power-fast` |
+| spare cells | 2% of cell area, every point within 25 um | slice 2.68%, 20.9 um; top 2.20%, 19.4 um | `make check-spares-routed-fast` |
+| static IR drop, SRAMs at 1.7 mW | 1% slice, 2% top | slice 0.52%, top 1.49% | both sign-off runs |
+| outline | release 1.1's die, slice places and pins | equal to the record: 8 slice places, 4,673 pin shapes | `make check-outline-fast` |
+| scan shift, four-state reset | on the routed netlists | every chain shifts (top 4,027 and 4,028 flops, AXI 216); no unknown control output | `make checks-fast` |
+| equivalence | routed netlists equal to B0's patched RTL | equivalent at both levels | `make eq-slice-fast eq-top-fast` |
+| clock latency (slow, late derate) | reported | slice registers 213.6 ps, top core registers 401.4 ps | `make check-clock-latency-fast` |
+| hold cells at the top | reported | 3,236, 675 on the stream inputs (release 1.1: 3,442 and 1,356) | `make report-hold-cells-fast` |
+| cell area on release 1.1 | reported | slice +0.25% (51.1% of the core), top -1.15% | `make report-area-fast` |
+| power, sustained workload | reported | 267.9 mW for the block (B0: 237.0 mW), clock 1.26 mW slice and 5.47 mW top | both sign-off runs |
 
-Flat timing across the grade, its hand-off views and the own checks on its final top database have not
-been run.
+The hand-off views are under build/handoff/FAST (`make handoff-fast`). A0 and B0 at 943 ps are as in
+release 1.1 and rebuilt to its figures in the same run.
 
 ## Building and testing
 
@@ -125,7 +144,15 @@ equivalence of the placed
 slice with its RTL, the early sign-off checks of both levels, the model's
 unit tests, the vector check, the slice latency monitor, and the project's own
 floorplan, scan, four-state, idle power, flat timing and SLVT checks on their
-bad inputs. `make` redoes a stage only when the content of its inputs changes.
+bad inputs. For the 1.2 GHz grade it adds the lock and design checks of both
+grade configurations, the grade's early sign-off checks at both levels (the slice's on its placed
+layout; the top's on its synthesis, which reads the grade slice's views, so
+the grade slice is routed first), the
+outline check on its bad inputs and the area report's cases. `.ci/run` on a clean
+clone of commit 23ec9ad, with an empty home, passed in 1,189 s. `make` redoes a
+stage only when the content of its inputs changes; a change of a setting in
+flow/fast.mk alone needs `make -B` on the stage, since make judges by dates
+before the stage's stamp compares content.
 
 `make signoff` rebuilds everything from a clean checkout. `make signoff-a0`
 takes both levels of A0 to GDS, runs the whole sign-off of each and then the
@@ -140,8 +167,14 @@ four-state reset on B0, equivalence with the patched RTL (`make eq-slice-b0
 eq-top-b0`), the hand-off views of both levels and revisions (`make handoff`,
 doc/integration.rst), SLVT share, spare share and reach, idle power and the
 clock latency report on B0, and flat timing across the B0 hierarchy.
-`SIGNOFF_ARGS=--release` applies the release bars to all four sign-off runs.
-The release run of 1.1 took 2 h 26 min (1.0's: 3 h 43 min).
+`make signoff-fast` last builds the 1.2 GHz grade under build/fast from B0's
+patched RTL (synthesis, both levels to GDS, the slice's views), runs the
+sign-off of `gcu_slice_fast` and `gcu_top_fast` and the grade's own checks
+(`make checks-fast-all`: area, SLVT, spares, hold cells, clock latency, flat
+timing, equivalence, scan shift, four-state reset and idle power), its
+floorplan and outline checks and its hand-off views (`make handoff-fast`).
+`SIGNOFF_ARGS=--release` applies the release bars to all six sign-off runs.
+The release run of 2.0 took 3 h 51 min (1.1's, without the grade: 2 h 26 min).
 
 Other targets: `make sim` and `make sim-verilator` run the bench in the
 simulator and in Verilator, and `make gds-slice` and `make gds-top` build
