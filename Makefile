@@ -27,6 +27,7 @@ CI_TARGETS := bench synth-slice synth-top eq-slice early-slice early-top vt-shar
 # Targets that make signoff rebuilds before the full sign-off of each level.
 SIGNOFF_BUILD :=
 
+include flow/settings.mk
 include $(sort $(wildcard tools/*.mk))
 -include flow/layout.mk
 -include flow/handoff.mk

@@ -19,10 +19,13 @@ $(B0_SLICE)/5_3_fill.odb: flow/gcu_slice/eco.tcl flow/common/eco.tcl $(SLICE_SET
 	@mkdir -p $(@D)
 	$(STAMP) --log $(B0_SLICE)/5_eco.log $@ $^ -- env INPUT_DB=$(SLICE)/6_final.odb SDC_FILE=$(SLICE_SDC) \
 	  RESULTS_DIR=$(B0_SLICE) $(PNR_RUN) flow/gcu_slice/eco.tcl
+$(call stage_settings,$(B0_SLICE)/5_3_fill.odb,INPUT_DB=$(SLICE)/6_final.odb SDC_FILE=$(SLICE_SDC) RESULTS_DIR=$(B0_SLICE))
 
 $(B0_SLICE)/6_final.odb: flow/gcu_slice/final.tcl $(SLICE_SETUP) $(B0_SLICE)/5_3_fill.odb $(SLICE_SDC)
 	$(STAMP) --log $(B0_SLICE)/6_final.log $@ $^ -- env INPUT_DB=$(B0_SLICE)/5_3_fill.odb SDC_FILE=$(SLICE_SDC) \
 	  RESULTS_DIR=$(B0_SLICE) $(PNR_RUN) flow/gcu_slice/final.tcl
+$(call stage_settings,$(B0_SLICE)/6_final.odb,INPUT_DB=$(B0_SLICE)/5_3_fill.odb SDC_FILE=$(SLICE_SDC) \
+  RESULTS_DIR=$(B0_SLICE))
 
 $(B0_SLICE)/%.def $(B0_SLICE)/%.settings: $(B0_SLICE)/%.odb ;
 $(B0_SLICE)/6_final.v $(B0_SLICE)/6_final.spef: $(B0_SLICE)/6_final.odb ;
@@ -41,6 +44,9 @@ $(B0_SLICE)/gcu_slice_%.lib: flow/gcu_slice/abstract.tcl $(SLICE_SETUP) $(B0_SLI
 	$(STAMP) --log $(B0_SLICE)/abstract_$*.log $@ $^ -- env INPUT_DB=$(B0_SLICE)/6_final.odb \
 	  SPEF_FILE=$(B0_SLICE)/6_final.spef SDC_FILE=$(B0_SLICE)/abstract.sdc CORNER=$* RESULTS_DIR=$(B0_SLICE) \
 	  $(PNR_RUN) flow/gcu_slice/abstract.tcl
+$(foreach corner,slow typical fast,$(call stage_settings,$(B0_SLICE)/gcu_slice_$(corner).lib, \
+  INPUT_DB=$(B0_SLICE)/6_final.odb SPEF_FILE=$(B0_SLICE)/6_final.spef SDC_FILE=$(B0_SLICE)/abstract.sdc CORNER=$(corner) \
+  RESULTS_DIR=$(B0_SLICE)))
 
 $(B0_SLICE)/gcu_slice.lef: $(B0_SLICE)/gcu_slice_slow.lib ;
 
@@ -53,10 +59,12 @@ $(B0_TOP)/5_3_fill.odb: flow/gcu_top/eco.tcl flow/common/eco.tcl $(TOP_SETUP) $(
 	@mkdir -p $(@D)
 	$(STAMP) --log $(B0_TOP)/5_eco.log $@ $^ -- env INPUT_DB=$(TOP)/6_final.odb $(B0_TOP_ENV) \
 	  $(PNR_RUN) flow/gcu_top/eco.tcl
+$(call stage_settings,$(B0_TOP)/5_3_fill.odb,INPUT_DB=$(TOP)/6_final.odb $(B0_TOP_ENV))
 
 $(B0_TOP)/6_final.odb: flow/gcu_top/final.tcl $(TOP_SETUP) $(B0_TOP)/5_3_fill.odb $(TOP_SDC) $(B0_SLICE_VIEWS)
 	$(STAMP) --log $(B0_TOP)/6_final.log $@ $^ -- env INPUT_DB=$(B0_TOP)/5_3_fill.odb $(B0_TOP_ENV) \
 	  $(PNR_RUN) flow/gcu_top/final.tcl
+$(call stage_settings,$(B0_TOP)/6_final.odb,INPUT_DB=$(B0_TOP)/5_3_fill.odb $(B0_TOP_ENV))
 
 $(B0_TOP)/%.def $(B0_TOP)/%.settings: $(B0_TOP)/%.odb ;
 $(B0_TOP)/6_final.v $(B0_TOP)/6_final.spef: $(B0_TOP)/6_final.odb ;

@@ -57,6 +57,7 @@ $(FAST_SLICE_NETLIST): tools/synth.tcl $(FAST_SLICE_SDC) $(FAST_SLICE_RTL)
 	@mkdir -p $(@D)/synthesis
 	@$(STAMP) --log $(@D)/synthesis/synth.log $@ $^ -- env $(FAST_GATHER) \
 	  $(SYNTH) tools/synth.tcl gcu_slice $@ $(FAST_SLICE_SDC) $(@D)/synthesis -- $(FAST_SLICE_RTL)
+$(call stage_settings,$(FAST_SLICE_NETLIST),$(FAST_GATHER))
 
 $(FAST_TOP_NETLIST): tools/synth.tcl $(FAST_TOP_SDC) $(FAST_TOP_RTL) $(FAST_SLICE_VIEW)
 	@mkdir -p $(@D)/synthesis
@@ -71,22 +72,27 @@ $(FAST_SLICE)/2_floorplan.odb: flow/gcu_slice/floorplan.tcl $(SLICE_SETUP) $(FAS
     flow/outline/gcu_slice.txt
 	$(STAMP) --log $(FAST_SLICE)/2_floorplan.log $@ $^ -- env NETLIST=$(FAST_SLICE_NETLIST) $(FAST_SLICE_ENV) \
 	  $(PNR_RUN) flow/gcu_slice/floorplan.tcl
+$(call stage_settings,$(FAST_SLICE)/2_floorplan.odb,NETLIST=$(FAST_SLICE_NETLIST) $(FAST_SLICE_ENV))
 
 $(FAST_SLICE)/3_place.odb: flow/gcu_slice/place.tcl $(SLICE_SETUP) $(FAST_SLICE)/2_floorplan.odb $(FAST_SLICE_SDC)
 	$(STAMP) --log $(FAST_SLICE)/3_place.log $@ $^ -- env INPUT_DB=$(FAST_SLICE)/2_floorplan.odb $(FAST_SLICE_ENV) \
 	  $(PNR_RUN) flow/gcu_slice/place.tcl
+$(call stage_settings,$(FAST_SLICE)/3_place.odb,INPUT_DB=$(FAST_SLICE)/2_floorplan.odb $(FAST_SLICE_ENV))
 
 $(FAST_SLICE)/4_cts.odb: flow/gcu_slice/clock.tcl $(SLICE_SETUP) $(FAST_SLICE)/3_place.odb $(FAST_SLICE_SDC)
 	$(STAMP) --log $(FAST_SLICE)/4_cts.log $@ $^ -- env INPUT_DB=$(FAST_SLICE)/3_place.odb $(FAST_SLICE_ENV) \
 	  $(PNR_RUN) flow/gcu_slice/clock.tcl
+$(call stage_settings,$(FAST_SLICE)/4_cts.odb,INPUT_DB=$(FAST_SLICE)/3_place.odb $(FAST_SLICE_ENV))
 
 $(FAST_SLICE)/5_3_fill.odb: flow/gcu_slice/route.tcl $(SLICE_SETUP) $(FAST_SLICE)/4_cts.odb $(FAST_SLICE_SDC)
 	$(STAMP) --log $(FAST_SLICE)/5_route.log $@ $^ -- env INPUT_DB=$(FAST_SLICE)/4_cts.odb $(FAST_SLICE_ENV) \
 	  $(PNR_RUN) flow/gcu_slice/route.tcl
+$(call stage_settings,$(FAST_SLICE)/5_3_fill.odb,INPUT_DB=$(FAST_SLICE)/4_cts.odb $(FAST_SLICE_ENV))
 
 $(FAST_SLICE)/6_final.odb: flow/gcu_slice/final.tcl $(SLICE_SETUP) $(FAST_SLICE)/5_3_fill.odb $(FAST_SLICE_SDC)
 	$(STAMP) --log $(FAST_SLICE)/6_final.log $@ $^ -- env INPUT_DB=$(FAST_SLICE)/5_3_fill.odb $(FAST_SLICE_ENV) \
 	  $(PNR_RUN) flow/gcu_slice/final.tcl
+$(call stage_settings,$(FAST_SLICE)/6_final.odb,INPUT_DB=$(FAST_SLICE)/5_3_fill.odb $(FAST_SLICE_ENV))
 
 $(FAST_SLICE)/%.def $(FAST_SLICE)/%.settings $(FAST_SLICE)/%.v: $(FAST_SLICE)/%.odb ;
 $(FAST_SLICE)/6_final.spef: $(FAST_SLICE)/6_final.odb ;
@@ -106,6 +112,9 @@ $(FAST_SLICE)/gcu_slice_%.lib: flow/gcu_slice/abstract.tcl $(SLICE_SETUP) $(FAST
 	$(STAMP) --log $(FAST_SLICE)/abstract_$*.log $@ $^ -- env INPUT_DB=$(FAST_SLICE)/6_final.odb \
 	  SPEF_FILE=$(FAST_SLICE)/6_final.spef SDC_FILE=$(FAST_SLICE)/abstract.sdc CORNER=$* RESULTS_DIR=$(FAST_SLICE) \
 	  $(PNR_RUN) flow/gcu_slice/abstract.tcl
+$(foreach corner,slow typical fast,$(call stage_settings,$(FAST_SLICE)/gcu_slice_$(corner).lib, \
+  INPUT_DB=$(FAST_SLICE)/6_final.odb SPEF_FILE=$(FAST_SLICE)/6_final.spef SDC_FILE=$(FAST_SLICE)/abstract.sdc CORNER=$(corner) \
+  RESULTS_DIR=$(FAST_SLICE)))
 
 $(FAST_SLICE)/gcu_slice.lef: $(FAST_SLICE)/gcu_slice_slow.lib ;
 
@@ -115,23 +124,28 @@ $(FAST_TOP)/2_floorplan.odb: flow/gcu_top/floorplan.tcl $(TOP_SETUP) $(FAST_TOP_
 	@mkdir -p $(@D)
 	$(STAMP) --log $(FAST_TOP)/2_floorplan.log $@ $^ -- env NETLIST=$(FAST_TOP_NETLIST) $(FAST_TOP_ENV) \
 	  $(PNR_RUN) flow/gcu_top/floorplan.tcl
+$(call stage_settings,$(FAST_TOP)/2_floorplan.odb,NETLIST=$(FAST_TOP_NETLIST) $(FAST_TOP_ENV))
 
 $(FAST_TOP)/3_place.odb: flow/gcu_top/place.tcl $(TOP_SETUP) $(FAST_TOP)/2_floorplan.odb $(FAST_TOP_SDC) \
     $(FAST_TOP_SLICE_VIEWS)
 	$(STAMP) --log $(FAST_TOP)/3_place.log $@ $^ -- env INPUT_DB=$(FAST_TOP)/2_floorplan.odb $(FAST_TOP_ENV) \
 	  $(PNR_RUN) flow/gcu_top/place.tcl
+$(call stage_settings,$(FAST_TOP)/3_place.odb,INPUT_DB=$(FAST_TOP)/2_floorplan.odb $(FAST_TOP_ENV))
 
 $(FAST_TOP)/4_cts.odb: flow/gcu_top/clock.tcl $(TOP_SETUP) $(FAST_TOP)/3_place.odb $(FAST_TOP_SDC) $(FAST_TOP_SLICE_VIEWS)
 	$(STAMP) --log $(FAST_TOP)/4_cts.log $@ $^ -- env INPUT_DB=$(FAST_TOP)/3_place.odb $(FAST_TOP_ENV) \
 	  $(PNR_RUN) flow/gcu_top/clock.tcl
+$(call stage_settings,$(FAST_TOP)/4_cts.odb,INPUT_DB=$(FAST_TOP)/3_place.odb $(FAST_TOP_ENV))
 
 $(FAST_TOP)/5_3_fill.odb: flow/gcu_top/route.tcl $(TOP_SETUP) $(FAST_TOP)/4_cts.odb $(FAST_TOP_SDC) $(FAST_TOP_SLICE_VIEWS)
 	$(STAMP) --log $(FAST_TOP)/5_route.log $@ $^ -- env INPUT_DB=$(FAST_TOP)/4_cts.odb $(FAST_TOP_ENV) \
 	  $(PNR_RUN) flow/gcu_top/route.tcl
+$(call stage_settings,$(FAST_TOP)/5_3_fill.odb,INPUT_DB=$(FAST_TOP)/4_cts.odb $(FAST_TOP_ENV))
 
 $(FAST_TOP)/6_final.odb: flow/gcu_top/final.tcl $(TOP_SETUP) $(FAST_TOP)/5_3_fill.odb $(FAST_TOP_SDC) $(FAST_TOP_SLICE_VIEWS)
 	$(STAMP) --log $(FAST_TOP)/6_final.log $@ $^ -- env INPUT_DB=$(FAST_TOP)/5_3_fill.odb $(FAST_TOP_ENV) \
 	  $(PNR_RUN) flow/gcu_top/final.tcl
+$(call stage_settings,$(FAST_TOP)/6_final.odb,INPUT_DB=$(FAST_TOP)/5_3_fill.odb $(FAST_TOP_ENV))
 
 $(FAST_TOP)/%.def $(FAST_TOP)/%.settings $(FAST_TOP)/%.v: $(FAST_TOP)/%.odb ;
 $(FAST_TOP)/6_final.spef: $(FAST_TOP)/6_final.odb ;

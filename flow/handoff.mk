@@ -63,6 +63,8 @@ $(2)/gcu_slice_%.lib: flow/gcu_slice/abstract.tcl $(SLICE_SETUP) $(1)/6_final.od
 	@mkdir -p $$(@D)
 	$$(STAMP) --log $(3)/abstract_$$*.log $$@ $$^ -- env INPUT_DB=$(1)/6_final.odb SPEF_FILE=$(1)/6_final.spef \
 	  SDC_FILE=$(3)/abstract.sdc CORNER=$$* RESULTS_DIR=$(2) $$(PNR_RUN) flow/gcu_slice/abstract.tcl
+$(foreach corner,$(HANDOFF_CORNERS),$(call stage_settings,$(2)/gcu_slice_$(corner).lib,INPUT_DB=$(1)/6_final.odb \
+  SPEF_FILE=$(1)/6_final.spef SDC_FILE=$(3)/abstract.sdc CORNER=$(corner) RESULTS_DIR=$(2),$(3)/settings))
 endef
 
 # $(1) routed folder, $(2) views folder, $(3) work folder, $(4) the slice's views folder
@@ -73,6 +75,9 @@ $(2)/gcu_top_%.lib: flow/gcu_top/abstract.tcl flow/common/checks.tcl flow/common
 	$$(STAMP) --log $(3)/abstract_$$*.log $$@ $$^ -- env INPUT_DB=$(1)/6_final.odb SPEF_FILE=$(1)/6_final.spef \
 	  SDC_FILE=$(3)/abstract.sdc CORNER=$$* SLICE_LIB=$(4)/gcu_slice_$$*.lib RESULTS_DIR=$(2) \
 	  $$(PNR_RUN) flow/gcu_top/abstract.tcl
+$(foreach corner,$(HANDOFF_CORNERS),$(call stage_settings,$(2)/gcu_top_$(corner).lib,INPUT_DB=$(1)/6_final.odb \
+  SPEF_FILE=$(1)/6_final.spef SDC_FILE=$(3)/abstract.sdc CORNER=$(corner) SLICE_LIB=$(4)/gcu_slice_$(corner).lib \
+  RESULTS_DIR=$(2),$(3)/settings))
 endef
 
 handoff_routed = $(call revision_levels,$(1))/$(2)

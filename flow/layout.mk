@@ -37,24 +37,29 @@ $(SLICE)/2_floorplan.odb: flow/gcu_slice/floorplan.tcl $(SLICE_SETUP) $(SLICE_NE
 	@mkdir -p $(@D)
 	$(STAMP) --log $(SLICE)/2_floorplan.log $@ $^ -- env NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC) \
 	  RESULTS_DIR=$(SLICE) $(PNR_RUN) flow/gcu_slice/floorplan.tcl
+$(call stage_settings,$(SLICE)/2_floorplan.odb,NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC) RESULTS_DIR=$(SLICE))
 
 $(SLICE)/3_place.odb: flow/gcu_slice/place.tcl $(SLICE_SETUP) $(SLICE)/2_floorplan.odb $(SLICE_SDC)
 	$(STAMP) --log $(SLICE)/3_place.log $@ $^ -- env INPUT_DB=$(SLICE)/2_floorplan.odb SDC_FILE=$(SLICE_SDC) \
 	  RESULTS_DIR=$(SLICE) $(PNR_RUN) flow/gcu_slice/place.tcl
+$(call stage_settings,$(SLICE)/3_place.odb,INPUT_DB=$(SLICE)/2_floorplan.odb SDC_FILE=$(SLICE_SDC) RESULTS_DIR=$(SLICE))
 
 $(SLICE)/4_cts.odb: flow/gcu_slice/clock.tcl $(SLICE_SETUP) $(SLICE)/3_place.odb $(SLICE_SDC)
 	$(STAMP) --log $(SLICE)/4_cts.log $@ $^ -- env INPUT_DB=$(SLICE)/3_place.odb SDC_FILE=$(SLICE_SDC) \
 	  RESULTS_DIR=$(SLICE) $(PNR_RUN) flow/gcu_slice/clock.tcl
+$(call stage_settings,$(SLICE)/4_cts.odb,INPUT_DB=$(SLICE)/3_place.odb SDC_FILE=$(SLICE_SDC) RESULTS_DIR=$(SLICE))
 
 # One session writes the global route, the detailed route and the filled
 # database (5_1_grt, 5_2_route, 5_3_fill).
 $(SLICE)/5_3_fill.odb: flow/gcu_slice/route.tcl $(SLICE_SETUP) $(SLICE)/4_cts.odb $(SLICE_SDC)
 	$(STAMP) --log $(SLICE)/5_route.log $@ $^ -- env INPUT_DB=$(SLICE)/4_cts.odb SDC_FILE=$(SLICE_SDC) \
 	  RESULTS_DIR=$(SLICE) $(PNR_RUN) flow/gcu_slice/route.tcl
+$(call stage_settings,$(SLICE)/5_3_fill.odb,INPUT_DB=$(SLICE)/4_cts.odb SDC_FILE=$(SLICE_SDC) RESULTS_DIR=$(SLICE))
 
 $(SLICE)/6_final.odb: flow/gcu_slice/final.tcl $(SLICE_SETUP) $(SLICE)/5_3_fill.odb $(SLICE_SDC)
 	$(STAMP) --log $(SLICE)/6_final.log $@ $^ -- env INPUT_DB=$(SLICE)/5_3_fill.odb SDC_FILE=$(SLICE_SDC) \
 	  RESULTS_DIR=$(SLICE) $(PNR_RUN) flow/gcu_slice/final.tcl
+$(call stage_settings,$(SLICE)/6_final.odb,INPUT_DB=$(SLICE)/5_3_fill.odb SDC_FILE=$(SLICE_SDC) RESULTS_DIR=$(SLICE))
 
 $(SLICE)/%.def $(SLICE)/%.settings: $(SLICE)/%.odb ;
 $(SLICE)/6_final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.odb ;
@@ -83,6 +88,9 @@ $(SLICE)/gcu_slice_%.lib: flow/gcu_slice/abstract.tcl $(SLICE_SETUP) $(SLICE)/6_
     $(SLICE)/abstract.sdc
 	$(STAMP) --log $(SLICE)/abstract_$*.log $@ $^ -- env INPUT_DB=$(SLICE)/6_final.odb SPEF_FILE=$(SLICE)/6_final.spef \
 	  SDC_FILE=$(SLICE)/abstract.sdc CORNER=$* RESULTS_DIR=$(SLICE) $(PNR_RUN) flow/gcu_slice/abstract.tcl
+$(foreach corner,slow typical fast,$(call stage_settings,$(SLICE)/gcu_slice_$(corner).lib, \
+  INPUT_DB=$(SLICE)/6_final.odb SPEF_FILE=$(SLICE)/6_final.spef SDC_FILE=$(SLICE)/abstract.sdc CORNER=$(corner) \
+  RESULTS_DIR=$(SLICE)))
 
 $(SLICE)/gcu_slice.lef: $(SLICE)/gcu_slice_slow.lib ;
 

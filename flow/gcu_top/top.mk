@@ -39,24 +39,29 @@ $(TOP)/spine.tcl: flow/gcu_top/spine_estimate.py $(SLICE_VIEWS_DIR)/gcu_slice.le
 $(TOP)/2_floorplan.odb: flow/gcu_top/floorplan.tcl $(TOP_SETUP) $(TOP_NETLIST) $(TOP_SDC) $(TOP_SLICE_VIEWS) $(TOP)/spine.tcl
 	$(STAMP) --log $(TOP)/2_floorplan.log $@ $^ -- env NETLIST=$(TOP_NETLIST) SPINE_TCL=$(TOP)/spine.tcl \
 	  $(TOP_ENV) $(PNR_RUN) flow/gcu_top/floorplan.tcl
+$(call stage_settings,$(TOP)/2_floorplan.odb,NETLIST=$(TOP_NETLIST) SPINE_TCL=$(TOP)/spine.tcl $(TOP_ENV))
 
 $(TOP)/3_place.odb: flow/gcu_top/place.tcl $(TOP_SETUP) $(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_SLICE_VIEWS)
 	$(STAMP) --log $(TOP)/3_place.log $@ $^ -- env INPUT_DB=$(TOP)/2_floorplan.odb \
 	  $(TOP_ENV) $(PNR_RUN) flow/gcu_top/place.tcl
+$(call stage_settings,$(TOP)/3_place.odb,INPUT_DB=$(TOP)/2_floorplan.odb $(TOP_ENV))
 
 $(TOP)/4_cts.odb: flow/gcu_top/clock.tcl $(TOP_SETUP) $(TOP)/3_place.odb $(TOP_SDC) $(TOP_SLICE_VIEWS)
 	$(STAMP) --log $(TOP)/4_cts.log $@ $^ -- env INPUT_DB=$(TOP)/3_place.odb \
 	  $(TOP_ENV) $(PNR_RUN) flow/gcu_top/clock.tcl
+$(call stage_settings,$(TOP)/4_cts.odb,INPUT_DB=$(TOP)/3_place.odb $(TOP_ENV))
 
 # One session writes the global route, the detailed route and the filled
 # database (5_1_grt, 5_2_route, 5_3_fill).
 $(TOP)/5_3_fill.odb: flow/gcu_top/route.tcl $(TOP_SETUP) $(TOP)/4_cts.odb $(TOP_SDC) $(TOP_SLICE_VIEWS)
 	$(STAMP) --log $(TOP)/5_route.log $@ $^ -- env INPUT_DB=$(TOP)/4_cts.odb \
 	  $(TOP_ENV) $(PNR_RUN) flow/gcu_top/route.tcl
+$(call stage_settings,$(TOP)/5_3_fill.odb,INPUT_DB=$(TOP)/4_cts.odb $(TOP_ENV))
 
 $(TOP)/6_final.odb: flow/gcu_top/final.tcl $(TOP_SETUP) $(TOP)/5_3_fill.odb $(TOP_SDC) $(TOP_SLICE_VIEWS)
 	$(STAMP) --log $(TOP)/6_final.log $@ $^ -- env INPUT_DB=$(TOP)/5_3_fill.odb \
 	  $(TOP_ENV) $(PNR_RUN) flow/gcu_top/final.tcl
+$(call stage_settings,$(TOP)/6_final.odb,INPUT_DB=$(TOP)/5_3_fill.odb $(TOP_ENV))
 
 $(TOP)/%.def $(TOP)/%.settings: $(TOP)/%.odb ;
 $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
@@ -74,6 +79,7 @@ $(TOP)/6_final.gds: scripts/merge_gds.py $(TOP)/6_final.def $(CELL_LEFS) $(SLICE
 	$(STAMP) --log $(TOP)/6_final_gds.log $@ $^ -- $(PYTHON_EXE) scripts/merge_gds.py --def $(TOP)/6_final.def \
 	  --top gcu_top --layer-map $(KIT_LAYERS) $(addprefix --lef ,$(abspath $(CELL_LEFS) $(SLICE_VIEWS_DIR)/gcu_slice.lef)) \
 	  $(addprefix --gds ,$(KIT_GDS)) $(TOP_GDS_INPUTS) --allow-empty fakeram7_ --pin-datatype 251 --drawn-datatype 0 -o $@
+$(call stage_settings,$(TOP)/6_final.gds,$(TOP_GDS_INPUTS))
 
 # SIGN-OFF
 # The whole check of the top, on the final DEF and GDS. It reads the slice's
