@@ -34,6 +34,7 @@ include $(sort $(wildcard tools/*.mk))
 -include flow/b0.mk
 -include flow/b0_layout.mk
 -include flow/fast.mk
+-include flow/pins.mk
 
 # The early checks take the placed DEF once the layout names one.
 SLICE_EARLY_INPUT ?= $(SLICE_NETLIST)

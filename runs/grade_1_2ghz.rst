@@ -117,6 +117,155 @@ Other figures
     the floorplan checks of both levels, and the hand-off views of both
     levels under ``build/handoff/FAST``.
 
+Worst paths at sign-off
+-----------------------
+
+The tables give the three worst paths of each path group in mode func, setup at
+the slow corner and hold at the fast corner, from the timing reports in the
+sign-off run folders ``build/signoff/gcu_slice_fast`` and
+``build/signoff/gcu_top_fast``. They were printed by
+``python3 scripts/worst_paths.py build/signoff/gcu_slice_fast
+build/signoff/gcu_top_fast --select func/SS/setup --select func/FF/hold --rst``.
+
+These are the record runs' reports, not the release run's. In each folder
+``report.json`` has ``release`` false and a ``record`` check that wrote the
+run's figures to ``runs/signoff.csv``. The slice's folder dates from 07:53 to
+07:59 UTC and the top's from 11:05 to 11:46 UTC on 2026-12-24, which is the
+second record run of the top (port skew 25.4 ps). The release run started at
+14:44 in a build folder of its own, whose reports are not kept under
+``build/signoff``. Its worst slacks equal the record runs' (*Release 2.0*),
+but its path reports were not read.
+
+Every hold path in the tables ends at a scan data input (``SI``). The script
+also prints the typical corner, both checks at every corner and mode shift.
+
+Slice (``gcu_slice_fast``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - group
+     - start
+     - end
+     - slack (ps)
+   * - setup, func, SS
+     - ``core_clk``
+     - ``u_collect.g_vertex[2].value[3]$_DFF_P_``
+     - ``u_bounds.out_coarse_sum[10]$_DFF_P_/D``
+     - +32.9
+   * - setup, func, SS
+     - ``core_clk``
+     - ``u_collect.g_vertex[2].value[34]$_DFF_P_``
+     - ``u_bounds.out_coarse_sum[34]$_DFF_P_/D``
+     - +34.0
+   * - setup, func, SS
+     - ``core_clk``
+     - ``u_collect.g_vertex[0].value[34]$_DFF_P_``
+     - ``u_bounds.out_maximum[33]$_DFF_P_/D``
+     - +35.0
+   * - hold, func, FF
+     - ``core_clk``
+     - ``u_vertex_write.g_queue[3].g_entry[5].value[18]$_DFF_P_``
+     - ``u_vertex_write.g_queue[3].g_entry[10].value[3]$_DFF_P_/SI``
+     - +12.3
+   * - hold, func, FF
+     - ``core_clk``
+     - ``u_vertex_write.complete[1]$_SDFFE_PP0P_``
+     - ``u_vertex_write.complete[2]$_SDFFE_PP0P_/SI``
+     - +12.5
+   * - hold, func, FF
+     - ``core_clk``
+     - ``u_vertex_write.g_queue[1].g_entry[7].value[21]$_DFF_P_``
+     - ``u_vertex_write.g_queue[1].g_entry[6].value[21]$_DFF_P_/SI``
+     - +12.5
+
+Top (``gcu_top_fast``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - group
+     - start
+     - end
+     - slack (ps)
+   * - setup, func, SS
+     - ``core_clk``
+     - ``u_dealer.spine_vtx_data[188]$_DFFE_PP_``
+     - ``gen_slice[6].u_slice/vtx_data[188]``
+     - +15.2
+   * - setup, func, SS
+     - ``core_clk``
+     - ``u_dealer.spine_vtx_data[188]$_DFFE_PP_``
+     - ``gen_slice[7].u_slice/vtx_data[188]``
+     - +18.8
+   * - setup, func, SS
+     - ``core_clk``
+     - ``u_dealer.spine_vtx_data[112]$_DFFE_PP_``
+     - ``gen_slice[6].u_slice/vtx_data[112]``
+     - +20.0
+   * - setup, func, SS
+     - ``axi_clk``
+     - ``u_core_reset_sync.stage2_n$_DFF_PN0_``
+     - ``u_regs.enable[0]$_SDFFE_PP1P_/D``
+     - +215.9
+   * - setup, func, SS
+     - ``axi_clk``
+     - ``u_core_reset_sync.stage2_n$_DFF_PN0_``
+     - ``u_regs.enable[2]$_SDFFE_PP1P_/D``
+     - +225.2
+   * - setup, func, SS
+     - ``axi_clk``
+     - ``u_core_reset_sync.stage2_n$_DFF_PN0_``
+     - ``u_regs.shadow_origin_y[3]$_SDFFE_PP0P_/D``
+     - +227.5
+   * - setup, func, SS
+     - ``path delay``
+     - ``rst_n``
+     - ``u_core_reset_sync.stage2_n$_DFF_PN0_/RESETN``
+     - +770.1
+   * - setup, func, SS
+     - ``path delay``
+     - ``rst_n``
+     - ``u_core_reset_sync.stage1_n$_DFF_PN0_/RESETN``
+     - +798.7
+   * - setup, func, SS
+     - ``path delay``
+     - ``axi_rst_n``
+     - ``u_axi_reset_sync.stage2_n$_DFF_PN0_/RESETN``
+     - +827.3
+   * - hold, func, FF
+     - ``core_clk``
+     - ``u_output.head_data_q[171]$_DFF_P_``
+     - ``gen_column[3].u_merge.gen_queue[0].gen_used.gen_entry[10].entry_q[134]$_DFF_P_/SI``
+     - +13.3
+   * - hold, func, FF
+     - ``core_clk``
+     - ``u_output.head_data_q[10]$_DFF_P_``
+     - ``u_output.skid_data_q[330]$_DFF_P_/SI``
+     - +15.7
+   * - hold, func, FF
+     - ``core_clk``
+     - ``gen_column[1].u_merge.gen_queue[1].gen_used.read_sel_q[3]$_SDFFE_PP0P_``
+     - ``gen_column[1].u_merge.gen_queue[1].gen_used.read_sel_q[0]$_SDFFE_PP1P_/SI``
+     - +16.0
+   * - hold, func, FF
+     - ``axi_clk``
+     - ``u_regs.shadow_origin_x[5]$_SDFFE_PP0P_``
+     - ``u_regs.shadow_origin_y[29]$_SDFFE_PP0P_/SI``
+     - +18.6
+   * - hold, func, FF
+     - ``axi_clk``
+     - ``u_regs.shadow_origin_z[8]$_SDFFE_PP0P_``
+     - ``u_regs.shadow_origin_y[8]$_SDFFE_PP0P_/SI``
+     - +19.2
+   * - hold, func, FF
+     - ``axi_clk``
+     - ``u_regs.read_word_q[7]$_DFFE_PP_``
+     - ``u_regs.read_word_q[2]$_DFFE_PP_/SI``
+     - +19.8
+
 Release
 -------
 

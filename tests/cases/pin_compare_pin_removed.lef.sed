@@ -1,0 +1,3 @@
+# fails: pins
+# rec_valid left out of the abstract.
+/^  PIN rec_valid$/,/^  END rec_valid$/d
