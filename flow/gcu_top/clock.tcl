@@ -143,10 +143,36 @@ proc stream_register_lead {} {
   }
   expr {[mean_clock_arrival_of $core_port_registers] - $earliest}
 }
+
+# SIGN-OFF READING
+# Placement estimates put the vertex input registers 39 ps late at 833 ps and
+# the mean only 21 ps late, since they price the west trunk above the routed
+# wire and the east trunk below it. The lead read 24.8 ps where sign-off found
+# 45.4 ps. STREAM_LEAD_READING=signoff reads it on a trial global route priced
+# by the extraction rules, against the mean of every register of the clock as
+# sign-off takes it, and then takes the trial back. The trial uses the
+# router's own commands, so its reading comes from the hook folder.
+set lead_reference "port registers"
+if {[info exists ::env(STREAM_LEAD_READING)]} {
+  if {$::env(STREAM_LEAD_READING) ne "signoff" || ![info exists ::env(STREAM_LEAD)]} {
+    error "clock: STREAM_LEAD_READING takes only signoff, and needs STREAM_LEAD"
+  }
+  set core_port_registers [lmap pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {[get_property $pin name] ne "CLK"} continue
+    $pin instance
+  }]
+  set lead_reference "registers of core_clk, on a trial global route"
+  rename stream_register_lead estimated_stream_register_lead
+  set reading [expr {[info exists ::env(ROUTER_HOOKS)] ? "$::env(ROUTER_HOOKS)/gcu_top_lead_reading.tcl" : ""}]
+  if {$reading eq "" || ![file exists $reading]} {
+    error "clock: STREAM_LEAD_READING=signoff needs the router's reading in its hook folder"
+  }
+  source $reading
+}
 if {[info exists ::env(STREAM_LEAD)]} {
   for {set stage 0} {$stage < 6} {incr stage} {
     set lead [stream_register_lead]
-    puts [format "clock: vertex input registers %.1f ps ahead of the mean of %d port registers" $lead \
+    puts [format "clock: vertex input registers %.1f ps ahead of the mean of %d $lead_reference" $lead \
       [llength $core_port_registers]]
     if {$lead <= $::env(STREAM_LEAD)} {
       break
