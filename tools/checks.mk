@@ -76,10 +76,11 @@ endif
 # From unknown registers, through reset, an idle spell, an AXI read and one meshlet.
 XPROP_FILES := $(MODEL_FILES) checks/xprop_tb.sv
 
-# $(1) log, $(2) RTL files
+# $(1) log, $(2) RTL files. Each run keeps its build cache beside its log, since the chains of
+# make signoff run side by side.
 define xprop
 	@mkdir -p $(dir $(1))
-	$(POPPY) sim $(2) $(XPROP_FILES) --top xprop_tb --seed 1 --cache $(CHECKS)/xprop/cache \
+	$(POPPY) sim $(2) $(XPROP_FILES) --top xprop_tb --seed 1 --cache $(basename $(1))_cache \
 	  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) > $(1).run 2>&1; \
 	  status=$$?; grep -i '^XPROP\|error' $(1).run | head -n 25; \
 	  [ $$status -eq 0 ] && grep -q '^XPROP PASS' $(1).run && mv $(1).run $(1)
