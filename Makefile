@@ -35,6 +35,7 @@ include $(sort $(wildcard tools/*.mk))
 -include flow/b0_layout.mk
 -include flow/fast.mk
 -include flow/pins.mk
+-include flow/pictures.mk
 
 # The early checks take the placed DEF once the layout names one.
 SLICE_EARLY_INPUT ?= $(SLICE_NETLIST)

@@ -224,17 +224,4 @@ signoff-fast: gds-slice-fast abstract-slice-fast gds-top-fast
 	$(MAKE) checks-fast-all check-floorplan-fast check-outline-fast handoff-fast
 
 # PICTURES
-.PHONY: pictures-fast
-pictures-fast: runs/gcu_slice_fast_route.png runs/gcu_top_fast_place_layout.png runs/gcu_top_fast_route.png
-
-runs/gcu_slice_fast_route.png: $(FAST_SLICE)/6_final.gds scripts/gds_picture.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
-	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --layer-properties $(word 3,$^) \
-	  --layers 30/0,40/0,50/0,60/0 --width 800 -o $@
-
-runs/gcu_top_fast_place_layout.png: $(FAST_TOP)/3_place.def flow/gcu_top/picture.py $(CELL_LEFS) $(FAST_SLICE)/gcu_slice.lef
-	$(PYTHON_EXE) flow/gcu_top/picture.py --def $< $(addprefix --lef ,$(abspath $(CELL_LEFS) $(FAST_SLICE)/gcu_slice.lef)) \
-	  --width 1000 -o $@
-
-runs/gcu_top_fast_route.png: $(FAST_TOP)/6_final.gds scripts/gds_picture.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
-	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --layer-properties $(word 3,$^) \
-	  --layers 19/0,20/0,30/0,40/0,50/0,60/0,70/0 --levels 3 --stipple --width 1200 -o $@
+# flow/pictures.mk draws the grade's placed and routed pictures (pictures-fast).

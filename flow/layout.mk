@@ -139,13 +139,7 @@ check-floorplan-cases: $(SLICE)/3_place.def $(SLICE)/3_place.settings
 	done
 
 # PICTURES
-runs/gcu_slice_place.png: $(SLICE)/3_place.def flow/common/picture.tcl
-	env QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(SRAM_LEFS)" DEF_FILE=$< PNG_FILE=$@ \
-	  $(OPENROAD) -no_init -threads 4 -exit flow/common/picture.tcl
-
-runs/gcu_slice_route.png: $(SLICE)/6_final.gds scripts/gds_picture.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
-	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --layer-properties $(word 3,$^) \
-	  --layers 30/0,40/0,50/0,60/0 --width 800 -o $@
+# flow/pictures.mk draws the placed and routed pictures of every level.
 
 # SIGN-OFF
 # The whole check of the slice, on the final DEF and GDS, against the

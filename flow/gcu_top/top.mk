@@ -95,11 +95,4 @@ runs/gcu_top_place_layout.png: $(TOP)/3_place.def flow/gcu_top/picture.py $(CELL
 	$(PYTHON_EXE) flow/gcu_top/picture.py --def $< $(addprefix --lef ,$(abspath $(CELL_LEFS) $(SLICE_VIEWS_DIR)/gcu_slice.lef)) \
 	  --width 1000 -o $@
 
-runs/gcu_top_place.png: $(TOP)/3_place.def flow/gcu_top/picture.tcl $(SLICE_VIEWS_DIR)/gcu_slice.lef
-	env QT_QPA_PLATFORM=offscreen SLICE_LEF=$(SLICE_VIEWS_DIR)/gcu_slice.lef DEF_FILE=$< PNG_FILE=$@ \
-	  $(OPENROAD) -no_init -threads 4 -exit flow/gcu_top/picture.tcl
-
-# The routed top, from its merged GDS: M1 to M7 of the top and of the slices inside it.
-runs/gcu_top_route.png: $(TOP)/6_final.gds scripts/gds_picture.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
-	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --layer-properties $(word 3,$^) \
-	  --layers 19/0,20/0,30/0,40/0,50/0,60/0,70/0 --levels 3 --stipple --width 1200 -o $@
+# flow/pictures.mk draws the placed and routed floorplan pictures.
