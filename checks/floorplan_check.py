@@ -4,7 +4,8 @@ import re
 import sys
 from collections import defaultdict
 
-USAGE = "usage: floorplan_check.py [--spares-only | --unused-spares] gcu_slice|gcu_top DEF SETTINGS LEF..."
+USAGE = ("usage: floorplan_check.py [--spares-only | --unused-spares] "
+         "gcu_slice|gcu_top|gcu_slice_compact|gcu_top_compact DEF SETTINGS LEF...")
 TURNS = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
     "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
@@ -527,12 +528,29 @@ def check_spare_clocks(report, design, library, groups, gates):
 
 
 # LEVELS
-def check_slice(report, design, settings, library):
+# The compact derivative's outline: die area ceilings, utilization, and the
+# least room east of the banks and between the slice's M5 pins.
+COMPACT = {
+    "slice_area": 11300.0,
+    "slice_utilization": (0.63, 0.73),
+    "east_rows": 14.04,
+    "pin_layer": "M5",
+    "pin_pitch": 0.144,
+    "top_area": 132000.0,
+}
+
+
+def check_slice(report, design, settings, library, compact=False):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     core = core_of(design, library)
     report.check("die", abs(width / height - 2.0) <= 0.02, f"{width:.2f} x {height:.2f} um, 1:2 wanted")
-    check_utilization(report, design, library, core, 0.47, 0.57)
+    if compact:
+        report.check("die/area", width * height <= COMPACT["slice_area"],
+                     f"{width * height:.0f} um2, at most {COMPACT['slice_area']:.0f}")
+        check_utilization(report, design, library, core, *COMPACT["slice_utilization"])
+    else:
+        check_utilization(report, design, library, core, 0.47, 0.57)
 
     components = design["components"]
     banks = [name for name, c in components.items() if c["master"] == "fakeram7_128x64"]
@@ -568,6 +586,11 @@ def check_slice(report, design, settings, library):
                  f"pending SRAM spans {block[0]:.1f} to {block[2]:.1f} um, banks from {bank_west:.1f}")
     report.check("macros/pending rows", block[0] - core[0] >= 14.0,
                  f"{block[0] - core[0]:.2f} um of rows west of the pending SRAM, 14 wanted")
+    if compact:
+        bank_east = max(box[2] for name, box in boxes.items() if name in banks)
+        east_rows = core[2] - bank_east - 2.16
+        report.check("macros/east rows", east_rows >= COMPACT["east_rows"] - 1e-6,
+                     f"{east_rows:.2f} um of rows east of the banks' halo, {COMPACT['east_rows']} wanted")
     check_keepouts(report, design, library, set(banks + pending), 2.0)
 
     mid = (die[0] + die[2]) / 2
@@ -598,6 +621,15 @@ def check_slice(report, design, settings, library):
     middle = groups["clk"] + groups["rst"] + groups["scan"]
     report.check("pins/middle", all(abs(x - mid) <= 0.1 * (die[2] - die[0]) for x in middle),
                  f"clock, reset and scan pins from {min(middle):.1f} to {max(middle):.1f} um, middle {mid:.1f}")
+    if compact:
+        signal = [pin for pin in design["pins"].values() if pin["use"] not in ("POWER", "GROUND") and pin["shapes"]]
+        off_layer = [pin for pin in signal if pin["shapes"][0][0] != COMPACT["pin_layer"]]
+        report.check("pins/layer", not off_layer,
+                     f"{len(off_layer)} of {len(signal)} signal pins off {COMPACT['pin_layer']}")
+        centres = sorted((pin["shapes"][0][1] + pin["shapes"][0][3]) / 2 for pin in signal)
+        pitch = min((b - a for a, b in zip(centres, centres[1:])), default=0.0)
+        report.check("pins/pitch", pitch >= COMPACT["pin_pitch"] - 1e-6,
+                     f"nearest signal pins {pitch:.3f} um apart, {COMPACT['pin_pitch']} wanted")
     check_supply_pins(report, design, library, "M6")
 
     check_layers(report, design, settings, library, "M2", "M6")
@@ -645,9 +677,13 @@ def slice_spares(report, design, library, core, boxes=None, west=None, east=None
     check_spare_clocks(report, design, library, groups, 1)
 
 
-def check_top(report, design, settings, library):
+def check_top(report, design, settings, library, compact=False):
     die = design["die"]
     core = core_of(design, library)
+    if compact:
+        area = (die[2] - die[0]) * (die[3] - die[1])
+        report.check("die/area", area <= COMPACT["top_area"],
+                     f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {area:.0f} um2, at most {COMPACT['top_area']:.0f}")
     components = design["components"]
     slices = [name for name, c in components.items() if c["master"] == "gcu_slice"]
     report.check("macros/count", 6 <= len(slices) <= 8, f"{len(slices)} slices, 6 to 8 wanted")
@@ -716,10 +752,12 @@ def main(argv):
     spares_only = unused_only or argv[:1] == ["--spares-only"]
     if spares_only:
         argv = argv[1:]
-    if len(argv) < 4 or argv[0] not in ("gcu_slice", "gcu_top"):
+    if len(argv) < 4 or argv[0] not in ("gcu_slice", "gcu_top", "gcu_slice_compact", "gcu_top_compact"):
         print(USAGE, file=sys.stderr)
         return 2
     level, def_path, settings_path, lef_paths = argv[0], argv[1], argv[2], argv[3:]
+    compact = level.endswith("_compact")
+    base = level.removesuffix("_compact")
     report = Report()
     try:
         library = {"macros": {}, "layers": [], "sites": {}}
@@ -741,10 +779,10 @@ def main(argv):
             taken = taken_spares(design, library) if unused_only else None
             if unused_only:
                 print(f"spares: {len(taken)} spare cells taken by an ECO are counted as logic")
-            (slice_spares if level == "gcu_slice" else top_spares)(report, design, library, core_of(design, library),
-                                                                   taken=taken)
+            (slice_spares if base == "gcu_slice" else top_spares)(report, design, library, core_of(design, library),
+                                                                  taken=taken)
         else:
-            (check_slice if level == "gcu_slice" else check_top)(report, design, settings, library)
+            (check_slice if base == "gcu_slice" else check_top)(report, design, settings, library, compact)
     except (OSError, Unreadable, ValueError, IndexError, KeyError) as fault:
         print(f"FAIL  read: {type(fault).__name__}: {fault}")
         return 1

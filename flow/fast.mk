@@ -217,10 +217,11 @@ CI_TARGETS += check-outline-cases-slice early-slice-fast early-top-fast design-f
 
 # SIGN-OFF
 # The grade's own build, then both levels, the slice first, as for A0, and then the project's own
-# checks, the outline and the hand-off views.
-signoff-fast: gds-slice-fast abstract-slice-fast gds-top-fast
-	signoff run signoff/gcu_slice_fast.toml $(SIGNOFF_ARGS)
-	signoff run signoff/gcu_top_fast.toml $(SIGNOFF_ARGS)
+# checks, the outline and the hand-off views. The area report reads A0's layouts, so those are built
+# first.
+signoff-fast: $(SIGNOFF_BUILD) gds-slice-fast abstract-slice-fast gds-top-fast
+	$(SIGNOFF_RUN) signoff/gcu_slice_fast.toml $(SIGNOFF_ARGS)
+	$(SIGNOFF_TOP_RUN) signoff/gcu_top_fast.toml $(SIGNOFF_ARGS)
 	$(MAKE) checks-fast-all check-floorplan-fast check-outline-fast handoff-fast
 
 # PICTURES

@@ -1,12 +1,14 @@
 # Hand-off views and the layer XOR of the two revisions. A0's levels are
 # routed under build/gcu_LEVEL/ and B0's, once its ECOs have run, under
-# build/b0/gcu_LEVEL/. The 833 ps grade's are under build/fast/gcu_LEVEL/.
+# build/b0/gcu_LEVEL/. The 833 ps grade's are under build/fast/gcu_LEVEL/ and
+# the compact derivative's under build/compact/gcu_LEVEL/.
 A0_LEVELS ?= build
 B0_LEVELS ?= build/b0
 FAST_LEVELS ?= build/fast
+COMPACT_LEVELS ?= build/compact
 HANDOFF_LEVELS := gcu_slice gcu_top
 
-.PHONY: handoff handoff-fast check-xor-slice check-xor-top check-xor-cases
+.PHONY: handoff handoff-fast handoff-compact check-xor-slice check-xor-top check-xor-cases
 
 # HAND-OFF VIEWS
 # Every view is written again from the revision's routed database, so that a
@@ -15,10 +17,11 @@ HANDOFF_LEVELS := gcu_slice gcu_top
 HANDOFF ?= build/handoff
 HANDOFF_REVISIONS ?= A0 $(if $(wildcard $(B0_LEVELS)/gcu_*/6_final.odb),B0)
 HANDOFF_CORNERS := slow typical fast
-revision_levels = $(if $(filter A0,$(1)),$(A0_LEVELS),$(if $(filter FAST,$(1)),$(FAST_LEVELS),$(B0_LEVELS)))
+revision_levels = $(if $(filter A0,$(1)),$(A0_LEVELS),$(if $(filter FAST,$(1)),$(FAST_LEVELS),$(if $(filter COMPACT,$(1)),\
+  $(COMPACT_LEVELS),$(B0_LEVELS))))
 
-# The grade has constraints of its own, handed off under the level's name.
-revision_constraints = constraints/$(2)$(if $(filter FAST,$(1)),_fast)
+# The grade and the derivative have constraints of their own, handed off under the level's name.
+revision_constraints = constraints/$(2)$(if $(filter FAST,$(1)),_fast)$(if $(filter COMPACT,$(1)),_compact)
 
 # The kit's extraction rules hold one RC model, so each level has one SPEF,
 # named rc0 after it, which serves every timing corner.
@@ -27,8 +30,10 @@ handoff_views = $(addprefix $(HANDOFF)/$(1)/$(2)/,$(2).gds $(2).lef $(foreach co
 
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(revision),$(level))))
 
-# The grade is handed off on its own target, so that handoff stays A0's and B0's.
+# The grade and the derivative are handed off on targets of their own, so that handoff stays A0's
+# and B0's.
 handoff-fast: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,FAST,$(level)))
+handoff-compact: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,COMPACT,$(level)))
 
 # $(1) level, $(2) routed folder, $(3) views folder, $(4) work folder, $(5) constraints without the mode
 define handoff_copies
@@ -84,7 +89,7 @@ handoff_routed = $(call revision_levels,$(1))/$(2)
 handoff_folder = $(HANDOFF)/$(1)/$(2)
 handoff_work = $(HANDOFF)/work/$(1)/$(2)
 
-handoff_rules = $(sort $(HANDOFF_REVISIONS) FAST)
+handoff_rules = $(sort $(HANDOFF_REVISIONS) FAST COMPACT)
 
 $(foreach revision,$(handoff_rules),$(foreach level,$(HANDOFF_LEVELS),\
   $(eval $(call handoff_copies,$(level),$(call handoff_routed,$(revision),$(level)),$(call handoff_folder,$(revision),$(level)),$(call handoff_work,$(revision),$(level)),$(call revision_constraints,$(revision),$(level))))))

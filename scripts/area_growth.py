@@ -123,7 +123,7 @@ def growth(before, after):
     return f"{change:+10.1f} {100 * change / before:+7.2f}%" if before else f"{change:+10.1f}"
 
 
-def judge(level, reference, candidate):
+def judge(level, reference, candidate, utilization=UTILIZATION):
     faults = []
 
     def check(rule, passed, detail):
@@ -139,12 +139,12 @@ def judge(level, reference, candidate):
     print(f"FIGURE area_growth_{level}_um2 {change:.1f}")
     print(f"FIGURE area_growth_{level}_percent {100 * change / reference['cells']:.2f}")
 
-    # The slice keeps its released outline, so growth is bounded by the utilization target.
+    # The slice's growth is bounded by its core's utilization target.
     if level == "gcu_slice":
-        ceiling = UTILIZATION * candidate["core"]
+        ceiling = utilization * candidate["core"]
         check("utilization", candidate["placed"] <= ceiling,
               f"{candidate['placed']:.1f} um2 placed, {100 * candidate['placed'] / candidate['core']:.2f}% of the "
-              f"{candidate['core']:.1f} um2 core; {ceiling:.1f} um2 at {100 * UTILIZATION:.0f}%, which leaves "
+              f"{candidate['core']:.1f} um2 core; {ceiling:.1f} um2 at {100 * utilization:.0f}%, which leaves "
               f"{ceiling - candidate['placed']:.1f} of {ceiling - reference['placed']:.1f} um2 of growth")
 
     # Spares are counted against the cells outside them, ties left out.
@@ -163,6 +163,8 @@ def main(argv):
     parser.add_argument("reference", help="routed DEF of the reference release")
     parser.add_argument("candidate", help="routed DEF of the grade")
     parser.add_argument("lefs", nargs="+", metavar="lef")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                        help="the slice's utilization target, 0.52 unless the outline differs")
     args = parser.parse_args(argv)
     try:
         macros, sites = read_lefs(args.lefs)
@@ -174,7 +176,7 @@ def main(argv):
         print(f"AREA FAIL: {fault}")
         return 1
     print(f"area of {args.level}: {args.candidate} against {args.reference}")
-    faults = judge(args.level, reference, candidate)
+    faults = judge(args.level, reference, candidate, args.utilization)
     if faults:
         print(f"AREA FAIL: {args.level}: {', '.join(faults)}")
         return 1

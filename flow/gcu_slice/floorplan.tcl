@@ -8,7 +8,12 @@ check_constraints
 # CORE SIZE
 # The core holds the cells after the scan swap, with 10% more for the clock
 # tree, repair and spares (growth of 8 to 24% was seen on this kit from the
-# scan netlist to routing), and the five SRAMs, at 52%.
+# scan netlist to routing), and the five SRAMs, at 52%. The compact
+# derivative asks for 68% (CORE_UTILIZATION).
+set utilization 0.52
+if {[info exists ::env(CORE_UTILIZATION)]} {
+  set utilization $::env(CORE_UTILIZATION)
+}
 set cell_area [standard_cell_area $block]
 set scan_area 0.0
 set macro_area 0.0
@@ -25,7 +30,7 @@ foreach inst [$block getInsts] {
     set scan_area [expr {$scan_area + [$twin getWidth] * [$twin getHeight] / double($dbu * $dbu) - $area}]
   }
 }
-set core_area [expr {(($cell_area + $scan_area) * 1.10 + $macro_area) / 0.52}]
+set core_area [expr {(($cell_area + $scan_area) * 1.10 + $macro_area) / $utilization}]
 
 # The die is exactly twice as wide as it is high. With a margin m round the
 # core, the core is (2h + 2m) wide and h high. Macros go on a grid of 2.16 um
@@ -69,10 +74,14 @@ swap_scan_flops scan_en
 # that all pin edges face the gather channel. The pending SRAM stands further
 # west, mirrored so that its pins face east, with rows on both sides. Row
 # pieces beside a macro are kept 14 um wide or more, since narrower ones get
-# no tap.
+# no tap. The compact core is 1 um short of the released macro row, so its
+# west rows narrow to the least that keeps a tapped row (WEST_ROWS).
 set halo 2.16
 set min_row 14.04
 set west_rows 17.28
+if {[info exists ::env(WEST_ROWS)]} {
+  set west_rows $::env(WEST_ROWS)
+}
 set pending_channel [expr {$min_row + 2 * $halo}]
 set gather_channel 25.0
 

@@ -12,6 +12,14 @@ set dir $::env(RESULTS_DIR)
 # platform's adjustment of 0.25, one gcell edge at the pending SRAM's
 # corner stayed over after repair, and 0.15 leaves none.
 set_global_routing_layer_adjustment M2-M6 0.15
+
+# The compact slice's pending SRAM data wires crowd M5 beside its pin edge,
+# one track over on a few gcell edges at the first global route. No cell
+# pin lies on M5, so the compact slice keeps less of it back there
+# (ROUTE_M5_ADJUSTMENT).
+if {[info exists ::env(ROUTE_M5_ADJUSTMENT)]} {
+  set_global_routing_layer_adjustment M5 $::env(ROUTE_M5_ADJUSTMENT)
+}
 global_route -congestion_report_file $dir/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 

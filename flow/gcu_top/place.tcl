@@ -12,10 +12,47 @@ proc microns {value} {
   expr {$value / double($dbu)}
 }
 
+# SPINE CENTRE
+# The compact top's record queues gathered on the spine's centre line in its
+# east half, under the four record lanes, and left gcell edges there over
+# capacity at the first global route. A partial blockage over the middle
+# third of the spine's height, east of the die's middle, holds cells there
+# to SPINE_CENTRE_DENSITY percent and moves them toward the slices' pins.
+# The taps under it are fixed, so it is taken away before legalization.
+if {[info exists ::env(SPINE_CENTRE_DENSITY)]} {
+  set north [set south {}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "gcu_slice"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      lappend north [$box yMin]
+    } else {
+      lappend south [$box yMax]
+    }
+  }
+  set spine_bottom [microns [tcl::mathfunc::max {*}$south]]
+  set spine_top [microns [tcl::mathfunc::min {*}$north]]
+  set third [expr {($spine_top - $spine_bottom) / 3.0}]
+  set die [$block getDieArea]
+  set band [list [microns [expr {([$die xMin] + [$die xMax]) / 2}]] [expr {$spine_bottom + $third}] \
+    [microns [$die xMax]] [expr {$spine_top - $third}]]
+  set centre_blockage [odb::dbBlockage_create $block {*}[lmap value $band { expr {round($value * $dbu)} }]]
+  $centre_blockage setMaxDensity $::env(SPINE_CENTRE_DENSITY)
+  puts "place: cells held to $::env(SPINE_CENTRE_DENSITY)% in the spine's centre band $band"
+}
+
 # FIRST PLACEMENT
 # A wire-length placement only, to give the spares and the scan chains their
-# places.
-global_placement -density 0.6
+# places. The compact top's record queues packed to that density in the
+# east half of its shorter spine, under the record lanes, and the global
+# route overflowed there, so it spreads them further (PLACE_DENSITY).
+set density 0.6
+if {[info exists ::env(PLACE_DENSITY)]} {
+  set density $::env(PLACE_DENSITY)
+}
+global_placement -density $density
 
 # SPARE CELLS
 # The top's groups lie in the spine and the channels, and the slices' own
@@ -217,7 +254,10 @@ if {[info exists ::env(ROUTER_HOOKS)] && [file exists $::env(ROUTER_HOOKS)/gcu_t
   source $::env(ROUTER_HOOKS)/gcu_top_place.tcl
 }
 set_opt_config -disable_buffer_pruning 1
-global_placement -incremental -timing_driven -density 0.6 -keep_resize_below_overflow 0
+global_placement -incremental -timing_driven -density $density -keep_resize_below_overflow 0
+if {[info exists centre_blockage]} {
+  odb::dbBlockage_destroy $centre_blockage
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
