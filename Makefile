@@ -132,13 +132,14 @@ build/gcu_top/early.log: $(TOP_EARLY_INPUT) constraints/gcu_top.func.sdc constra
 # Revision B0 is then built from A0's final databases and judged the same way. The 833 ps grade
 # (flow/fast.mk) and the compact derivative (flow/compact.mk) are built from B0's patched RTL, so
 # once that RTL and the shared cell models exist the three chains run side by side. Each layout
-# stage runs on four threads and each sign-off run on SIGNOFF_CORES cores, and the tops' sign-off
-# runs, which take the most memory, wait for one another.
+# stage runs on four threads and each sign-off run on SIGNOFF_CORES cores. A top's sign-off run
+# took about 10 GB, so at most two of them run at once, each holding one of two lock files.
 # SIGNOFF_ARGS passes options to every sign-off run, such as --record after a change of layout.
 SIGNOFF_ARGS ?=
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 5
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_CORES)
-SIGNOFF_TOP_RUN = mkdir -p build && flock build/signoff_top.lock signoff run -j $(SIGNOFF_CORES)
+signoff_top = mkdir -p build && { flock -n -E 75 build/signoff_top_1.lock $(SIGNOFF_RUN) $(1) \
+  || { [ $$? -eq 75 ] && flock build/signoff_top_2.lock $(SIGNOFF_RUN) $(1); }; }
 
 .PHONY: signoff-chains signoff-compact
 signoff:
@@ -149,14 +150,14 @@ signoff-chains: signoff-b0 signoff-fast signoff-compact
 
 signoff-a0: $(SIGNOFF_BUILD)
 	$(SIGNOFF_RUN) signoff/gcu_slice.toml $(SIGNOFF_ARGS)
-	$(SIGNOFF_TOP_RUN) signoff/gcu_top.toml $(SIGNOFF_ARGS)
+	$(call signoff_top,signoff/gcu_top.toml $(SIGNOFF_ARGS))
 	$(MAKE) checks check-floorplan-slice check-floorplan-top check-spares-routed check-spares-cases check-vt-routed check-clock-latency
 
 # Revision B0 starts from A0's final databases, so it follows A0's run.
 signoff-b0: signoff-a0
 	$(MAKE) layout-b0 rtl-b0 bench-b0 synth-b0
 	$(SIGNOFF_RUN) signoff/gcu_slice_b0.toml $(SIGNOFF_ARGS)
-	$(SIGNOFF_TOP_RUN) signoff/gcu_top_b0.toml $(SIGNOFF_ARGS)
+	$(call signoff_top,signoff/gcu_top_b0.toml $(SIGNOFF_ARGS))
 	$(MAKE) check-xor-slice check-xor-top checks-b0 eq-slice-b0 eq-top-b0 handoff check-vt-routed-b0 \
 	  check-spares-routed-b0 check-idle-power-b0 check-clock-latency-b0
 	$(MAKE) check-flat-timing FLAT_TOP=build/signoff/gcu_top_b0 FLAT_SLICE=build/signoff/gcu_slice_b0 FLAT=build/checks/b0/flat

@@ -352,3 +352,75 @@ faults found.
        against both budgets.
      - The spare share and reach check and the floorplan utilization check
        on the grade's routed levels; ``make report-area-fast``.
+
+The compact derivative
+----------------------
+
+The derivative's plan (*Aster-GCU design plan*, "The compact derivative") was
+reviewed by reading, against the statement of work, the derivative's locked
+limits and the released outline records and floorplan scripts, with the
+outline and budgets worked again. The macro area, the bank and pending
+heights, the top's channels on the 0.432 um grid, the top's pin room, IR drop
+(about 0.61% and 1.6%), the port budgets at 943 ps, the 450 ps slice crossing,
+the cell ceilings, SLVT, idle power and spare reach around the pending SRAM
+were found sound. C1 to C4 are the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - C1
+     - The slice floorplan grows the core in 2.16 um steps, so a 1:2 die at
+       65% rounds up to 151.2 x 75.6 um (11,431 um\ :sup:`2`, over the
+       11,300 um\ :sup:`2` limit). At the next step down, 146.88 x 73.44 um,
+       the core is 142.56 um wide and the released macro row needs 143.53 um,
+       so the floorplan stops with 13 um of rows east of the banks. The rows
+       under the pending SRAM are 19.44 um, not 24.
+     - high
+     - The slice is 146.88 x 73.44 um at 68% utilization, and its west rows
+       narrow to 16.2 um, the least that keeps a tapped row. That leaves
+       14.11 um east of the banks' halo.
+     - The compact slice's floorplan stage and ``make
+       check-floorplan-compact`` (die area, utilization, east rows), which
+       four bad inputs fail in CI; ``die_area_um2`` at the sign-off of
+       ``gcu_slice_compact``; the global route's overflow before detailed
+       routing (*Closure of the compact derivative*).
+   * - C2
+     - The top's first sizing reused release 1.1's spine height. With
+       narrower columns the estimate gives about 54.5 um (busiest cut 704
+       local tracks against 635), and with 150 um slices the top would be
+       133,291 um\ :sup:`2`.
+     - high
+     - The top is derived from C1's slice and the estimate is run again: 54.54
+       um of spine and a die of 637.25 x 201.96 um (128,700 um\ :sup:`2`).
+     - ``build/compact/gcu_top/spine.tcl`` from the compact slice's abstract
+       and the top's netlist; the top's floorplan check, which two bad inputs
+       fail in CI; ``die_area_um2`` at the sign-off of ``gcu_top_compact``.
+   * - C3
+     - The top's tree script also builds A0's and the grade's tops. A
+       corrected reading of the vertex input registers' lead changes the
+       number of delay buffers in the grade and can move A0's axi_clk delay,
+       so the released levels would miss their recorded figures.
+     - medium
+     - The corrected reading is used only behind ``STREAM_LEAD_READING``,
+       which only ``flow/compact.mk`` sets. Unset, the tree stages of A0 and
+       the grade rebuilt byte-identical.
+     - ``make signoff SIGNOFF_ARGS=--release`` with the record check passing
+       at the six released configurations; the port skew of
+       ``gcu_top_compact`` at sign-off, within 47.15 ps.
+   * - C4
+     - The plan split the slice pins over two layers on a wrong M5 pitch
+       (0.192 um). M5's pitch is 0.048 um, so the densest group gets about
+       three tracks a pin, and the split would put about 300 pins on M3
+       beside the densest rows.
+     - low
+     - Every signal pin stays on M5.
+     - ``make check-floorplan-compact`` (every signal pin on M5, 0.144 um
+       apart or more), which bad inputs with a pin on M4 and two pins 0.096
+       um apart fail; the top's detailed route and the DRC of its sign-off at
+       the slice pin edges.

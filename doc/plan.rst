@@ -855,6 +855,129 @@ bound die area from both sides, since the sign-off command has no figure for
 the die's sides. Its own constraints, views, hand-off set and sign-off
 configurations follow A0's. ``make signoff`` builds A0, B0 and the grade.
 
+The compact derivative
+----------------------
+
+The derivative serves the GPU's mainstream part. It is revision B0's function
+(the RTL of ``rtl/`` with the RTL patches of ``eco/``) built natively on a full
+mask set at 943 ps, with the clocks, interfaces and budgets of A0 in a smaller
+outline. A0, B0 and the grade stay as released. The units, memories,
+pipeline, cycle counts, clock and scan structure, the floorplan's order and
+the spare groups are those of this plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0 and B0
+     - compact derivative
+   * - sign-off configurations
+     - ``gcu_slice``, ``gcu_top``, ``gcu_slice_b0``, ``gcu_top_b0``
+     - ``gcu_slice_compact``, ``gcu_top_compact`` (modules ``gcu_slice``,
+       ``gcu_top``)
+   * - slice die, core
+     - 168.48 x 84.24 um, 164.16 x 79.92 um
+     - 146.88 x 73.44 um (10,787 um\ :sup:`2`), 142.56 x 69.12 um
+   * - slice utilization
+     - 52%
+     - 68%
+   * - top die
+     - 723.65 x 220.86 um (159,826 um\ :sup:`2`)
+     - 637.25 x 201.96 um (128,700 um\ :sup:`2`)
+   * - build folder, constraints
+     - ``build/gcu_*``, ``constraints/gcu_*.*.sdc``
+     - ``build/compact/gcu_*``, ``constraints/gcu_*_compact.*.sdc``
+
+Clocks, uncertainty, OCV, the port budgets, the 450 ps that the top keeps for
+a slice crossing and every other limit are those of A0. The locked limits
+bound the die area at 11,300 and 132,000 um\ :sup:`2`.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The floorplan sizes the core from the netlist's cell area with scan, 10% for
+the tree, repair and spares, and the macros, and grows the core's height in
+2.16 um steps from the die's origin, so that the banks end flush with its top
+edge. The die is twice as wide as high, with a 2.16 um margin round the core.
+The compact netlist has 2,754 um\ :sup:`2` of cells, 393 um\ :sup:`2` more for
+scan and 3,001 um\ :sup:`2` of macros, 9,522 um\ :sup:`2` of core at 68%,
+which rounds up to a core 69.12 um high and a die of 146.88 x 73.44 um. At
+65% the same netlist rounds up one step further, to 151.2 x 75.6 um
+(11,431 um\ :sup:`2`), over the limit.
+
+The macro row is the released one: the pending SRAM (33.25 um) with its pins
+east, a 18.36 um channel of rows, the two bank columns (16.72 um each) with a
+25 um gather channel between them, and rows east of the banks. With A0's
+17.28 um of rows west of the pending SRAM the row needs 143.53 um and leaves
+13.07 um east of the banks, under the 14.04 um that a tapped row needs. The
+west rows therefore narrow to 16.2 um, the least that keeps a tapped row and
+its halo, which leaves 14.11 um east of the banks' halo. The rows under the
+pending SRAM are 19.44 um high.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+Every one of the 604 signal pins stays on M5 along the bottom edge, in the
+released order. M5's pitch is 0.048 um, so the densest group (428 vertex,
+configuration and index pins over 44% of the die's width, about 65 um) gets
+0.152 um a pin, and the pins snap to tracks at 0.144 um or more, three tracks
+a pin. Signals route on M2 to M6 and the supply pins are the M6 straps, as in
+A0.
+
+Top outline and spine
+~~~~~~~~~~~~~~~~~~~~~
+
+The top is derived from the compact slice's abstract, with the floorplan
+script of A0: four columns on a 0.432 um grid (156.816 um), channels of 9.94
+um and edge channels under 10 um, 637.25 um wide. The spine's height is
+estimated again by ``flow/gcu_top/spine_estimate.py`` from the compact slice's
+abstract and the top's own netlist. Narrower columns put each column's record
+queues under less spine, so the busiest bin (at 434 um) needs 935 long and 703
+local tracks, against 635 local tracks in release 1.1, and the estimate gives
+54.54 um against 51.84 um. The die is then 201.96 um high, 128,700
+um\ :sup:`2`, which leaves room for a spine of about 59 um under the limit.
+
+Spare cells, IR drop and budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Spare groups follow A0's rule on the smaller core: a grid of at most 30 um,
+  finer where 2.4% of the placed cell area needs more groups, with the dense
+  group in the gather channel. The compact slice gets 46 groups, every point
+  within 20.6 um of one, and the top its 120 groups in the spine and the
+  channels.
+- Power density rises by about a third at the same power. The static drop was
+  estimated at about 0.61% in the slice and 1.6% at the top, against 1% and
+  2%, with 1.5 mW an SRAM.
+- The farthest slice pin is about 60 um nearer the spine's ends than in A0, so
+  the 450 ps that the top keeps for a crossing stays, and the slice keeps
+  493 ps.
+
+Port skew
+~~~~~~~~~
+
+At 833 ps the tree stage read the vertex input registers' lead over the mean
+register 20 ps short of the routed figure. Placement estimates price the west
+clock trunk, which feeds the vertex input gates, above its routed wire and
+the east trunk under the record logic below it (16.5 ps), and the stage took
+the mean over the port registers where sign-off takes every register of the
+clock (3.7 ps). The compact top reads the lead on a trial global route priced
+by the extraction rules, against every register of ``core_clk``, and puts
+delay buffers ahead of the vertex input gates only above 40 ps, against the
+limit of 47.15 ps. The setting is the compact top's alone, so A0's and the
+grade's trees rebuild as released.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The derivative is built under ``build/compact`` by the stage scripts of A0,
+with the settings of ``flow/compact.mk``, each named and explained there. Its
+own constraints, views, hand-off set (``build/handoff/COMPACT``) and sign-off
+configurations follow A0's. ``make check-floorplan-compact`` holds both levels
+to their outline (die area, utilization, the rows east of the banks, pins on
+M5 three tracks apart, channels and pin edges). ``make signoff`` builds A0, B0,
+the grade and the derivative, and runs the three chains after B0's patched RTL
+side by side.
+
 Size estimate
 -------------
 

@@ -293,7 +293,7 @@ CI_TARGETS += design-compact early-slice-compact early-top-compact check-floorpl
 # pin comparison read A0's layouts, so those are built first.
 signoff-compact: $(SIGNOFF_BUILD) gds-slice-compact abstract-slice-compact gds-top-compact
 	$(SIGNOFF_RUN) signoff/gcu_slice_compact.toml $(SIGNOFF_ARGS)
-	$(SIGNOFF_TOP_RUN) signoff/gcu_top_compact.toml $(SIGNOFF_ARGS)
+	$(call signoff_top,signoff/gcu_top_compact.toml $(SIGNOFF_ARGS))
 	$(MAKE) checks-compact-all check-floorplan-compact check-pins-compact handoff-compact
 
 # SLICE ABSTRACT PINS

@@ -221,7 +221,7 @@ CI_TARGETS += check-outline-cases-slice early-slice-fast early-top-fast design-f
 # first.
 signoff-fast: $(SIGNOFF_BUILD) gds-slice-fast abstract-slice-fast gds-top-fast
 	$(SIGNOFF_RUN) signoff/gcu_slice_fast.toml $(SIGNOFF_ARGS)
-	$(SIGNOFF_TOP_RUN) signoff/gcu_top_fast.toml $(SIGNOFF_ARGS)
+	$(call signoff_top,signoff/gcu_top_fast.toml $(SIGNOFF_ARGS))
 	$(MAKE) checks-fast-all check-floorplan-fast check-outline-fast handoff-fast
 
 # PICTURES

@@ -8,6 +8,10 @@ typical view, so every figure here is an estimate.
 
 .. image:: gcu_slice_place.png
 
+The picture was drawn again in release 2.1 by ``scripts/layout_picture.py``
+(``make pictures-a0``) from A0's placed database of the current build,
+which rebuilds release 1.1's layout; it is not the picture of this run.
+
 Result
 ------
 

@@ -11,6 +11,10 @@ rests on its typical-only view, so those figures are estimates.
 
 .. image:: gcu_slice_route.png
 
+The picture was drawn again in release 2.1 by ``scripts/layout_picture.py``
+(``make pictures-a0``) from A0's routed database of the current build,
+which rebuilds release 1.1's layout; it is not the picture of this run.
+
 Spares for revision B0
 ----------------------
 

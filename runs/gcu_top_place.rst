@@ -10,9 +10,13 @@ figure here is an estimate.
 
 .. image:: gcu_top_place.png
 
-The picture shows the placement density of the spine and the channels, with
-the slices in red. Each column's record queues sit under the east half of
-its slices, next to their record pins.
+The picture was drawn again in release 2.1 by ``scripts/layout_picture.py``
+(``make pictures-a0``) from A0's placed database of the current build,
+which rebuilds release 1.1's layout; it is not the picture of this run.
+
+The picture shows the slices, the spine and the cells by kind, with the
+spare groups boxed in red. Each column's record queues (the flops) sit under
+the east half of its slices, next to their record pins.
 
 Spine height
 ------------

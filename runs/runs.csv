@@ -70,3 +70,10 @@ release_2_0_slice_b0,gcu_slice,signoff,46.4,0.0,12.4,,0,,release_2_0.rst
 release_2_0_top_b0,gcu_top,signoff,86.3,0.0,15.8,,0,,release_2_0.rst
 release_2_0_slice_fast,gcu_slice,signoff,32.9,0.0,12.3,,0,,release_2_0.rst
 release_2_0_top_fast,gcu_top,signoff,15.2,0.0,13.3,,0,,release_2_0.rst
+compact_slice_first,gcu_slice,6_final,25.2,0.0,9.4,1,0,6715,compact_closure.rst
+compact_slice_m5,gcu_slice,6_final,24.7,0.0,11.3,0,0,6715,compact_closure.rst
+compact_slice_record,gcu_slice,signoff,29.7,0.0,12.2,0,0,,compact_closure.rst
+compact_top_first,gcu_top,6_final,121.8,0.0,16.7,103,0,97557,compact_closure.rst
+compact_top_density,gcu_top,6_final,110.3,0.0,18.0,67,0,97455,compact_closure.rst
+compact_top_centre_band,gcu_top,6_final,90.3,0.0,17.5,32,0,97638,compact_closure.rst
+compact_top_record,gcu_top,signoff,94.6,0.0,17.1,32,0,,compact_closure.rst

@@ -43,6 +43,30 @@ gcu_slice_b0,setup_slack_ns,0.046375
 gcu_slice_b0,synth_cells,16627
 gcu_slice_b0,timed_endpoints,23224
 gcu_slice_b0,wire_length_um,143644
+gcu_slice_compact,bench_b0_forced_cycles_bank0,17
+gcu_slice_compact,bench_b0_forced_cycles_bank1,16
+gcu_slice_compact,bench_b0_forced_cycles_bank2,16
+gcu_slice_compact,bench_b0_forced_cycles_bank3,16
+gcu_slice_compact,bench_cycles,5975
+gcu_slice_compact,bench_idle_return_triangles_per_cycle,4
+gcu_slice_compact,bench_latency_cycles,20
+gcu_slice_compact,bench_recovered_triangles_per_cycle,4
+gcu_slice_compact,bench_strip_triangles_per_cycle,4
+gcu_slice_compact,bench_triangles_per_cycle,4
+gcu_slice_compact,bench_window_end_ns,4427.4
+gcu_slice_compact,bench_window_start_ns,3107.2
+gcu_slice_compact,cell_area_um2,3661.85
+gcu_slice_compact,core_area_um2,9853.75
+gcu_slice_compact,die_area_um2,10786.9
+gcu_slice_compact,excepted_endpoints,0
+gcu_slice_compact,exceptions,2
+gcu_slice_compact,hold_slack_ns,0.012171
+gcu_slice_compact,period_ns,0.943
+gcu_slice_compact,power_mw,26.1633
+gcu_slice_compact,setup_slack_ns,0.029721
+gcu_slice_compact,synth_cells,16477
+gcu_slice_compact,timed_endpoints,23232
+gcu_slice_compact,wire_length_um,155076
 gcu_slice_fast,bench_b0_forced_cycles_bank0,17
 gcu_slice_fast,bench_b0_forced_cycles_bank1,16
 gcu_slice_fast,bench_b0_forced_cycles_bank2,16
@@ -113,6 +137,31 @@ gcu_top_b0,setup_slack_ns,0.086274
 gcu_top_b0,synth_cells,38091
 gcu_top_b0,timed_endpoints,90876
 gcu_top_b0,wire_length_um,960240
+gcu_top_compact,bench_b0_forced_cycles_bank0,17
+gcu_top_compact,bench_b0_forced_cycles_bank1,16
+gcu_top_compact,bench_b0_forced_cycles_bank2,16
+gcu_top_compact,bench_b0_forced_cycles_bank3,16
+gcu_top_compact,bench_cycles,5975
+gcu_top_compact,bench_idle_return_triangles_per_cycle,4
+gcu_top_compact,bench_latency_cycles,20
+gcu_top_compact,bench_recovered_triangles_per_cycle,4
+gcu_top_compact,bench_strip_triangles_per_cycle,4
+gcu_top_compact,bench_triangles_per_cycle,4
+gcu_top_compact,bench_window_end_ns,4427.4
+gcu_top_compact,bench_window_start_ns,3107.2
+gcu_top_compact,cell_area_um2,11099.3
+gcu_top_compact,core_area_um2,128356
+gcu_top_compact,die_area_um2,128700
+gcu_top_compact,excepted_endpoints,16
+gcu_top_compact,exceptions,6
+gcu_top_compact,hold_slack_ns,0.017136
+gcu_top_compact,max_delays_ns,0.943
+gcu_top_compact,period_ns,0.943
+gcu_top_compact,power_mw,236.992
+gcu_top_compact,setup_slack_ns,0.09456
+gcu_top_compact,synth_cells,38142
+gcu_top_compact,timed_endpoints,90880
+gcu_top_compact,wire_length_um,969745
 gcu_top_fast,bench_b0_forced_cycles_bank0,17
 gcu_top_fast,bench_b0_forced_cycles_bank1,16
 gcu_top_fast,bench_b0_forced_cycles_bank2,16
