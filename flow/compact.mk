@@ -3,7 +3,7 @@
 # the same stage scripts as A0, in a smaller outline that its floorplans derive. Only the settings
 # below differ from A0's:
 # - CORE_UTILIZATION: the slice's core is sized for 68% in place of 52%, which gives the 1:2 die
-#   of 146.88 x 73.44 um (doc/plan.rst, "The compact derivative");
+#   of 146.88 x 73.44 um (*Aster-GCU design plan*, "The compact derivative");
 # - WEST_ROWS: the rows west of the pending SRAM narrow from 17.28 to 16.2 um, the least that
 #   keeps a tapped row, since the macro row is about 1 um wider than the smaller core;
 # - GATHER_ENDS, GATHER_ENDPOINTS, GATHER_MARGIN, GATHER_RESERVE: the gather loop ends at every
@@ -19,7 +19,8 @@
 #   third of the spine's height east of the die's middle, where the record lanes run;
 # - STREAM_LEAD, STREAM_LEAD_READING: the tree stage bounds the vertex input registers' lead over
 #   the mean clock arrival at 40 ps against the port skew limit of 47.15 ps, read on a trial global
-#   route against every register of core_clk, as sign-off reads it (runs/compact_closure.rst).
+#   route against every register of core_clk, as sign-off reads it (*Closure of the compact
+#   derivative*).
 COMPACT := build/compact
 COMPACT_SLICE := $(COMPACT)/gcu_slice
 COMPACT_TOP := $(COMPACT)/gcu_top

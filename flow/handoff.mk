@@ -17,8 +17,8 @@ HANDOFF_LEVELS := gcu_slice gcu_top
 HANDOFF ?= build/handoff
 HANDOFF_REVISIONS ?= A0 $(if $(wildcard $(B0_LEVELS)/gcu_*/6_final.odb),B0)
 HANDOFF_CORNERS := slow typical fast
-revision_levels = $(if $(filter A0,$(1)),$(A0_LEVELS),$(if $(filter FAST,$(1)),$(FAST_LEVELS),$(if $(filter COMPACT,$(1)),\
-  $(COMPACT_LEVELS),$(B0_LEVELS))))
+revision_levels = $(strip $(if $(filter A0,$(1)),$(A0_LEVELS),$(if $(filter FAST,$(1)),$(FAST_LEVELS),\
+  $(if $(filter COMPACT,$(1)),$(COMPACT_LEVELS),$(B0_LEVELS)))))
 
 # The grade and the derivative have constraints of their own, handed off under the level's name.
 revision_constraints = constraints/$(2)$(if $(filter FAST,$(1)),_fast)$(if $(filter COMPACT,$(1)),_compact)
