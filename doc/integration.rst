@@ -637,3 +637,88 @@ or 4,028 flops (A0: 4,024 to 4,026), the slice's chains 1,373 and 1,374, and
 chain 16 216 flops. The shift simulation passed on the grade's routed
 netlists in the release run of 2.0 (*Release 2.0*). The pattern tool must take
 each chain's length and inversion from the grade's own netlist.
+
+The compact derivative
+----------------------
+
+The derivative (sign-off configurations ``gcu_slice_compact`` and
+``gcu_top_compact``) is revision B0's function built natively on a full mask
+set at 943 ps in a smaller outline, for the GPU's mainstream part (*Aster-GCU
+plan*, section "The compact derivative"). Its modules keep the names
+``gcu_slice`` and ``gcu_top``. Its register behaviour, the B0 rules and the
+driver notes above are those of B0. This section gives only what differs at
+the boundary.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0, B0 and the grade
+     - compact derivative
+   * - ``gcu_top`` die
+     - 723.654 x 220.86 um
+     - 637.254 x 201.96 um (128,700 um\ :sup:`2`)
+   * - ``gcu_slice`` die
+     - 168.48 x 84.24 um
+     - 146.88 x 73.44 um (10,787 um\ :sup:`2`)
+   * - spine between the slice rows
+     - 51.84 um
+     - 54.54 um
+   * - slice columns
+     - 178.416 um apart, channels of 9.94 um
+     - 156.816 um apart, channels of 9.94 um
+
+The top's pins keep their edges and layers: streams on the west edge,
+records on the east edge, AXI4-Lite, clocks, resets and scan on the south
+edge, side pins on M4 and M6 and south pins on M3 and M5, supplies on M7.
+Their positions are the pin placer's on the smaller die, so a chip floorplan
+must take them from the derivative's own LEF. The slice abstract has A0's
+606 pins, directions, layers, shape sizes and edges, every signal pin on M5
+along the bottom edge in the released order, at positions scaled to the
+narrower edge (``make check-pins-compact``).
+
+Clocks, resets and budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks (943 and 1,886 ps, shift 10 ns), the uncertainty, the resets and
+their minimum low times, and every port budget are those of A0, counted from
+the mean register arrival. Inside the block the top keeps 450 ps for a slice
+crossing and the slice 493 ps.
+
+Timing views and clock latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-compact`` writes the derivative's set into
+``build/handoff/COMPACT/LEVEL/``, with the same file names as A0's, from the
+routed databases under ``build/compact/gcu_LEVEL/`` and the constraints
+``constraints/gcu_LEVEL_compact.*.sdc``, handed off under the level's name. A
+chip that uses the derivative must take its views and its LEF at every
+corner. The clock trees are built as A0's. The clock latency report on the
+record runs' databases, at the slow corner with the late derate, gives the
+slice's registers 197 to 230 ps (mean 216.9 ps) and the top's core registers
+351 to 402 ps (mean 390.0 ps), with the ``axi_clk`` registers at 402.0 ps
+(A0: 200.1 and 397.3 ps). The vertex input registers lead the mean by up to
+39 ps, within the port skew limit of 47.15 ps (34.9 ps at sign-off).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The sign-off's power on the sustained workload is 237.0 mW for the block,
+eight slices included, about B0's 237.0 mW at the same clock, and the clock
+trees take 5.10 mW at the top and 1.11 mW in each slice. Power density rises
+with the smaller dies, about a third in the slice. With 1.5 mW an SRAM the
+static drop is 0.46% in the slice and 1.52% at the top, 1.98% from the top's
+pins to a slice's cells against the block's 3%, fed over the 59 pin shapes of
+each supply on M7.
+
+Scan
+~~~~
+
+The chains, their clocks, their order and the shift mode are those of A0.
+The stitching follows the derivative's own placement: the slice's chains hold
+1,373 and 1,374 flops, the top's core chains up to 4,028 and chain 16 216
+flops. The pattern tool must take each chain's length and inversion from the
+derivative's own netlist.

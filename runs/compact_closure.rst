@@ -176,3 +176,239 @@ The gather loop (159 endpoints, every ``u_gather`` register and the bank
 pins) kept 110.1 ps after placement and 191.3 ps at 6_final in the flow's
 extraction, against the 150 ps asked for. The slice's routed utilization is
 68% (6,715 um\ :sup:`2` of the core and macros).
+
+Sign-off
+--------
+
+The record runs (``signoff run ... --record``) gave SIGNOFF PASS at both
+levels and wrote their figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS gcu_slice_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS gcu_top_compact: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``gcu_slice_compact``
+     - ``gcu_top_compact``
+   * - setup, SS / hold, FF
+     - +29.7 / +12.2 ps
+     - +94.6 / +17.1 ps
+   * - port skew (limit 47.15 ps)
+     - 7.9 ps
+     - 34.9 ps
+   * - die area
+     - 10,787 um\ :sup:`2`
+     - 128,700 um\ :sup:`2`
+   * - static IR drop (limit 1% and 2%)
+     - 0.46%
+     - 1.52%
+   * - power, sustained workload, TT
+     - 26.16 mW, clock 1.11 mW
+     - 237.0 mW for the block, clock 5.10 mW
+
+The worst paths of each group, from the record runs' reports
+(``python3 scripts/worst_paths.py build/signoff/gcu_slice_compact
+build/signoff/gcu_top_compact --select func/SS/setup --select func/FF/hold``):
+
+Slice (``gcu_slice_compact``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - group
+     - start
+     - end
+     - slack (ps)
+   * - setup, func, SS
+     - ``core_clk``
+     - ``u_bounds.out_coarse_sum[13]$_DFF_P_``
+     - ``u_morton.out_record[124]$_DFF_P_/D``
+     - +29.7
+   * - setup, func, SS
+     - ``core_clk``
+     - ``u_collect.g_vertex[2].value[34]$_DFF_P_``
+     - ``u_bounds.out_coarse_sum[35]$_DFF_P_/D``
+     - +33.7
+   * - setup, func, SS
+     - ``core_clk``
+     - ``vin_data[126]$_DFF_P_``
+     - ``u_quantize.sticky[3]$_DFF_P_/D``
+     - +34.1
+   * - hold, func, FF
+     - ``core_clk``
+     - ``u_vertex_write.g_queue[2].g_entry[7].value[36]$_DFF_P_``
+     - ``u_vertex_write.g_queue[2].g_entry[8].value[36]$_DFF_P_/SI``
+     - +12.2
+   * - hold, func, FF
+     - ``core_clk``
+     - ``u_record.rec_data[106]$_DFF_P_``
+     - ``u_record.rec_data[110]$_DFF_P_/SI``
+     - +12.3
+   * - hold, func, FF
+     - ``core_clk``
+     - ``u_vertex_write.g_queue[1].g_entry[10].value[45]$_DFF_P_``
+     - ``u_vertex_write.g_queue[1].g_entry[11].value[45]$_DFF_P_/SI``
+     - +12.3
+
+Top (``gcu_top_compact``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - group
+     - start
+     - end
+     - slack (ps)
+   * - setup, func, SS
+     - ``core_clk``
+     - ``u_vtx_input.overlong_q$_SDFF_PP0_``
+     - ``u_regs_core.gen_counter[4].count_q[31]$_SDFF_PP0_/D``
+     - +94.6
+   * - setup, func, SS
+     - ``core_clk``
+     - ``idx_last``
+     - ``u_idx_input.beat_count_q[2]$_SDFFE_PP0P_/D``
+     - +103.1
+   * - setup, func, SS
+     - ``core_clk``
+     - ``u_vtx_input.overlong_q$_SDFF_PP0_``
+     - ``u_regs_core.gen_counter[4].count_q[29]$_SDFF_PP0_/D``
+     - +115.6
+   * - setup, func, SS
+     - ``axi_clk``
+     - ``u_core_reset_sync.stage2_n$_DFF_PN0_``
+     - ``u_regs.u_shadow_gate.u_icg/ENA``
+     - +254.6
+   * - setup, func, SS
+     - ``axi_clk``
+     - ``u_core_reset_sync.stage2_n$_DFF_PN0_``
+     - ``u_regs.shadow_origin_y[3]$_SDFFE_PP0P_/D``
+     - +282.0
+   * - setup, func, SS
+     - ``axi_clk``
+     - ``u_core_reset_sync.stage2_n$_DFF_PN0_``
+     - ``u_regs.shadow_origin_y[5]$_SDFFE_PP0P_/D``
+     - +282.4
+   * - setup, func, SS
+     - ``path delay``
+     - ``rst_n``
+     - ``u_core_reset_sync.stage2_n$_DFF_PN0_/RESETN``
+     - +753.4
+   * - setup, func, SS
+     - ``path delay``
+     - ``rst_n``
+     - ``u_core_reset_sync.stage1_n$_DFF_PN0_/RESETN``
+     - +781.9
+   * - setup, func, SS
+     - ``path delay``
+     - ``axi_rst_n``
+     - ``u_axi_reset_sync.stage2_n$_DFF_PN0_/RESETN``
+     - +943.0
+   * - hold, func, FF
+     - ``core_clk``
+     - ``gen_column[0].u_merge.gen_queue[0].gen_used.read_sel_q[4]$_SDFFE_PP0P_``
+     - ``gen_column[0].u_merge.gen_queue[0].gen_used.read_sel_q[8]$_SDFFE_PP0P_/SI``
+     - +17.1
+   * - hold, func, FF
+     - ``core_clk``
+     - ``spare_g59_sdfhx1_0_0``
+     - ``u_regs_core.gen_counter[4].count_q[12]$_SDFF_PP0_/SI``
+     - +17.4
+   * - hold, func, FF
+     - ``core_clk``
+     - ``spare_g12_sdfhx1_0_1``
+     - ``spare_g86_sdfhx1_0_0/SI``
+     - +17.8
+   * - hold, func, FF
+     - ``axi_clk``
+     - ``u_regs.read_word_q[8]$_DFFE_PP_``
+     - ``u_regs.read_word_q[7]$_DFFE_PP_/SI``
+     - +18.4
+   * - hold, func, FF
+     - ``axi_clk``
+     - ``u_regs.shadow_origin_y[12]$_SDFFE_PP0P_``
+     - ``u_regs.shadow_origin_y[9]$_SDFFE_PP0P_/SI``
+     - +20.1
+   * - hold, func, FF
+     - ``axi_clk``
+     - ``u_regs.shadow_shift[0]$_SDFFE_PP0P_``
+     - ``u_regs.shadow_origin_x[2]$_SDFFE_PP0P_/SI``
+     - +20.4
+
+Own checks
+----------
+
+Run with ``make checks-compact-all check-floorplan-compact
+check-pins-compact handoff-compact`` on the record runs' databases:
+
+- flat timing: func setup +29.2 ps (slow) and hold +10.5 ps (fast), shift
+  +753.6 and +12.2 ps;
+- SLVT: slice 7.60%, top 8.94%, block 7.91%;
+- spares: slice 2.67% of routed cell area, 20.6 um; top 2.16%, 19.7 um;
+- hold cells at the top: 3,950, of which 1,110 on the vertex inputs and 368 on
+  the index inputs (the grade: 3,236 and 675), since no delay buffer holds the
+  vertex input registers back at 943 ps;
+- clock latency: slice registers 216.9 ps, top core registers 390.0 ps,
+  ``axi_clk`` registers 402.0 ps, slices' clock pins 218.9 to 224.7 ps;
+- both routed netlists equivalent to B0's patched RTL;
+- scan shift through every chain (slice 1,373 and 1,374 flops, top up to 4,028
+  and the AXI chain of 216), no unknown control output after reset;
+- idle power: 7.45% (5.034 mW of standard cells idle against 67.543 mW
+  under load, TT), against the limit of 15%;
+- cell area on A0: slice +24.2 um\ :sup:`2` (+0.68%), top +58.3
+  um\ :sup:`2` (+0.54%);
+- the floorplan checks of both levels and the pin comparison with A0's
+  abstract (606 pins, by size and edge) pass.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0 (release 1.1)
+     - compact derivative
+   * - slice die
+     - 168.48 x 84.24 um, 14,193 um\ :sup:`2`
+     - 146.88 x 73.44 um, 10,787 um\ :sup:`2` (-24.0%)
+   * - top die
+     - 723.65 x 220.86 um, 159,826 um\ :sup:`2`
+     - 637.25 x 201.96 um, 128,700 um\ :sup:`2` (-19.5%)
+   * - slice utilization, routed
+     - 51.1%
+     - 68.1%
+   * - setup, slice / top
+     - +46.4 / +86.3 ps
+     - +29.7 / +94.6 ps
+   * - hold, slice / top
+     - +12.4 / +15.8 ps
+     - +12.2 / +17.1 ps
+   * - IR drop, slice / top
+     - 0.46% / 1.32%
+     - 0.46% / 1.52%
+   * - first global route, slice / top
+     - none / 710 over
+     - none (after the M5 reserve) / 32 over
+
+What failed or went unchecked
+-----------------------------
+
+- The top's detailed route starts with 24 gcell edges one or two tracks over
+  (32 at the first global route), after three placement attempts. The
+  detailed route ends clean and sign-off's DRC passes, but the rule to start
+  detailed routing only with no overflow is not met. A taller spine (room for
+  about 59 um) was not tried, since the plan keeps the estimate's height.
+- The slice's M5 reserve of 5% is a setting for the whole slice, where the
+  overflow was one edge beside the pending SRAM; a region of its own moved the
+  overflow instead of removing it.
+- The stream inputs carry 1,478 hold cells, more than the grade's 675. No
+  target bounds them.
+- The slice's equivalence proof rests on random cycles for 12 of 16,985
+  compare points (``u_morton.out_record``), as the sign-off's notes say.

@@ -10,7 +10,9 @@ builder on a 640-bit stream, four a cycle. It is built in ASAP7 at 943 ps
 and `gcu_top`, which holds the input, dealer, merge, output and AXI4-Lite
 register logic around the eight slices. The block has 40 SRAM macros.
 
-![Routed gcu_top: eight slices around the spine, M1 to M7](runs/gcu_top_route.png)
+![Routed gcu_top of A0, 723.65 x 220.86 um: eight slices around the spine, signal wires M2 to M7, spare groups in red](runs/gcu_top_route.png)
+
+![Routed gcu_top of the compact derivative, 637.25 x 201.96 um, drawn at the same width](runs/gcu_top_compact_route.png)
 
 Release 2.0 is commit a5b238d. It adds the 1.2 GHz grade (`gcu_slice_fast`,
 `gcu_top_fast`): revision B0's function built natively at 833 ps in release
@@ -133,6 +135,41 @@ runs (runs/grade_1_2ghz.rst), unless the last column names another.
 The hand-off views are under build/handoff/FAST (`make handoff-fast`). A0 and B0 at 943 ps are as in
 release 1.1 and rebuilt to its figures in the same run.
 
+## The compact derivative
+
+The compact derivative (`gcu_slice_compact`, `gcu_top_compact`) is revision B0's function, the RTL of
+rtl/ with the two RTL patches of eco/, built natively at 943 ps in a smaller outline for the GPU's
+mainstream part (doc/plan.rst, "The compact derivative"; doc/integration.rst, "The compact derivative").
+It is built by `make signoff-compact` under build/compact with the settings of flow/compact.mk, and
+judged by B0's bench. Figures are from its record runs and the checks run on their databases
+(runs/compact_closure.rst) unless the last column names another.
+
+| target | specification | measured | from |
+|---|---|---|---|
+| sign-off, slice and top | SIGNOFF PASS, both modes | SIGNOFF PASS at `gcu_slice_compact` and `gcu_top_compact` | record runs |
+| core clock, slice (routed) | 943 ps | setup +29.7 ps at SS, hold +12.2 ps at FF | slice sign-off |
+| core clock, top (routed) | 943 ps, `axi_clk` 1,886 ps | setup +94.6 ps at SS, hold +17.1 ps at FF, both modes | top sign-off |
+| slice outline | 1:2 die of 146.88 x 73.44 um, about 68%, 11,300 um2 at most | 146.88 x 73.44 um (10,787 um2, 24% less than A0), 68.1% routed, 16.2 um west rows, 14.11 um east rows | `make check-floorplan-compact`, slice sign-off |
+| top outline | two rows of four slices, channels of 10 um at most, 132,000 um2 at most | 637.25 x 201.96 um (128,700 um2, 19% less than A0), widest channel 9.99 um | `make check-floorplan-compact`, top sign-off |
+| spine | derived by the estimate script (about 54.5 um) | 54.54 um from the compact slice's abstract and the top's netlist | `make spine-top-compact` |
+| slice pins | every signal pin on M5, facing the spine | 604 on M5, 0.144 um apart at least (three tracks); pins, layers, sizes and edges equal to A0's | `make check-floorplan-compact check-pins-compact` |
+| port skew | 47.15 ps at most | slice 7.9 ps, top 34.9 ps (lead read on a trial global route: 39.2 ps) | both sign-off runs |
+| gather loop | one cycle, 159 endpoints, 150 ps or more at SS (flow's extraction) | +191.3 ps, 159 endpoints | `make final-slice-compact` |
+| flat timing across the hierarchy | no negative slack | func: setup +29.2 ps (slow), hold +10.5 ps (fast); shift: +753.6 and +12.2 ps | `make check-flat-timing-compact` |
+| SLVT share | 35% of cells at most | slice 7.60%, top 8.94%, block 7.91% (routed, fill and taps aside) | `make check-vt-routed-compact` |
+| idle power | 15% of full-load standard-cell power | 7.45% (5.034 mW idle against 67.543 mW, routed netlists with trees and extracted wires, TT) | `make check-idle-power-compact` |
+| spare cells | 2% of cell area, every point within 25 um | slice 2.67%, 20.6 um; top 2.16%, 19.7 um | `make check-spares-routed-compact` |
+| static IR drop, SRAMs at 1.5 mW | 1% slice, 2% top | slice 0.46%, top 1.52% | both sign-off runs |
+| scan shift, four-state reset | on the routed netlists | every chain shifts (slice 1,373 and 1,374 flops, top up to 4,028, AXI 216); no unknown control output | `make checks-compact` |
+| equivalence | routed netlists equal to B0's patched RTL | equivalent at both levels | `make eq-slice-compact eq-top-compact` |
+| clock latency (slow, late derate) | reported | slice registers 216.9 ps, top core registers 390.0 ps, `axi_clk` registers 402.0 ps | `make check-clock-latency-compact` |
+| hold cells at the top | reported | 3,950, 1,478 of them on the stream inputs | `make report-hold-cells-compact` |
+| cell area on A0 | reported | slice +0.68%, top +0.54% | `make report-area-compact` |
+| power, sustained workload | reported | 237.0 mW for the block, clock 1.11 mW slice and 5.10 mW top | both sign-off runs |
+| congestion | no overflow at global route before detailed routing | slice none; top 32 gcell edges over at the first global route and 24 after repair, one or two tracks each, after three placement changes (open) | runs/compact_closure.rst |
+
+The hand-off views are under build/handoff/COMPACT (`make handoff-compact`).
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
@@ -148,11 +185,20 @@ bad inputs. For the 1.2 GHz grade it adds the lock and design checks of both
 grade configurations, the grade's early sign-off checks at both levels (the slice's on its placed
 layout; the top's on its synthesis, which reads the grade slice's views, so
 the grade slice is routed first), the
-outline check on its bad inputs and the area report's cases. `.ci/run` on a clean
-clone of commit 23ec9ad, with an empty home, passed in 1,189 s. `make` redoes a
-stage only when the content of its inputs changes; a change of a setting in
-flow/fast.mk alone needs `make -B` on the stage, since make judges by dates
-before the stage's stamp compares content.
+outline check on its bad inputs and the area report's cases. For the compact
+derivative it adds the lock and design checks of both configurations, the
+early sign-off checks of both levels on their placed layouts (the compact
+slice is routed first, for the top's views), the floorplan checks of both
+levels on their six bad inputs and the comparison of the compact slice's
+abstract pins with the cases of the pin comparison. It also runs the stage
+settings case. `.ci/run` on a clean clone of commit efa814c, with an empty
+home, passed in 1,691 s (35 targets), with a sign-off run beside it. `make` redoes a
+stage only when the content of its inputs or its settings changes. Each
+stage's settings are kept in a file beside its output (for example
+`settings/3_place.odb.env`) that is rewritten only when they change, so a
+changed setting in flow/fast.mk or flow/compact.mk redoes that stage and those
+after it without `make -B`; `make check-stamp-settings` in CI shows it, and
+fails on the rule without the settings file.
 
 `make signoff` rebuilds everything from a clean checkout. `make signoff-a0`
 takes both levels of A0 to GDS, runs the whole sign-off of each and then the
@@ -167,14 +213,22 @@ four-state reset on B0, equivalence with the patched RTL (`make eq-slice-b0
 eq-top-b0`), the hand-off views of both levels and revisions (`make handoff`,
 doc/integration.rst), SLVT share, spare share and reach, idle power and the
 clock latency report on B0, and flat timing across the B0 hierarchy.
-`make signoff-fast` last builds the 1.2 GHz grade under build/fast from B0's
+`make signoff-fast` builds the 1.2 GHz grade under build/fast from B0's
 patched RTL (synthesis, both levels to GDS, the slice's views), runs the
 sign-off of `gcu_slice_fast` and `gcu_top_fast` and the grade's own checks
 (`make checks-fast-all`: area, SLVT, spares, hold cells, clock latency, flat
 timing, equivalence, scan shift, four-state reset and idle power), its
 floorplan and outline checks and its hand-off views (`make handoff-fast`).
-`SIGNOFF_ARGS=--release` applies the release bars to all six sign-off runs.
-The release run of 2.0 took 3 h 51 min (1.1's, without the grade: 2 h 26 min).
+`make signoff-compact` does the same for the compact derivative under
+build/compact (`make checks-compact-all`, its floorplan checks, the pin
+comparison with A0's abstract and `make handoff-compact`). Once B0's RTL is
+patched, `make signoff` runs A0 then B0, the grade and the derivative as
+three chains side by side (`make -j 3`), with each layout stage on four
+threads, each sign-off run on five cores (`SIGNOFF_CORES`) and at most two
+tops' sign-off runs at once, since one takes about 10 GB.
+`SIGNOFF_ARGS=--release` applies the release bars to all eight sign-off runs.
+The release run of 2.0 took 3 h 51 min, one chain after another (1.1's,
+without the grade: 2 h 26 min).
 
 Other targets: `make sim` and `make sim-verilator` run the bench in the
 simulator and in Verilator, and `make gds-slice` and `make gds-top` build
@@ -182,9 +236,10 @@ each level of A0 to GDS.
 
 Needed on the machine: the installed `signoff` command (the project's
 sign-off), the synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), OpenROAD for pictures, Verilator,
-KLayout, GNU patch, Python 3 with pytest, and the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`.
+[tools/README.rst](tools/README.rst), OpenROAD's `sta` for the idle
+power check, Verilator, KLayout and its Python module for the pictures, GNU
+patch, `flock` (util-linux) for `make signoff`, Python 3 with pytest, and the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Layout of the repository
 
