@@ -14,6 +14,8 @@ register logic around the eight slices. The block has 40 SRAM macros.
 
 ![Routed gcu_top of the compact derivative, 637.25 x 201.96 um, drawn at the same width](runs/gcu_top_compact_route.png)
 
+Release 2.1, which adds the compact derivative (see "The compact derivative" below), is not cut yet. Both derivative levels gave SIGNOFF PASS in their record runs, and again with the release bars in a first `make signoff SIGNOFF_ARGS=--release` run, which stopped when the disk filled before B0's top and the grade's last checks had run (runs/release_2_1.rst).
+
 Release 2.0 is commit a5b238d. It adds the 1.2 GHz grade (`gcu_slice_fast`,
 `gcu_top_fast`): revision B0's function built natively at 833 ps in release
 1.1's outline, for the GPU's higher bins (see "The 1.2 GHz grade" below).
@@ -146,7 +148,7 @@ judged by B0's bench. Figures are from its record runs and the checks run on the
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off, slice and top | SIGNOFF PASS, both modes | SIGNOFF PASS at `gcu_slice_compact` and `gcu_top_compact` | record runs |
+| sign-off, slice and top | SIGNOFF PASS, both modes | SIGNOFF PASS at `gcu_slice_compact` and `gcu_top_compact`, also with the release bars in the first release run | record runs, runs/release_2_1.rst |
 | core clock, slice (routed) | 943 ps | setup +29.7 ps at SS, hold +12.2 ps at FF | slice sign-off |
 | core clock, top (routed) | 943 ps, `axi_clk` 1,886 ps | setup +94.6 ps at SS, hold +17.1 ps at FF, both modes | top sign-off |
 | slice outline | 1:2 die of 146.88 x 73.44 um, about 68%, 11,300 um2 at most | 146.88 x 73.44 um (10,787 um2, 24% less than A0), 68.1% routed, 16.2 um west rows, 14.11 um east rows | `make check-floorplan-compact`, slice sign-off |
