@@ -115,6 +115,19 @@ in place of 25% (tried on run 2's placement, not kept) still gave 42. The
 released tops went to detailed routing with 710 (A0) and 320 (the grade) at
 their first global route.
 
+Two more placements were tried after the record runs, on run 4's floorplan
+with only the tree and the global route after them (not kept): placement
+density 0.40 in place of 0.45 gave 204 edges over at the first global route,
+and the centre band at 20% in place of 30% gave 163. Both spread the record
+queues further from the lanes they feed and lengthened their wires, so
+neither is a step towards none, and no further density was tried. The
+router's summary of run 4 says that each of the 32 edges is over the
+capacity left after the 25% held back for detailed routing and still has a
+free track, and that its fullest gcell holds 95% of what the detailed route
+can fill. Given 50 rounds of rerouting explicitly, it stopped at the seventh
+round with the same 32 edges, as it had by default: its rounds ended once no
+edge lacked a physical track.
+
 The compact top therefore still starts its detailed route with 24 gcell edges
 one or two tracks over. That misses the rule to start detailed routing only
 with no overflow, after three placement attempts. It is listed as open
@@ -401,9 +414,10 @@ What failed or went unchecked
 -----------------------------
 
 - The top's detailed route starts with 24 gcell edges one or two tracks over
-  (32 at the first global route), after three placement attempts. The
-  detailed route ends clean and sign-off's DRC passes, but the rule to start
-  detailed routing only with no overflow is not met. A taller spine (room for
+  (32 at the first global route), after three placement attempts and two
+  later ones that gave more (204 and 163). The detailed route ends clean and
+  sign-off's DRC passes, but the rule to start detailed routing only with no
+  overflow is not met. A taller spine (room for
   about 59 um) was not tried, since the plan keeps the estimate's height.
 - The slice's M5 reserve of 5% is a setting for the whole slice, where the
   overflow was one edge beside the pending SRAM; a region of its own moved the
