@@ -206,6 +206,7 @@ $(eval $(call eq_b0_netlist,$(B0_SLICE_EQ)/eq_copy/in/single.v,$(B0_SLICE_EQ)/6_
 $(eval $(call eq_b0_job,$(B0_SLICE_EQ)/eq_copy,gcu_slice,build/gcu_slice/synthesis,net.v,single.v,$(B0_COPY_JOB)))
 
 $(B0_SLICE_EQ)/eq_copy/in/ref.v.boxes: $(B0_SLICE_EQ)/eq_final/in/ref.v
+	@mkdir -p $(@D)
 	@cp $<.boxes $@
 
 # The golden's copy and source both stand for the candidate's source.
