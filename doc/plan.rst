@@ -1034,6 +1034,11 @@ one clean run (*Release 1.1*), as release 1.0 (commit 0284344) was before
 it. Release 2.0 (commit a5b238d) adds the 1.2 GHz grade, signed off at both
 of its levels in one clean run together with A0 and B0, which rebuilt to
 release 1.1's figures (*Release 2.0*); the grade's figures in the section
-"The 1.2 GHz grade" come from its record runs, which that run repeated. The compact derivative (section "The compact derivative") was signed off at both levels in its record runs and again with the release bars in a first release run that stopped on a full disk before B0's top had run (*Release 2.1 run (not completed)*), so release 2.1 is not cut yet. The gather rate of 1.64 cycles was computed over all
+"The 1.2 GHz grade" come from its record runs, which that run repeated. Release 2.1 (commit c9ae619) adds
+the compact derivative (section "The compact derivative"), signed off at both
+of its levels with the release bars together with A0, B0 and the grade, which
+rebuilt to their figures, in a run that finished B0's own checks in a second
+make call (*Release 2.1*); the derivative's figures there come from its
+record runs, which that run repeated. The gather rate of 1.64 cycles was computed over all
 index triples, and the spine height comes from the estimate script. Timing
 and power figures rest on the macros' typical-only views and are estimates.

@@ -77,3 +77,13 @@ compact_top_first,gcu_top,6_final,121.8,0.0,16.7,103,0,97557,compact_closure.rst
 compact_top_density,gcu_top,6_final,110.3,0.0,18.0,67,0,97455,compact_closure.rst
 compact_top_centre_band,gcu_top,6_final,90.3,0.0,17.5,32,0,97638,compact_closure.rst
 compact_top_record,gcu_top,signoff,94.6,0.0,17.1,32,0,,compact_closure.rst
+compact_top_density_040,gcu_top,5_1_grt_first,49.8,0.0,-11.0,204,,,compact_closure.rst
+compact_top_centre_band_20,gcu_top,5_1_grt_first,13.4,0.0,-12.0,163,,,compact_closure.rst
+release_2_1_slice,gcu_slice,signoff,46.4,0.0,12.4,,0,,release_2_1.rst
+release_2_1_top,gcu_top,signoff,86.3,0.0,15.8,,0,,release_2_1.rst
+release_2_1_slice_b0,gcu_slice,signoff,46.4,0.0,12.4,,0,,release_2_1.rst
+release_2_1_top_b0,gcu_top,signoff,86.3,0.0,15.8,,0,,release_2_1.rst
+release_2_1_slice_fast,gcu_slice,signoff,32.9,0.0,12.3,,0,,release_2_1.rst
+release_2_1_top_fast,gcu_top,signoff,15.2,0.0,13.3,,0,,release_2_1.rst
+release_2_1_slice_compact,gcu_slice,signoff,29.7,0.0,12.2,,0,,release_2_1.rst
+release_2_1_top_compact,gcu_top,signoff,94.6,0.0,17.1,,0,,release_2_1.rst

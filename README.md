@@ -14,9 +14,27 @@ register logic around the eight slices. The block has 40 SRAM macros.
 
 ![Routed gcu_top of the compact derivative, 637.25 x 201.96 um, drawn at the same width](runs/gcu_top_compact_route.png)
 
-Release 2.1, which adds the compact derivative (see "The compact derivative" below), is not cut yet. Both derivative levels gave SIGNOFF PASS in their record runs, and again with the release bars in a first `make signoff SIGNOFF_ARGS=--release` run, which stopped when the disk filled before B0's top and the grade's last checks had run (runs/release_2_1.rst).
+Release 2.1 is commit c9ae619. It adds the compact derivative
+(`gcu_slice_compact`, `gcu_top_compact`): revision B0's function built
+natively at 943 ps in a smaller outline, a 146.88 x 73.44 um slice and a
+637.25 x 201.96 um top, for the GPU's mainstream part (see "The compact
+derivative" below). A0, B0 and the 1.2 GHz grade are those of release 2.0.
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of 1403036, with
+an empty build folder and home, built every level from RTL and gave SIGNOFF
+PASS with the release bars at all eight configurations, every figure equal
+to the record runs, and ran every own check and the hand-off views of the
+grade and the derivative, and A0's own checks. It then stopped in B0's own
+checks on a make rule that copied a file into a folder not yet made, which
+the chains run side by side had brought forward. Commit c9ae619 makes the
+folder first (tools/eq.mk); the rest of B0's recipe (the layer XOR, B0's own
+checks, both B0 equivalence proofs, the hand-off views of A0 and B0 and flat
+timing) then ran in the same build and passed. The release is therefore two
+make calls, 3 h 18 min and 19 min (runs/release_2_1.rst). Commits after
+c9ae619 change only documents. Nothing is open in `signoff/pending`. The compact top still starts its detailed route with 24
+gcell edges over the router's reserve (runs/compact_closure.rst).
 
-Release 2.0 is commit a5b238d. It adds the 1.2 GHz grade (`gcu_slice_fast`,
+
+Release 2.0 (commit a5b238d) added the 1.2 GHz grade (`gcu_slice_fast`,
 `gcu_top_fast`): revision B0's function built natively at 833 ps in release
 1.1's outline, for the GPU's higher bins (see "The 1.2 GHz grade" below).
 A0 and B0 at 943 ps are those of release 1.1 (commit 927791c). One `make
@@ -28,8 +46,7 @@ every figure equal to the record runs. In the same run every own check
 passed on A0, B0 and the grade, the layer XOR showed no change through M1
 between A0 and B0, all four B0 and grade netlists were proved equal to the
 patched RTL, and the hand-off views of A0, B0 and the grade were built
-(runs/release_2_0.rst). Later commits change only documents. Nothing is
-open in `signoff/pending`. The RTL of A0 is frozen (runs/rtl_freeze.rst),
+(runs/release_2_0.rst). The RTL of A0 is frozen (runs/rtl_freeze.rst),
 and B0 is A0 with the patches of eco/ (doc/revision_b0.rst, runs/b0_eco.rst).
 
 Release 1.1 rebuilt the clock trees of both levels of A0 to the insertion
@@ -42,6 +59,7 @@ ports, budgets, outline, floorplan and spare groups are those of release 1.0.
 | 1.0 | 0284344 | SIGNOFF PASS at all four levels with the release bars; setup +27.7 / +40.1 ps (SS), hold +9.0 / +12.9 ps (FF); B0 slice setup +21.5 ps; flat timing +21.1 ps; idle power 7.4%; clock power 1.35 / 4.97 mW (runs/release_1_0.rst) |
 | 1.1 | 927791c | SIGNOFF PASS at all four levels with the release bars; setup +46.4 / +86.3 ps (SS), hold +12.4 / +15.8 ps (FF); B0 setup +46.4 / +86.3 ps, hold +12.4 / +15.8 ps; flat timing +41.0 ps; idle power 7.40%; clock power 1.10 / 4.79 mW (runs/release_1_1.rst) |
 | 2.0 | a5b238d | A0 and B0 as in 1.1, rebuilt to its figures; 1.2 GHz grade SIGNOFF PASS at both levels with the release bars: setup +32.9 / +15.2 ps (SS), hold +12.3 / +13.3 ps (FF), port skew 17.5 / 25.4 ps, flat timing +12.8 ps, idle power 7.45% (runs/release_2_0.rst) |
+| 2.1 | c9ae619 | A0, B0 and the grade as in 2.0, rebuilt to its figures; compact derivative SIGNOFF PASS at both levels with the release bars: setup +29.7 / +94.6 ps (SS), hold +12.2 / +17.1 ps (FF), port skew 7.9 / 34.9 ps, IR 0.46 / 1.52%, die 10,787 / 128,700 um2, flat timing +29.2 ps, idle power 7.45%; two make calls (runs/release_2_1.rst) |
 
 Closed in 1.1: the top's setup slack is back above the third run's +73.9 ps
 (+86.3 ps), the cause of the `rec_ready` path's growth is found (its port
@@ -58,7 +76,7 @@ is in the locked bench and ran in every B0 sign-off of 1.1.
 
 Figures of A0 are from the release run of 1.1 at 927791c (runs/release_1_1.rst),
 which matched the record runs (runs/clock_trees_1_1.rst), unless the last
-column names another. The release run of 2.0 gave the same figures again.
+column names another. The release runs of 2.0 and 2.1 gave the same figures again.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -148,7 +166,7 @@ judged by B0's bench. Figures are from its record runs and the checks run on the
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off, slice and top | SIGNOFF PASS, both modes | SIGNOFF PASS at `gcu_slice_compact` and `gcu_top_compact`, also with the release bars in the first release run | record runs, runs/release_2_1.rst |
+| sign-off, slice and top | SIGNOFF PASS, both modes | SIGNOFF PASS at `gcu_slice_compact` and `gcu_top_compact`, with the release bars in release 2.1's run, figures equal to the record runs | record runs, runs/release_2_1.rst |
 | core clock, slice (routed) | 943 ps | setup +29.7 ps at SS, hold +12.2 ps at FF | slice sign-off |
 | core clock, top (routed) | 943 ps, `axi_clk` 1,886 ps | setup +94.6 ps at SS, hold +17.1 ps at FF, both modes | top sign-off |
 | slice outline | 1:2 die of 146.88 x 73.44 um, about 68%, 11,300 um2 at most | 146.88 x 73.44 um (10,787 um2, 24% less than A0), 68.1% routed, 16.2 um west rows, 14.11 um east rows | `make check-floorplan-compact`, slice sign-off |
@@ -168,7 +186,7 @@ judged by B0's bench. Figures are from its record runs and the checks run on the
 | hold cells at the top | reported | 3,950, 1,478 of them on the stream inputs | `make report-hold-cells-compact` |
 | cell area on A0 | reported | slice +0.68%, top +0.54% | `make report-area-compact` |
 | power, sustained workload | reported | 237.0 mW for the block, clock 1.11 mW slice and 5.10 mW top | both sign-off runs |
-| congestion | no overflow at global route before detailed routing | slice none; top 32 gcell edges over at the first global route and 24 after repair, one or two tracks each, after three placement changes (open) | runs/compact_closure.rst |
+| congestion | no overflow at global route before detailed routing | slice none; top 32 gcell edges over the router's reserve at the first global route and 24 after repair, one or two tracks each, after three placement changes; two more gave 204 and 163 (open) | runs/compact_closure.rst |
 
 The hand-off views are under build/handoff/COMPACT (`make handoff-compact`).
 
@@ -229,8 +247,10 @@ three chains side by side (`make -j 3`), with each layout stage on four
 threads, each sign-off run on five cores (`SIGNOFF_CORES`) and at most two
 tops' sign-off runs at once, since one takes about 10 GB.
 `SIGNOFF_ARGS=--release` applies the release bars to all eight sign-off runs.
-The release run of 2.0 took 3 h 51 min, one chain after another (1.1's,
-without the grade: 2 h 26 min).
+Release 2.1's run took 3 h 18 min for every sign-off run and the chains of
+A0, the grade and the derivative, with the chains side by side, and 19 min
+more for the rest of B0's (runs/release_2_1.rst); release 2.0's took
+3 h 51 min for six configurations, one chain after another.
 
 Other targets: `make sim` and `make sim-verilator` run the bench in the
 simulator and in Verilator, and `make gds-slice` and `make gds-top` build
