@@ -247,6 +247,10 @@ three chains side by side (`make -j 3`), with each layout stage on four
 threads, each sign-off run on five cores (`SIGNOFF_CORES`) and at most two
 tops' sign-off runs at once, since one takes about 10 GB.
 `SIGNOFF_ARGS=--release` applies the release bars to all eight sign-off runs.
+The stages before them are stamped and are not redone when their inputs are
+unchanged, but `make signoff` starts every sign-off run again each time it
+is called, and a sign-off run empties its folder first. To go on after a
+stop, call the stopped chain's remaining targets, as in release 2.1's run.
 Release 2.1's run took 3 h 18 min for every sign-off run and the chains of
 A0, the grade and the derivative, with the chains side by side, and 19 min
 more for the rest of B0's (runs/release_2_1.rst); release 2.0's took
