@@ -1,6 +1,6 @@
 --- a/rtl/gcu_regs.sv
 +++ b/rtl/gcu_regs.sv
-@@ -40,11 +40,12 @@
+@@ -40,12 +40,13 @@
    // WRITE REQUESTS TO THE CORE, one axi_clk cycle long
    output logic              commit_request,
    output logic [5:0]        clear_request,
@@ -8,13 +8,14 @@
  
    // CORE STATE
    input  logic              core_ok,
+   input  logic              core_rst_n,         // falls asynchronously
    input  logic              commit_pending,
 -  input  logic [2:0]        status,
 +  input  logic [3:0]        status,
    input  logic [31:0]       counters [6]
  );
  
-@@ -188,6 +189,11 @@
+@@ -213,6 +214,11 @@
      end
    end
  
@@ -26,7 +27,7 @@
    // READ CHANNEL
    logic       ar_held_q;
    logic       arready_q;
-@@ -230,7 +236,7 @@
+@@ -263,7 +269,7 @@
        ID_WORD:       read_value = {24'h474355, 8'(SLICES)};
        CTRL_WORD:     read_value = {30'd0, run, commit_request | commit_pending};
        ENABLE_WORD:   read_value = 32'(enable);
@@ -103,10 +104,10 @@
      .commit_request  (commit_request),
      .clear_request   (clear_request),
 +    .status_clear_request (status_clear_request),
-     .core_ok         (core_active & core_rst_sync_n),
+     .core_ok         (core_active),
+     .core_rst_n      (core_rst_sync_n),
      .commit_pending  (commit_pending),
-     .status          (status),
-@@ -189,6 +191,7 @@
+@@ -190,6 +192,7 @@
      .scan_en         (scan_en),
      .commit_request  (commit_request),
      .clear_request   (clear_request),

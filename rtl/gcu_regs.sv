@@ -43,6 +43,7 @@ module gcu_regs #(
 
   // CORE STATE
   input  logic              core_ok,
+  input  logic              core_rst_n,         // falls asynchronously
   input  logic              commit_pending,
   input  logic [2:0]        status,
   input  logic [31:0]       counters [6]
@@ -64,18 +65,29 @@ module gcu_regs #(
            (word >= COUNTER_WORD && word < COUNTER_WORD + 10'd6);
   endfunction
 
+  // CORE RESET AT THE RESPONSES
+  // A core-domain response that is not yet shown when the core reset is seen waits until the core reset ends.
+  // The reset falls asynchronously, so it is taken by a register before any logic. A shown response stays.
+  logic core_rst_n_q;
+
+  always_ff @(posedge axi_clk)
+    core_rst_n_q <= core_rst_n;
+
   // WRITE CHANNELS
   logic       aw_held_q;
   logic       w_held_q;
   logic       awready_q;
   logic       wready_q;
   logic       bvalid_q;
+  logic       b_shown_q;
+  logic       write_core_q;
   logic [9:0] write_word_q;
   logic [31:0] write_data_q;
   logic [3:0] write_strobe_q;
 
   logic aw_take;
   logic w_take;
+  logic b_show;
   logic b_done;
   logic write_now;
   logic aw_held_next;
@@ -83,7 +95,8 @@ module gcu_regs #(
 
   assign aw_take      = axi_awvalid & awready_q;
   assign w_take       = axi_wvalid & wready_q;
-  assign b_done       = bvalid_q & axi_bready;
+  assign b_show       = bvalid_q & (core_rst_n_q | b_shown_q | !write_core_q);
+  assign b_done       = b_show & axi_bready;
   assign write_now    = aw_held_q & w_held_q & !bvalid_q & (core_ok | !in_core(write_word_q));
   assign aw_held_next = (aw_held_q & !b_done) | aw_take;
   assign w_held_next  = (w_held_q & !b_done) | w_take;
@@ -95,18 +108,22 @@ module gcu_regs #(
       awready_q <= 1'b0;
       wready_q  <= 1'b0;
       bvalid_q  <= 1'b0;
+      b_shown_q <= 1'b0;
     end else begin
       aw_held_q <= aw_held_next;
       w_held_q  <= w_held_next;
       awready_q <= !aw_held_next;
       wready_q  <= !w_held_next;
-      bvalid_q  <= (bvalid_q & !axi_bready) | write_now;
+      bvalid_q  <= (bvalid_q & !b_done) | write_now;
+      b_shown_q <= b_show & !axi_bready;
     end
   end
 
   always_ff @(posedge axi_clk) begin
-    if (aw_take)
+    if (aw_take) begin
       write_word_q <= axi_awaddr[11:2];
+      write_core_q <= in_core(axi_awaddr[11:2]);
+    end
     if (w_take) begin
       write_data_q   <= axi_wdata;
       write_strobe_q <= axi_wstrb;
@@ -147,11 +164,19 @@ module gcu_regs #(
     end
   end
 
+  // RESET INTO THE CLOCK GATES
+  // The gates open for the reset one edge late, from a register, because axi_rst_n falls asynchronously and
+  // a gate's latch must not see that fall through logic.
+  logic axi_rst_n_q;
+
+  always_ff @(posedge axi_clk)
+    axi_rst_n_q <= axi_rst_n;
+
   logic shadow_clk;
 
   gcu_clock_gate u_shadow_gate (
     .clk         (axi_clk),
-    .enable      (write_origin_x | write_origin_y | write_origin_z | write_shift | !axi_rst_n),
+    .enable      (write_origin_x | write_origin_y | write_origin_z | write_shift | !axi_rst_n_q),
     .test_enable (scan_en),
     .gated_clk   (shadow_clk)
   );
@@ -192,16 +217,20 @@ module gcu_regs #(
   logic       ar_held_q;
   logic       arready_q;
   logic       rvalid_q;
+  logic       r_shown_q;
+  logic       read_core_q;
   logic [9:0] read_word_q;
   logic [31:0] rdata_q;
 
   logic ar_take;
+  logic r_show;
   logic r_done;
   logic read_now;
   logic ar_held_next;
 
   assign ar_take      = axi_arvalid & arready_q;
-  assign r_done       = rvalid_q & axi_rready;
+  assign r_show       = rvalid_q & (core_rst_n_q | r_shown_q | !read_core_q);
+  assign r_done       = r_show & axi_rready;
   assign read_now     = ar_held_q & !rvalid_q & (core_ok | !in_core(read_word_q));
   assign ar_held_next = (ar_held_q & !r_done) | ar_take;
 
@@ -210,16 +239,20 @@ module gcu_regs #(
       ar_held_q <= 1'b0;
       arready_q <= 1'b0;
       rvalid_q  <= 1'b0;
+      r_shown_q <= 1'b0;
     end else begin
       ar_held_q <= ar_held_next;
       arready_q <= !ar_held_next;
-      rvalid_q  <= (rvalid_q & !axi_rready) | read_now;
+      rvalid_q  <= (rvalid_q & !r_done) | read_now;
+      r_shown_q <= r_show & !axi_rready;
     end
   end
 
   always_ff @(posedge axi_clk) begin
-    if (ar_take)
+    if (ar_take) begin
       read_word_q <= axi_araddr[11:2];
+      read_core_q <= in_core(axi_araddr[11:2]);
+    end
   end
 
   logic [31:0] read_value;
@@ -247,7 +280,7 @@ module gcu_regs #(
 
   gcu_clock_gate u_rdata_gate (
     .clk         (axi_clk),
-    .enable      (read_now | !axi_rst_n),
+    .enable      (read_now | !axi_rst_n_q),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );
@@ -258,10 +291,10 @@ module gcu_regs #(
   // OUTPUTS
   assign axi_awready = awready_q;
   assign axi_wready  = wready_q;
-  assign axi_bvalid  = bvalid_q;
+  assign axi_bvalid  = b_show;
   assign axi_bresp   = 2'b00;
   assign axi_arready = arready_q;
-  assign axi_rvalid  = rvalid_q;
+  assign axi_rvalid  = r_show;
   assign axi_rdata   = rdata_q;
   assign axi_rresp   = 2'b00;
 

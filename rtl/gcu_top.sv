@@ -157,7 +157,8 @@ module gcu_top #(
     .shadow_shift    (shadow_shift),
     .commit_request  (commit_request),
     .clear_request   (clear_request),
-    .core_ok         (core_active & core_rst_sync_n),
+    .core_ok         (core_active),
+    .core_rst_n      (core_rst_sync_n),
     .commit_pending  (commit_pending),
     .status          (status),
     .counters        (counters)
