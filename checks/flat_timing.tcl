@@ -5,7 +5,7 @@ set mode $::env(FLAT_MODE)
 # Every file must be there, and each SPEF must be written for its level,
 # before anything is loaded.
 set faults {}
-foreach key {TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SDC_FILE} {
+foreach key {TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SDC_FILE SRAM_SDC_FILE} {
   if {![info exists ::env($key)] || ![file readable $::env($key)]} {
     lappend faults "missing input $key ([expr {[info exists ::env($key)] ? $::env($key) : {unset}}])"
   }
@@ -31,7 +31,7 @@ if {[llength $faults]} {
 }
 
 # LIBRARIES
-# The SRAMs have a typical view only, derated by the constraints.
+# The SRAMs have a typical view only, derated by SRAM_SDC_FILE.
 set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set pvt [dict get {slow SS fast FF} $corner]
 foreach flavor {RVT LVT SLVT} {
@@ -49,6 +49,7 @@ read_verilog $::env(SLICE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design gcu_top
 read_sdc $::env(SDC_FILE)
+read_sdc $::env(SRAM_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
@@ -67,6 +68,7 @@ foreach slice $slices {
 # their parasitics, so they are read a second time here.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+read_sdc $::env(SRAM_SDC_FILE)
 set_propagated_clock [all_clocks]
 set annotation $::env(FLAT_DIR)/annotation_${mode}_$corner.txt
 report_parasitic_annotation -report_unannotated > $annotation
@@ -105,6 +107,59 @@ if {[llength $loaded]} {
   puts "FLAT TIMING FAIL: drivers with loads but no parasitics: [lrange $loaded 0 9]"
   exit 1
 }
+
+# SRAM DERATE
+# Each SRAM's clock-to-output arc, as the paths from one instance of each macro
+# take it, must be 10% slower late and 10% faster early than without a derate on
+# that cell.
+# The report's body runs at the global level, so its arguments are global.
+proc sram_arc {name out path_delay} {
+  set ::arc [list $name/clk $out $path_delay]
+  with_output_to_variable text {
+    report_checks -from [get_pins [lindex $::arc 0]] -through [get_pins [lindex $::arc 1]] \
+      -path_delay [lindex $::arc 2] -format full -digits 4
+  }
+  foreach line [split $text \n] {
+    if {[string first " $out (" $line] >= 0} {
+      return [lindex [regexp -inline -all {\S+} $line] 0]
+    }
+  }
+  puts "FLAT TIMING FAIL: no $path_delay path from $name/clk through $out"
+  exit 1
+}
+
+foreach ref {fakeram7_128x64 fakeram7_64x256} {
+  set macros [get_cells -hierarchical -filter "ref_name == $ref" *]
+  if {![llength $macros]} {
+    puts "FLAT TIMING FAIL: no instance of $ref"
+    exit 1
+  }
+  set name [get_full_name [lindex $macros 0]]
+  set out ""
+  foreach pin [get_pins $name/rd_out*] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      set out [get_full_name $pin]
+      break
+    }
+  }
+  if {$out eq ""} {
+    puts "FLAT TIMING FAIL: no loaded output of $name"
+    exit 1
+  }
+  set late [sram_arc $name $out max]
+  set early [sram_arc $name $out min]
+  set_timing_derate -early 1.0 -cell_delay [get_lib_cells */$ref]
+  set_timing_derate -late 1.0 -cell_delay [get_lib_cells */$ref]
+  set late_ratio [expr {$late / [sram_arc $name $out max]}]
+  set early_ratio [expr {$early / [sram_arc $name $out min]}]
+  puts [format "flat: %s clock to %s late x%.3f early x%.3f" $ref $out $late_ratio $early_ratio]
+  if {abs($late_ratio - 1.10) > 0.002 || abs($early_ratio - 0.90) > 0.002} {
+    puts [format "FLAT TIMING FAIL: %s is derated x%.3f late and x%.3f early, not x1.10 and x0.90" $ref $late_ratio $early_ratio]
+    exit 1
+  }
+}
+read_sdc $::env(SRAM_SDC_FILE)
 
 # SLACK
 report_checks -path_delay max -group_path_count 5 -format end

@@ -20,8 +20,10 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # RESETS
-# rst_n and axi_rst_n are asynchronous and reach only the clear pins of their two-flop
-# synchronizers. A bound of one core period keeps their assertion prompt.
+# rst_n and axi_rst_n are asynchronous and clear their two-flop synchronizers, whose outputs
+# fall at once. Each output feeds registers of either clock directly, as a further stage, and
+# gates the ready and valid outputs. Inside, only axi_rst_n's passes through logic, to the
+# synchronous reset of the AXI registers. A bound of one core period keeps the assertion prompt.
 set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 # Asynchronous inputs have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

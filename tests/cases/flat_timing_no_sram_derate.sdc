@@ -1,0 +1,1 @@
+# The SRAM constraints of the flat timing check with their derates left out.
