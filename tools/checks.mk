@@ -9,7 +9,7 @@ KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 .PHONY: checks check-scan check-scan-slice check-scan-top check-scan-slice-placed check-scan-cases check-xprop check-xprop-rtl check-xprop-cases \
   check-idle-power check-idle-power-b0 check-idle-power-cases check-flat-timing check-flat-timing-cases check-spares-cases
 
-checks: check-scan check-xprop check-idle-power check-flat-timing
+checks: check-scan check-xprop check-idle-power check-flat-timing check-reset-reach
 
 CI_TARGETS += check-scan-cases check-scan-slice-placed check-xprop-rtl check-xprop-cases check-idle-power-cases \
   check-flat-timing-cases
@@ -200,7 +200,9 @@ FLAT := $(CHECKS)/flat
 FLAT_TOP ?= build/signoff/gcu_top
 FLAT_SLICE ?= build/signoff/gcu_slice
 FLAT_CONSTRAINTS ?= constraints/gcu_top
+FLAT_SRAM_CONSTRAINTS ?= constraints/sram_derate.sdc
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_DIR=$(FLAT) SDC_FILE=$(FLAT_CONSTRAINTS).$(1).sdc \
+  SRAM_SDC_FILE=$(FLAT_SRAM_CONSTRAINTS) \
   TOP_NETLIST=$(FLAT_TOP)/layout/final.v SLICE_NETLIST=$(FLAT_SLICE)/layout/final.v \
   TOP_SPEF=$(FLAT_TOP)/parasitics/$(FLAT_SPEF_$(2)).spef SLICE_SPEF=$(FLAT_SLICE)/parasitics/$(FLAT_SPEF_$(2)).spef
 
@@ -210,7 +212,7 @@ FLAT_SPEF_fast := FF
 
 check-flat-timing: $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT)/$(mode)_$(corner).log))
 
-$(FLAT)/%.log: checks/flat_timing.tcl $(FLAT_CONSTRAINTS).func.sdc $(FLAT_CONSTRAINTS).shift.sdc
+$(FLAT)/%.log: checks/flat_timing.tcl $(FLAT_CONSTRAINTS).func.sdc $(FLAT_CONSTRAINTS).shift.sdc $(FLAT_SRAM_CONSTRAINTS)
 	@mkdir -p $(@D)
 	env $(call flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
 	  $(PNR) -no_init -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl > $@.run 2>&1; \
@@ -227,6 +229,19 @@ check-flat-timing-cases:
 	  echo "flat_timing_wrong_design: the flat timing check failed, but not on the SPEF"; \
 	  cat $(FLAT)/wrong_design.log; exit 1; \
 	else echo "flat_timing_wrong_design: fails on the SPEF's design, as it must"; fi
+
+# Without the SRAMs' own derate the check must fail on A0's signed-off levels, before it times them.
+.PHONY: check-flat-timing-derate-case
+check-flat-timing-derate-case:
+	@mkdir -p $(FLAT)
+	@if env $(call flat_env,func,slow) SRAM_SDC_FILE=tests/cases/flat_timing_no_sram_derate.sdc \
+	    $(PNR) -no_init -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl > $(FLAT)/no_sram_derate.log 2>&1; then \
+	  echo "flat_timing_no_sram_derate: the flat timing check passed without the SRAM derate"; exit 1; \
+	elif ! grep -q 'FAIL: fakeram7_128x64 is derated x1.050 late and x0.950 early' $(FLAT)/no_sram_derate.log; then \
+	  echo "flat_timing_no_sram_derate: the flat timing check failed, but not on the derate"; \
+	  grep 'FLAT' $(FLAT)/no_sram_derate.log; exit 1; \
+	else grep '^flat: fakeram\|FLAT TIMING FAIL' $(FLAT)/no_sram_derate.log; \
+	  echo "flat_timing_no_sram_derate: fails on the SRAM derate, as it must"; fi
 
 # CLOCK LATENCY
 # The clock trees as built, on the routed database of each level with its extracted wires, at the
@@ -302,7 +317,7 @@ check-spares-cases:
 B0_XPROP_RTL = $(call json_list,designs/gcu_top_b0.json,d["files"])
 
 .PHONY: checks-b0 check-scan-b0 check-xprop-b0
-checks-b0: check-scan-b0 check-xprop-b0
+checks-b0: check-scan-b0 check-xprop-b0 check-reset-reach-b0
 check-scan-b0: $(CHECKS)/b0/scan_slice/scan.log $(CHECKS)/b0/scan_top/scan.log
 check-xprop-b0: $(CHECKS)/b0/xprop.log $(CHECKS)/b0/xprop_netlist.log
 
@@ -314,3 +329,52 @@ $(CHECKS)/b0/xprop.log: $(B0_XPROP_RTL) tb/cells/ICGx1_ASAP7_75t_R.sv $(XPROP_FI
 
 $(CHECKS)/b0/xprop_netlist.log: build/b0/gcu_top/6_final.v build/b0/gcu_slice/6_final.v $(CELL_MODELS) $(XPROP_FILES)
 	$(call xprop,$@,-DNETLIST -nospecify build/b0/gcu_top/6_final.v build/b0/gcu_slice/6_final.v $(CELL_MODELS))
+
+# RESET REACH
+# Where the asynchronous fall of each reset synchronizer's output reaches, in a top's synthesized
+# and routed netlists. The routed netlists are no prerequisites, so the check never starts a layout
+# stage, and it fails when one is missing. $(1) netlist, $(2) the slice's view, $(3) log.
+RESET_REACH_RUN = sta -no_init -no_splash -threads 1 -exit checks/reset_reach.tcl
+
+define reset_reach
+	@mkdir -p $(dir $(3))
+	@rm -f $(3)
+	NETLIST=$(1) SLICE_LIB=$(2) $(RESET_REACH_RUN) > $(3).run 2>&1; \
+	  status=$$?; grep '^reach:\|^RESET REACH' $(3).run; \
+	  [ $$status -eq 0 ] && grep -q '^RESET REACH PASS' $(3).run && mv $(3).run $(3)
+endef
+
+.PHONY: check-reset-reach check-reset-reach-synth check-reset-reach-b0 check-reset-reach-fast check-reset-reach-compact \
+  check-reset-reach-cases
+
+CI_TARGETS += check-reset-reach-synth check-reset-reach-cases
+
+check-reset-reach-synth: $(TOP_NETLIST) $(SLICE_VIEW)
+	$(call reset_reach,$(TOP_NETLIST),$(SLICE_VIEW),$(CHECKS)/reset_reach/synth.log)
+
+check-reset-reach: check-reset-reach-synth
+	$(call reset_reach,build/gcu_top/6_final.v,$(SLICE_VIEW),$(CHECKS)/reset_reach/final.log)
+
+check-reset-reach-b0:
+	$(call reset_reach,build/b0/gcu_top/synth.v,build/b0/gcu_slice/gcu_slice_slow.lib,$(CHECKS)/b0/reset_reach/synth.log)
+	$(call reset_reach,build/b0/gcu_top/6_final.v,build/b0/gcu_slice/gcu_slice_slow.lib,$(CHECKS)/b0/reset_reach/final.log)
+
+check-reset-reach-fast:
+	$(call reset_reach,build/fast/gcu_top/synth.v,build/fast/gcu_slice/gcu_slice_slow.lib,$(CHECKS)/fast/reset_reach/synth.log)
+	$(call reset_reach,build/fast/gcu_top/6_final.v,build/fast/gcu_slice/gcu_slice_slow.lib,$(CHECKS)/fast/reset_reach/final.log)
+
+check-reset-reach-compact:
+	$(call reset_reach,build/compact/gcu_top/synth.v,build/compact/gcu_slice/gcu_slice_slow.lib,$(CHECKS)/compact/reset_reach/synth.log)
+	$(call reset_reach,build/compact/gcu_top/6_final.v,build/compact/gcu_slice/gcu_slice_slow.lib,$(CHECKS)/compact/reset_reach/final.log)
+
+# Each case must fail on the fault named in its first line.
+check-reset-reach-cases: $(SLICE_VIEW)
+	@mkdir -p $(CHECKS)/cases/reset_reach
+	@for case in tests/cases/reset_reach_*.v; do \
+	  name=$$(basename $$case .v); fault=$$(sed -n '1s/^\/\/ fails: //p' $$case); \
+	  if NETLIST=$$case SLICE_LIB=$(SLICE_VIEW) $(RESET_REACH_RUN) > $(CHECKS)/cases/reset_reach/$$name.log 2>&1; then \
+	    echo "$$name: the reset reach check passed a bad netlist"; exit 1; \
+	  elif ! grep -qF "$$fault" $(CHECKS)/cases/reset_reach/$$name.log; then \
+	    echo "$$name: the reset reach check failed, but not on '$$fault'"; cat $(CHECKS)/cases/reset_reach/$$name.log; exit 1; \
+	  else echo "$$name: fails on '$$fault', as it must"; fi; \
+	done

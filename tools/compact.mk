@@ -14,7 +14,7 @@ COMPACT_PERIOD_NS := $(call json_list,designs/gcu_top_compact.json,[str(c["perio
 # SCAN SHIFT AND FOUR-STATE RESET
 # The derivative's RTL is B0's, whose four-state run on RTL belongs to checks-b0, so only the routed
 # netlists are simulated here.
-checks-compact: check-scan-compact check-xprop-compact
+checks-compact: check-scan-compact check-xprop-compact check-reset-reach-compact
 check-scan-compact: $(COMPACT_CHECKS)/scan_slice/scan.log $(COMPACT_CHECKS)/scan_top/scan.log
 check-xprop-compact: $(COMPACT_CHECKS)/xprop_netlist.log
 

@@ -14,7 +14,7 @@ FAST_PERIOD_NS := $(call json_list,designs/gcu_top_fast.json,[str(c["period_ns"]
 # SCAN SHIFT AND FOUR-STATE RESET
 # The grade's RTL is B0's, whose four-state run on RTL belongs to checks-b0, so only the routed
 # netlists are simulated here.
-checks-fast: check-scan-fast check-xprop-fast
+checks-fast: check-scan-fast check-xprop-fast check-reset-reach-fast
 check-scan-fast: $(FAST_CHECKS)/scan_slice/scan.log $(FAST_CHECKS)/scan_top/scan.log
 check-xprop-fast: $(FAST_CHECKS)/xprop_netlist.log
 
