@@ -151,7 +151,8 @@ signoff-chains: signoff-b0 signoff-fast signoff-compact
 signoff-a0: $(SIGNOFF_BUILD)
 	$(SIGNOFF_RUN) signoff/gcu_slice.toml $(SIGNOFF_ARGS)
 	$(call signoff_top,signoff/gcu_top.toml $(SIGNOFF_ARGS))
-	$(MAKE) checks check-floorplan-slice check-floorplan-top check-spares-routed check-spares-cases check-vt-routed check-clock-latency
+	$(MAKE) checks check-floorplan-slice check-floorplan-top check-spares-routed check-spares-cases check-vt-routed check-clock-latency \
+	  check-flat-timing-derate-case
 
 # Revision B0 starts from A0's final databases, so it follows A0's run.
 signoff-b0: signoff-a0
