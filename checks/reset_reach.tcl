@@ -113,9 +113,15 @@ proc reach {net} {
 set other_clock [dict create core axi_clk axi core_clk]
 set failures {}
 foreach {domain pattern} {core u_core_reset_sync*stage2* axi u_axi_reset_sync*stage2*} {
-  set stages [get_cells -quiet $pattern]
+  # Layout names tie cells after the flop they serve, so only registers count.
+  set stages {}
+  foreach cell [get_cells -quiet $pattern] {
+    if {[dict exists $registers [get_full_name $cell]]} {
+      lappend stages $cell
+    }
+  }
   if {[llength $stages] != 1} {
-    puts "RESET REACH FAIL: [llength $stages] cells match $pattern, not one"
+    puts "RESET REACH FAIL: [llength $stages] registers match $pattern, not one"
     exit 1
   }
   set output [get_pins -of_objects $stages -filter "direction == output"]
