@@ -409,6 +409,43 @@ parasitics, and on negative setup or hold slack. Until both levels have had a
 whole sign-off run it fails on the missing files. The case
 ``flat_timing_wrong_design`` gives a SPEF of another design for both levels.
 
+The SRAMs have a typical view only, so their cell delays take 10% either way
+instead of the corners' 5%. The slices' constraints say so, but the top's do
+not, since the top's own runs see no SRAM and a constraint on one would match
+nothing there. The check therefore reads ``constraints/sram_derate.sdc`` after
+the top's constraints. Before it times the design it reports the
+clock-to-output arc of one instance of each SRAM on a path from it, with the
+derate and without it on that cell, and fails unless the ratio is 1.10 late and
+0.90 early. ``make check-flat-timing-derate-case``, run in A0's sign-off chain,
+gives an SRAM file without the derates and must fail on that ratio (x1.050 and
+x0.950).
+
+Reset reach
+-----------
+
+``rst_n`` and ``axi_rst_n`` clear their synchronizers asynchronously, so each
+synchronizer's output falls at any point of the clock cycle. Registers that see
+that fall through logic can disagree about the edge at which it arrived, and a
+clock gate's latch can go metastable. ``checks/reset_reach.tcl`` reads a top
+netlist with the slice's view, traces each synchronizer's output forward
+through cells without state, and lists every register input, clock-gate
+enable, macro pin and output port that it reaches, with its clock and whether a
+cell of more than one input lies on the way. It fails on:
+
+- any clock-gate enable
+- a register of the other clock reached through logic
+- for the core reset, any register reached through logic, because every core
+  register takes the top's reset register instead
+
+Registers fed directly, as a further stage, and output ports are allowed, and
+so is the AXI reset's path through logic into the synchronous reset of the AXI
+registers. The check does not prove that each of those registers is in fact
+reset by it. It runs on the synthesized and routed tops of A0, B0, the grade
+and the derivative (``make check-reset-reach``, ``check-reset-reach-b0``,
+``-fast``, ``-compact``), and in CI on the synthesized top and the two bad
+netlists of ``make check-reset-reach-cases``. Each case fails on the fault
+named in its first line.
+
 Clock latency
 -------------
 

@@ -215,7 +215,10 @@ time. Each must stay low for its minimum length.
      - drops every meshlet, triangle and record in the block and resets the
        core half of the registers; ``vtx_ready``, ``idx_ready`` and
        ``rec_valid`` stay low until every slice reports that it has left
-       reset; AXI accesses to core-domain registers stall until then
+       reset; from the first ``axi_clk`` edge after ``rst_n`` falls, no new
+       response to an AXI access to a core-domain register is given until
+       the core reset has been released, and accesses not yet performed stall
+       until the top has left reset
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
      - drops outstanding AXI transfers and resets ``ENABLE``, ``CTRL.RUN`` and
@@ -389,9 +392,12 @@ B0's driver
 - A write of 1 to the bit clears it once, at the ``clk`` edge after its
   ``axi_bvalid`` rises, even when ``axi_bready`` holds the response back.
   Writing 0 leaves it.
-- A set wins over a clear in the same core cycle. A clamped record that leaves
-  while the clear acts keeps the bit set, so no clamp is lost, and the driver
-  must read the bit again after clearing rather than assume it is 0.
+- A set wins over a clear in the same core cycle. A clamped record transferred
+  at the edge at which the clearing write's ``axi_bvalid`` rises, or later,
+  keeps the bit set. One transferred after the driver's read of ``STATUS`` and
+  before that edge is cleared with the rest, and ``CLAMPED`` counts every one.
+  The driver must read the bit again after clearing rather than assume it is
+  0.
 - A0 reads the bit as 0 and ignores the write. A driver that serves both
   revisions can use ``CLAMPED``, which both have, since no register tells
   them apart.

@@ -177,8 +177,11 @@ beat the triangle count is the number of ones in ``idx_keep`` counted from bit 0
 up to the first zero (``0111`` is three triangles, ``0101`` is one).
 
 Meshlet ``k`` on the vertex stream and meshlet ``k`` on the index stream are the
-same meshlet. The two streams are independent otherwise, and either may run
-ahead of the other by any number of meshlets.
+same meshlet. The two streams are independent otherwise. Either may run up to
+eight meshlets ahead of the other, plus up to two beats held in its input
+stage, and the stream ahead then waits at its meshlet boundary until the other
+catches up. A source must therefore never hold one stream back until the other
+has sent later meshlets.
 
 Limits and errors
 ~~~~~~~~~~~~~~~~~
@@ -269,13 +272,17 @@ record. No record is lost or repeated under any backpressure on any stream.
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With full meshlets, uniformly random local indices, both input streams always
-valid and ``rec_ready`` always high, the block sends 4.0 records a cycle in
-steady state and ``vtx_ready`` and ``idx_ready`` stay high. Steady state is
-reached once every slice holds a backlog of pending triangles, which takes
-about 3,000 cycles from an empty block. Until then the easternmost column,
-which alone may fill its own lane, leaves a place empty whenever both of its
-slices are between meshlets.
+With eight slices, full meshlets, uniformly random local indices, both input
+streams always valid and ``rec_ready`` always high, the block sends 3.999
+records a cycle or more on average from the 5,000th cycle after it was empty,
+and ``vtx_ready`` and ``idx_ready`` stay high from then on. Until every slice
+holds a backlog of pending triangles, the easternmost column, which alone may
+fill its own lane, leaves a place empty whenever both of its slices are
+between meshlets. After that a single place can still stay empty now and
+then, less often as the backlogs grow.
+
+With six or seven slices the same workload gives 0.5 records a cycle for each
+slice, and ``vtx_ready`` and ``idx_ready`` fall whenever the slices are full.
 
 The latency bound holds for a triangle that meets no queue. Its meshlet's
 vertices have all been received at least 64 cycles earlier, its three local
@@ -293,8 +300,9 @@ Registers
 
 Addresses are byte addresses of 32-bit registers; bits 1:0 of an address are
 ignored. Reads of unmapped addresses return 0, writes to them are ignored, and
-every response is OKAY. ``axi_wstrb`` enables byte lanes of writable fields. A
-write to a counter clears it whatever the data and strobes.
+every response is OKAY. Bits that no field names read 0 and ignore writes.
+``axi_wstrb`` enables byte lanes of writable fields. A write to a counter
+clears it whatever the data and strobes.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +366,7 @@ write to a counter clears it whatever the data and strobes.
      - RW0
      - core
      - 0
-     - meshlets started on the vertex stream
+     - meshlets whose first vertex beat the dealer has taken
    * - 0x024
      - ``RECORDS``
      - RW0
@@ -392,11 +400,19 @@ write to a counter clears it whatever the data and strobes.
 
 RW0 is a counter that any write clears. Counters are 32 bits and wrap.
 
+Edges on this page are rising edges of ``clk``, and every second one is also
+an ``axi_clk`` edge. A read of a core-domain register (``CTRL``, ``STATUS`` or
+a counter) whose ``axi_rvalid`` rises at edge ``R`` returns the register as it
+stood after edge ``R - 1``.
+
 Configuration commit
 ~~~~~~~~~~~~~~~~~~~~
 
 The origin and shift registers are shadow copies. Writing 1 to ``CTRL.COMMIT``
-requests a commit. The commit is applied at the next meshlet boundary of the
+requests a commit. A ``COMMIT`` write, like a counter clear, reaches the core
+at edge ``B + 1`` when its ``axi_bvalid`` rises at edge ``B``, so a first
+vertex beat accepted at edge ``B + 1`` or earlier uses the values from before
+the commit. The commit is applied at the next meshlet boundary of the
 ``vtx_`` port: the first beat of the next meshlet is not accepted until the
 shadow values have been copied into the active configuration, and every
 meshlet whose first beat was accepted earlier is quantized with the values
@@ -414,8 +430,9 @@ The dealer assigns each meshlet, when its first beat arrives on either stream,
 to the next enabled slice after the one that took the previous meshlet, in
 slice order and wrapping. A slice that is disabled finishes every meshlet
 already assigned to it. A slice that is enabled takes part from the next
-assignment. With ``RUN`` at 0 or no slice enabled, no new meshlet is assigned,
-so both streams stop at their next meshlet boundary; meshlets already assigned
+assignment. With ``RUN`` at 0 or no slice enabled, no new meshlet is assigned.
+Each stream still takes up to two beats of meshlets that cannot be assigned,
+which its input stage holds, and then stops. Meshlets already assigned
 finish. ``ENABLE`` and ``RUN`` are read by the dealer in every cycle and act
 one cycle after they change. A first vertex beat accepted while no meshlet can
 be assigned waits at the dealer, and a commit requested meanwhile is applied
@@ -471,13 +488,32 @@ length.
      - effect of this reset alone
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - every meshlet, triangle and record in the block is dropped; the meshlet
-       sequence, counters, the active configuration (origin 0, shift 0),
-       ``COMMIT`` and the dealer's position return to reset values;
-       ``vtx_ready``, ``idx_ready`` and ``rec_valid`` stay low until every
-       slice reports that it has left reset; AXI accesses to core-domain
-       registers (``CTRL``, ``STATUS`` and the counters) stall, and complete
-       once the core has left reset; the other registers still answer
+     - Every meshlet, triangle and record in the block is dropped. The meshlet
+       sequence, the counters, the active configuration (origin 0, shift 0)
+       and ``COMMIT`` return to reset values, and the next meshlet goes to the
+       lowest enabled slice. ``vtx_ready``, ``idx_ready`` and ``rec_valid``
+       stay low until every slice reports that it has left reset. After
+       ``rst_n`` both sources must start again with the first beat of a
+       meshlet, since the block takes the next beat of each stream as a
+       first beat (a stream continued in mid-meshlet pairs every later vertex
+       meshlet with the wrong index meshlet).
+
+       For AXI accesses to core-domain registers (``CTRL``, ``STATUS`` and
+       the counters), ``axi_rvalid`` and ``axi_bvalid`` stay low from the
+       first ``axi_clk`` edge after ``rst_n`` falls (the second when
+       ``rst_n`` falls within a register's setup time of the first) until
+       the core reset has been released inside the block, two ``clk`` edges
+       after ``rst_n`` rises. A response that was already high at that edge
+       stays high until it is taken. An access that the block performed
+       before the reset acted is answered after the release: a read returns
+       the register as it stood before the reset, and a write has acted. The
+       other accesses stall and complete once the top has left reset, which
+       can be before every slice has, so ``STATUS`` can still read
+       ``RESET_DONE`` 0 then. ``CTRL.RUN`` keeps a written value through
+       ``rst_n``. A ``COMMIT`` or counter clear performed before the reset
+       has no lasting effect, because the reset returns the active
+       configuration, ``COMMIT`` and the counters to reset values. The other
+       registers still answer.
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
      - outstanding AXI transfers are dropped (no valid output), and ``ENABLE``,
@@ -588,8 +624,8 @@ Revision B0
 
 Revision B0 changes the gather's bank arbitration in every slice and adds
 ``STATUS.CLAMPED_SEEN``. Records and their contents, the order rules of
-*Order*, the counters and every other rule on this page are the same as in A0.
-The sustained rate stays 4.0 records a cycle.
+*Order*, the counters, the sustained rate and every other rule on this page
+are the same as in A0.
 
 Write priority
 ~~~~~~~~~~~~~~
@@ -649,8 +685,7 @@ and data bit 3 at 1. Other bits of the write are ignored, and a write with bit
 3 at 0 or ``axi_wstrb[0]`` low changes nothing. Every write to ``STATUS``
 receives OKAY, as in A0.
 
-Timing, counted in ``clk`` edges (one ``axi_clk`` edge is every second
-``clk`` edge):
+Timing, in edges as defined in "Registers":
 
 .. list-table::
    :header-rows: 1
@@ -670,7 +705,8 @@ Timing, counted in ``clk`` edges (one ``axi_clk`` edge is every second
    * - a clamped record transferred at edge ``B - 1`` or earlier
      - the clear at ``B + 1`` removes it
    * - a read whose ``axi_rvalid`` rises at edge ``R``
-     - returns the bit as it stood after edge ``R - 1``
+     - returns the bit as it stood after edge ``R - 1``, as for every
+       core-domain register (see "Registers")
 
 It follows that a read returns 1 for a clamped record transferred at edge
 ``R - 2`` or earlier, and that a read issued after the clearing write's
@@ -680,8 +716,9 @@ the clearing write's ``axi_bvalid`` returns the value from before the clear.
 
 ``rst_n`` clears the bit. The bit is cleared synchronously by the top's
 registered core reset at the first ``clk`` edge after it falls, well within the
-8-cycle minimum of ``rst_n``. During ``rst_n`` reads of ``STATUS`` stall, as in
-A0, and afterwards the bit reads 0 until a clamped record leaves.
+8-cycle minimum of ``rst_n``. Reads of ``STATUS`` during ``rst_n`` follow the
+``rst_n`` row of "Resets", as in A0, and afterwards the bit reads 0 until a
+clamped record leaves.
 ``axi_rst_n`` alone does not change the bit. A clearing write that
 ``axi_rst_n`` drops before its ``axi_bvalid`` rises does not clear it, and one
 whose ``axi_bvalid`` has risen clears it even if the reset then hides the

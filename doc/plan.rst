@@ -100,8 +100,9 @@ Throughput and latency
 ----------------------
 
 The block is balanced at four triangles a cycle. A full meshlet is 32 beats on
-each input stream and 32 record beats out, so neither side has slack, and the
-workload run must show 4.0 records a cycle in steady state.
+each input stream and 32 record beats out, so neither side has slack, and
+with eight slices the workload run must show the rate that *Aster-GCU
+interface* gives in "Throughput and latency".
 
 With eight slices a slice receives one meshlet every 8 x 32 = 256 cycles and
 must turn its 128 triangles into records in that time, 0.5 a cycle. The gather
@@ -401,12 +402,15 @@ which are.
      - resets
      - edges after the synchronizer
    * - synchronizer output
-     - gating of ``vtx_ready``, ``idx_ready``, ``rec_valid`` and of AXI
-       accesses to core-domain registers
+     - gating of ``vtx_ready``, ``idx_ready`` and ``rec_valid``
      - 0
    * - top reset register
-     - every top register on ``core_clk``
+     - every top register on ``core_clk``, among them the core-ready register
+       that stalls AXI accesses to core-domain registers
      - 1
+   * - core reset register on ``axi_clk``
+     - hold of AXI responses to core-domain registers
+     - 1 ``axi_clk`` edge
    * - column reset register
      - ``rst_n`` pins of the column's slices, which also clear the slice's
        readies and ``rec_valid``
@@ -417,10 +421,14 @@ which are.
 
 A core reset alone drops every meshlet, triangle and record in the block and
 resets the dealer, the commit flag, the active configuration and the counters.
-The AXI half keeps ``ENABLE``, ``RUN`` and the shadows, and its accesses to
-core-domain registers wait until the core is out of reset. After the release
-the top leaves reset first, and the stream readies stay low until every slice
-reports ``sts_reset_done``.
+The AXI half keeps ``ENABLE``, ``RUN`` and the shadows. From the first
+``axi_clk`` edge after ``rst_n`` falls it holds back every response to a
+core-domain register that it has not yet shown, until the core reset is
+released, and accesses not yet performed wait until the top is out of reset.
+The core reset reaches the AXI half only through registers: the core-ready
+register and a register on ``axi_clk`` that takes the synchronizer's output. After the release the top leaves
+reset first, and the stream readies stay low until every slice reports
+``sts_reset_done``.
 
 An AXI reset alone drops the outstanding AXI transfers and resets ``ENABLE`` (all
 slices), ``RUN`` (1) and the shadows (0). Dealing therefore resumes if ``RUN``

@@ -269,9 +269,17 @@ arrived, performs the write, and keeps ``axi_awready`` and ``axi_wready`` low
 until the response has been taken. Reads work the same way, so one write and
 one read are outstanding at most. A read and a write that act in the same
 ``axi_clk`` cycle read the old value. An access to ``CTRL``, ``STATUS`` or a
-counter waits while the core is in reset. The core reports that it is ready
-through a register in the core domain that the core reset clears, and the
-synchronized core reset also blocks such an access at once.
+counter waits while the top is in core reset, and not for the slices, which
+leave reset later. The core reports that it is ready through a register in
+the core domain that the top reset register clears. Because that register
+falls only at the second ``clk`` edge after ``rst_n``, a register on
+``axi_clk`` also takes the core reset synchronizer's output directly, and
+while it is low the response valids of core-domain accesses that have not yet
+been shown are held low. Such an access, performed before the reset acted,
+is answered after the release with the values from before the reset. No path
+from either synchronizer reaches an ``axi_clk`` register or a clock-gate
+enable through logic, apart from the AXI reset's own synchronous reset: the
+two AXI clock gates open for that reset from a register, one edge late.
 
 .. list-table::
    :header-rows: 1
@@ -322,12 +330,15 @@ synchronizers has a synchronous reset, and datapath registers have none.
      - reset of
      - edges after the synchronizer
    * - synchronizer output
-     - gating of ``vtx_ready``, ``idx_ready``, ``rec_valid`` and the AXI access
-       stall
+     - gating of ``vtx_ready``, ``idx_ready`` and ``rec_valid``
      - 0 (asserts at once)
    * - top reset register
-     - every top register on ``clk``
+     - every top register on ``clk``, among them the core-ready register that
+       stalls AXI accesses to core-domain registers
      - 1
+   * - core reset register on ``axi_clk``
+     - hold of AXI responses to core-domain registers
+     - 1 ``axi_clk`` edge
    * - column reset register
      - ``rst_n`` pins of the column's slices
      - 2
