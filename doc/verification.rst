@@ -150,7 +150,9 @@ Runs
        in flight and a read or write of a core-domain register under way. The
        reset is swept over every cycle of that transfer. After release the
        other AXI channel starts an access at once, the stalled access must
-       complete, and the streams restart with valid already high.
+       complete, and the streams restart with valid already high. A
+       core-domain transfer at an ``axi_clk`` edge when ``rst_n`` was already
+       low at the edge before fails the run.
      - R8
    * - ``+test=reset_axi``
      - Traffic on a grid unlike the shadows' reset values runs throughout.

@@ -26,6 +26,14 @@ The changes made after the first full RTL, each called for by a run:
        head keeps its value unless it loads
      - second routed top: -13.9 ps from a slice's ``vtx_ready`` to a gate
        enable
+   * - ``gcu_regs``, ``gcu_top``
+     - the core reset reaches the AXI side only through registers, and the
+       AXI clock gates open for the AXI reset from a register
+     - reset reach check on the synthesized top of 258062e: 126 register
+       inputs and gate enables reached through logic (runs/reset_reach.rst)
+
+The last row came after release 2.1, so B0's status patch in eco/ was written
+again against the changed files.
 
 At the freeze the bench passes all eleven runs at both levels, mutants catch
 27 of 30 and the control draw's 17 and 18 of 20, and line and branch
