@@ -111,7 +111,7 @@ gcu_top,power_mw,237.093
 gcu_top,setup_slack_ns,0.086269
 gcu_top,synth_cells,38458
 gcu_top,timed_endpoints,90872
-gcu_top,wire_length_um,959911
+gcu_top,wire_length_um,936101
 gcu_top_b0,bench_b0_forced_cycles_bank0,17
 gcu_top_b0,bench_b0_forced_cycles_bank1,16
 gcu_top_b0,bench_b0_forced_cycles_bank2,16
@@ -136,7 +136,7 @@ gcu_top_b0,power_mw,237.013
 gcu_top_b0,setup_slack_ns,0.086274
 gcu_top_b0,synth_cells,38091
 gcu_top_b0,timed_endpoints,90876
-gcu_top_b0,wire_length_um,960240
+gcu_top_b0,wire_length_um,936373
 gcu_top_compact,bench_b0_forced_cycles_bank0,17
 gcu_top_compact,bench_b0_forced_cycles_bank1,16
 gcu_top_compact,bench_b0_forced_cycles_bank2,16
@@ -161,7 +161,7 @@ gcu_top_compact,power_mw,236.992
 gcu_top_compact,setup_slack_ns,0.09456
 gcu_top_compact,synth_cells,38142
 gcu_top_compact,timed_endpoints,90880
-gcu_top_compact,wire_length_um,969745
+gcu_top_compact,wire_length_um,941234
 gcu_top_fast,bench_b0_forced_cycles_bank0,17
 gcu_top_fast,bench_b0_forced_cycles_bank1,16
 gcu_top_fast,bench_b0_forced_cycles_bank2,16
