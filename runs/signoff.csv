@@ -174,7 +174,7 @@ gcu_top_fast,bench_strip_triangles_per_cycle,4
 gcu_top_fast,bench_triangles_per_cycle,4
 gcu_top_fast,bench_window_end_ns,3910.9
 gcu_top_fast,bench_window_start_ns,2744.7
-gcu_top_fast,cell_area_um2,10917.2
+gcu_top_fast,cell_area_um2,11191.5
 gcu_top_fast,core_area_um2,159435
 gcu_top_fast,die_area_um2,159826
 gcu_top_fast,excepted_endpoints,16
