@@ -31,8 +31,8 @@ Checks and latest figures
      - the same through the routed top with the routed slice in all eight
        places, on the chains as stitched again after the tree
      - 16 core chains through the slices and one AXI chain
-     - 16 chains of 4,024 to 4,026 flops, AXI chain of 216, 20,698 of
-       20,698 top flops, pass
+     - 16 chains of 4,024 to 4,026 flops, AXI chain of 222, 20,704 of
+       20,704 top flops, pass
      - ``make check-scan-top``
    * - four-state reset
      - unknown values on control outputs after reset, in the RTL and in the
@@ -45,28 +45,38 @@ Checks and latest figures
        the workload's measurement window, on the routed netlists with their
        clock trees and extracted wires
      - 15%
-     - 7.40% (4.99 mW idle against 67.42 mW under load, routed netlists
-       of release 1.1, typical corner, pass; 7.46% in release 1.0)
+     - 7.26% (4.955 mW idle against 68.206 mW under load, routed netlists
+       of release 2.2, typical corner, pass; 7.40% in release 1.1)
      - ``make check-idle-power``
    * - SLVT share after layout
      - SLVT cells as a share of the logic cells of the final netlists, fill and
        tap cells left out
      - 35%
-     - slice 5.51%, top 7.78%, block 6.04% (routed A0 netlists of release
-       1.1, pass; B0 the same)
+     - slice 5.51%, top 15.02%, block 7.72% (routed A0 netlists of release
+       2.2, pass)
      - ``make check-vt-routed``
    * - flat timing
      - setup and hold of the routed top with each slice's routed netlist and
        parasitics, at the slow and fast corners in both modes
      - no negative slack
      - pass: func setup +41.0 ps at slow, hold +11.8 ps at fast; shift
-       setup +776.7 ps, hold +12.4 ps (release 1.1, A0)
+       setup +925.1 ps, hold +12.4 ps (release 2.2, A0, SRAMs derated 10%)
      - ``make check-flat-timing``
+   * - reset reach
+     - where each reset synchronizer's output reaches, through cells without
+       state, in the synthesized and routed tops
+     - no clock-gate enable, no register of the other clock and no core
+       register through logic
+     - core reset: one core and one AXI register directly, three ports; AXI
+       reset: one register directly, 130 AXI registers through their
+       synchronous reset, five ports; pass on the synthesized and routed tops
+       of A0, B0, the grade and the derivative (126 endpoints on the top of
+       258062e)
+     - ``make check-reset-reach``
    * - spare area
      - spare cells as a share of each level's routed cell area
      - 2% per level
-     - slice 2.68%, top 2.17%, pass (release 1.1, A0; B0's unused spares
-       2.58% and 2.15%)
+     - slice 2.68%, top 2.15%, pass (release 2.2, A0)
      - ``make check-spares-routed``
    * - spare reach
      - distance from any core point to the nearest spare group, points inside
@@ -92,8 +102,8 @@ Checks and latest figures
      - slice 16 and top 17 base layers equal, pass
      - ``make check-xor-slice check-xor-top``
 
-Figures without a run named are from the clean ``make signoff`` at commit
-215bc0c (runs/a0_closure.rst) and from the B0 build on its layouts.
+Figures without a run named are from the release run of 2.2
+(runs/release_2_2.rst).
 
 Scan shift
 ----------

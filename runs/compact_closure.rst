@@ -413,16 +413,50 @@ Before and after
 What failed or went unchecked
 -----------------------------
 
-- The top's detailed route starts with 24 gcell edges one or two tracks over
-  (32 at the first global route), after three placement attempts and two
-  later ones that gave more (204 and 163). The detailed route ends clean and
+- The top's detailed route starts with gcell edges one or two tracks over:
+  24 (32 at the first global route) in release 2.1's layout, after three
+  placement attempts and two later ones that gave more (204 and 163), and 67
+  (113) in release 2.2's. The detailed route ends clean and
   sign-off's DRC passes, but the rule to start detailed routing only with no
   overflow is not met. A taller spine (room for
   about 59 um) was not tried, since the plan keeps the estimate's height.
 - The slice's M5 reserve of 5% is a setting for the whole slice, where the
   overflow was one edge beside the pending SRAM; a region of its own moved the
   overflow instead of removing it.
-- The stream inputs carry 1,478 hold cells, more than the grade's 675. No
-  target bounds them.
+- The stream inputs carry 907 hold cells in release 2.2's layout (1,478 in
+  2.1's). No target bounds them.
 - The slice's equivalence proof rests on random cycles for 12 of 16,985
   compare points (``u_morton.out_record``), as the sign-off's notes say.
+
+Release 2.2
+-----------
+
+The reset mend of release 2.2 changed the top's RTL, so the top was placed and
+routed again with the same settings, from B0's new patched RTL. The slice is
+unchanged. The new placement is less kind to the router's reserve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - release 2.1
+     - release 2.2
+   * - gcell edges over at the first global route
+     - 32
+     - 113 (118 tracks, every edge with a free track)
+   * - after repair's incremental route
+     - 24
+     - 67 (70 tracks)
+   * - setup / hold at sign-off
+     - +94.6 / +17.1 ps
+     - +99.7 / +16.9 ps
+   * - port skew at sign-off
+     - 34.9 ps
+     - 25.7 ps
+   * - stream inputs' hold cells
+     - 1,478
+     - 907 (3,633 in the top)
+
+Detailed routing ended clean again and the sign-off's DRC passed. No placement
+change was tried on the new RTL, so the overflow rule stays unmet, now by more
+edges.

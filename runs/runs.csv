@@ -87,3 +87,12 @@ release_2_1_slice_fast,gcu_slice,signoff,32.9,0.0,12.3,,0,,release_2_1.rst
 release_2_1_top_fast,gcu_top,signoff,15.2,0.0,13.3,,0,,release_2_1.rst
 release_2_1_slice_compact,gcu_slice,signoff,29.7,0.0,12.2,,0,,release_2_1.rst
 release_2_1_top_compact,gcu_top,signoff,94.6,0.0,17.1,,0,,release_2_1.rst
+reset_mend_top_flow,gcu_top,6_final,104.7,0.0,15.5,,0,,release_2_2.rst
+reset_mend_top_fast_flow,gcu_top,6_final,15.9,0.0,11.2,,0,,release_2_2.rst
+reset_mend_top_compact_flow,gcu_top,6_final,122.5,0.0,17.5,113,0,,compact_closure.rst
+release_2_2_slice,gcu_slice,signoff,46.4,0.0,12.4,,0,,release_2_2.rst
+release_2_2_top,gcu_top,signoff,95.2,0.0,14.3,,0,,release_2_2.rst
+release_2_2_slice_b0,gcu_slice,signoff,46.4,0.0,12.4,,0,,release_2_2.rst
+release_2_2_slice_fast,gcu_slice,signoff,32.9,0.0,12.3,,0,,release_2_2.rst
+release_2_2_slice_compact,gcu_slice,signoff,29.7,0.0,12.2,,0,,release_2_2.rst
+release_2_2_top_compact,gcu_top,signoff,99.7,0.0,16.9,,0,,release_2_2.rst

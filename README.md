@@ -14,25 +14,40 @@ register logic around the eight slices. The block has 40 SRAM macros.
 
 ![Routed gcu_top of the compact derivative, 637.25 x 201.96 um, drawn at the same width](runs/gcu_top_compact_route.png)
 
-Release 2.1 is commit c9ae619. It adds the compact derivative
+Release 2.2 is under way at commit 6403bfa. It mends the reset path between
+the two clock domains and the SRAM derate of flat timing in every
+configuration. The fall of `rst_n` is asynchronous, and it reached registers
+and both clock gates of the AXI side through logic. Now it reaches that side
+only through registers: the core-ready register, and a register on `axi_clk`
+that holds back the responses of core-domain accesses not yet shown
+(doc/top.rst, *Aster-GCU interface*, "Resets"). `make check-reset-reach`
+finds no register input or gate enable reached through logic on any top,
+where it found 126 before. Flat timing now derates the SRAMs by their own
+10%. The four tops were laid out again from the changed RTL, B0's by its ECO
+stages on A0's new databases; the slices are unchanged.
+
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout, with an empty
+build folder and home, gave SIGNOFF PASS with the release bars at the four
+slices. The tops of A0, the grade and the derivative passed every check but
+the `record` comparison of one figure each (wire length of A0 and the
+derivative, 2.5% and 2.9% below the record; cell area of the grade, 2.5%
+above), which the new layouts moved. Those figures were recorded by sign-off
+runs of their own, and the derivative's top then gave SIGNOFF PASS with the
+release bars, and its chain ran every own check and its hand-off views. When
+this README was last written, the runs of A0's and the grade's tops against
+the new record and B0's top sign-off had not ended, so A0, B0 and the grade
+are not yet signed off in 2.2; their checks so far are in runs/release_2_2.rst.
+Flat timing across the grade's new hierarchy misses by 16.7 ps on a port path
+and stands open in `signoff/pending`. The compact top starts its detailed
+route with 67 gcell edges over the router's reserve (runs/compact_closure.rst).
+
+Release 2.1 (commit c9ae619) added the compact derivative
 (`gcu_slice_compact`, `gcu_top_compact`): revision B0's function built
 natively at 943 ps in a smaller outline, a 146.88 x 73.44 um slice and a
 637.25 x 201.96 um top, for the GPU's mainstream part (see "The compact
-derivative" below). A0, B0 and the 1.2 GHz grade are those of release 2.0.
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout of 1403036, with
-an empty build folder and home, built every level from RTL and gave SIGNOFF
-PASS with the release bars at all eight configurations, every figure equal
-to the record runs, and ran every own check and the hand-off views of the
-grade and the derivative, and A0's own checks. It then stopped in B0's own
-checks on a make rule that copied a file into a folder not yet made, which
-the chains run side by side had brought forward. Commit c9ae619 makes the
-folder first (tools/eq.mk); the rest of B0's recipe (the layer XOR, B0's own
-checks, both B0 equivalence proofs, the hand-off views of A0 and B0 and flat
-timing) then ran in the same build and passed. The release is therefore two
-make calls, 3 h 18 min and 19 min (runs/release_2_1.rst). Commits after
-c9ae619 change only documents. Nothing is open in `signoff/pending`. The compact top still starts its detailed route with 24
-gcell edges over the router's reserve (runs/compact_closure.rst).
-
+derivative" below). Its release was two make calls, since the first stopped on
+a make rule that copied a file into a folder not yet made
+(runs/release_2_1.rst).
 
 Release 2.0 (commit a5b238d) added the 1.2 GHz grade (`gcu_slice_fast`,
 `gcu_top_fast`): revision B0's function built natively at 833 ps in release
@@ -60,6 +75,7 @@ ports, budgets, outline, floorplan and spare groups are those of release 1.0.
 | 1.1 | 927791c | SIGNOFF PASS at all four levels with the release bars; setup +46.4 / +86.3 ps (SS), hold +12.4 / +15.8 ps (FF); B0 setup +46.4 / +86.3 ps, hold +12.4 / +15.8 ps; flat timing +41.0 ps; idle power 7.40%; clock power 1.10 / 4.79 mW (runs/release_1_1.rst) |
 | 2.0 | a5b238d | A0 and B0 as in 1.1, rebuilt to its figures; 1.2 GHz grade SIGNOFF PASS at both levels with the release bars: setup +32.9 / +15.2 ps (SS), hold +12.3 / +13.3 ps (FF), port skew 17.5 / 25.4 ps, flat timing +12.8 ps, idle power 7.45% (runs/release_2_0.rst) |
 | 2.1 | c9ae619 | A0, B0 and the grade as in 2.0, rebuilt to its figures; compact derivative SIGNOFF PASS at both levels with the release bars: setup +29.7 / +94.6 ps (SS), hold +12.2 / +17.1 ps (FF), port skew 7.9 / 34.9 ps, IR 0.46 / 1.52%, die 10,787 / 128,700 um2, flat timing +29.2 ps, idle power 7.45%; two make calls (runs/release_2_1.rst) |
+| 2.2 | 6403bfa (under way) | reset path into the AXI side and the SRAM derate of flat timing mended in every configuration, tops laid out again; SIGNOFF PASS with the release bars at the four slices and the derivative's top; A0's and the grade's tops passed every check but one record figure, since recorded, and their runs against it had not ended, nor B0's top; A0 top +95.2 / +14.3 ps, grade top +3.7 / +8.6 ps, derivative top +99.7 / +16.9 ps; flat timing A0 +41.0 ps, derivative +29.2 ps, grade -16.7 ps (missed); idle power 7.26% (runs/release_2_2.rst) |
 
 Closed in 1.1: the top's setup slack is back above the third run's +73.9 ps
 (+86.3 ps), the cause of the `rec_ready` path's growth is found (its port
@@ -74,33 +90,34 @@ is in the locked bench and ran in every B0 sign-off of 1.1.
 
 ## Targets and results
 
-Figures of A0 are from the release run of 1.1 at 927791c (runs/release_1_1.rst),
-which matched the record runs (runs/clock_trees_1_1.rst), unless the last
-column names another. The release runs of 2.0 and 2.1 gave the same figures again.
+Figures of A0 are from the release run of 2.2 (runs/release_2_2.rst), unless
+the last column names another. The slice is release 1.1's, rebuilt to the same
+layout. Figures of 1.1 and 1.0 are kept where a goal compares with them.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS with the release bars, both modes, three corners | `make signoff` |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS with the release bars, both modes, three corners | `make signoff` |
+| sign-off, top | SIGNOFF PASS | every check passed with the release bars but the record's wire length, since recorded; the run against the new record had not ended (releases 1.1 to 2.1: SIGNOFF PASS) | `make signoff`, runs/release_2_2.rst |
 | core clock, slice (routed) | 943 ps | setup +46.4 ps at SS, hold +12.4 ps at FF | slice sign-off |
-| core clock, top (routed) | 943 ps | setup +86.3 ps at SS, hold +15.8 ps at FF, both modes | top sign-off |
+| core clock, top (routed) | 943 ps | setup +95.2 ps at SS, hold +14.3 ps at FF, both modes | top sign-off |
 | gather loop setup slack | 150 ps or more (room for revision B0) | +197.5 ps A0, +194.0 ps B0 (flow's extraction) | `make final-slice`, `make gds-slice-b0` |
 | sustained throughput | 4.0 records a cycle | 4.0000 | bench `+test=workload` |
 | latency, idle block | 22 cycles at the top ports | 20 | bench `+test=latency` |
 | latency at the slice pins | 12 cycles, written vertices, no conflict | 11 (109 triangles judged; release 1.0's run, RTL unchanged) | `make sim-slice-latency` |
-| SLVT share | 35% of cells at most | slice 5.51%, top 7.78%, block 6.04% (routed, fill and taps aside) | `make check-vt-routed` |
-| idle power | 15% of full-load standard-cell power | 7.40% (4.99 mW idle against 67.42 mW, routed netlists with trees and extracted wires, TT) | `make check-idle-power`, doc/checks.rst |
-| clock power (sign-off, TT workload) | lower than release 1.0 (goal) | slice 1.10 mW (1.0: 1.35), top 4.79 mW (1.0: 4.97) | both sign-off runs |
+| SLVT share | 35% of cells at most | slice 5.51%, top 15.02%, block 7.72% (routed, fill and taps aside; 1.1: top 7.78%) | `make check-vt-routed` |
+| idle power | 15% of full-load standard-cell power | 7.26% (4.955 mW idle against 68.206 mW, routed netlists with trees and extracted wires, TT) | `make check-idle-power`, doc/checks.rst |
+| clock power (sign-off, TT workload) | lower than release 1.0 (goal) | slice 1.10 mW (1.0: 1.35), top 4.78 mW (1.0: 4.97) | both sign-off runs |
 | static IR drop | 1% slice, 2% top | slice 0.46%, top 1.32% | both sign-off runs |
 | slice outline | 1:2, 52% utilization | die 168.48 x 84.24 um, core 164.16 x 79.92 um, 51.1% routed | slice sign-off |
 | top outline | two rows of four slices, channels of 10 um at most | die 723.654 x 220.86 um, widest channel 9.99 um | `make check-floorplan-top` |
-| spare cells | 2% of cell area, every point within 25 um | slice 2.68% of routed cell area, 20.9 um; top 2.17%, 19.4 um | `make check-spares-routed` |
-| scan | four chains a slice, sixteen core and one AXI chain at the top | every chain shifts on the routed netlists | `make check-scan` |
+| spare cells | 2% of cell area, every point within 25 um | slice 2.68% of routed cell area, 20.9 um; top 2.15%, 19.4 um | `make check-spares-routed` |
+| scan | four chains a slice, sixteen core and one AXI chain at the top | every chain shifts on the routed netlists (AXI chain 222 flops) | `make check-scan` |
 | no unknown control output after reset | none | none (RTL and routed netlists) | `make check-xprop` |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 27 of 30 and 18 of 20 (slice), 27 of 30 and 17 of 20 (top) | `make bench` |
-| clock latency (slow, late derate) | derived in the plan: about 200 ps slice, 350 to 400 ps top | slice registers 200.1 ps, top core registers 397.3 ps (1.0: 269.8 and 535.5 ps) | `make check-clock-latency` |
-| top hold cells on the stream inputs | half of 1.0's 1,723 (goal of 1.1) | 1,356, missed (3,442 in the whole top) | runs/clock_trees_1_1.rst |
-| flat timing across the hierarchy | no negative slack | func: setup +41.0 ps (slow), hold +11.8 ps (fast); shift: +776.7 and +12.4 ps | `make check-flat-timing` |
+| clock latency (slow, late derate) | derived in the plan: about 200 ps slice, 350 to 400 ps top | slice registers 200.1 ps, top core registers 418.9 ps, above the plan's range (1.1: 397.3 ps; 1.0: 269.8 and 535.5 ps) | `make check-clock-latency` |
+| top hold cells on the stream inputs | half of 1.0's 1,723 (goal of 1.1) | 1,456, missed (3,801 in the whole top; 1.1: 1,356) | `make report-hold-cells`, runs/clock_trees_1_1.rst |
+| flat timing across the hierarchy, SRAMs derated 10% | no negative slack | func: setup +41.0 ps (slow), hold +11.8 ps (fast); shift: +925.1 and +12.4 ps | `make check-flat-timing` |
+| reset reach | no register or gate enable reached through logic from a reset synchronizer's output | none, synthesized and routed top | `make check-reset-reach` |
 
 Timing of paths into the SRAMs rests on their typical-only views with a 10%
 derate, so those figures are estimates.
@@ -109,7 +126,7 @@ Revision B0, built by `make layout-b0` on the same A0 databases:
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off, slice and top | SIGNOFF PASS | SIGNOFF PASS with the release bars at both (`gcu_slice_b0`, `gcu_top_b0`) | `make signoff` |
+| sign-off, slice and top | SIGNOFF PASS | SIGNOFF PASS with the release bars at `gcu_slice_b0`; `gcu_top_b0`'s run had not ended (releases 1.1 to 2.1: SIGNOFF PASS at both) | `make signoff`, runs/release_2_2.rst |
 | core clock (routed) | 943 ps | slice +46.4 ps setup, +12.4 ps hold; top +86.3 ps and +15.8 ps | B0 sign-off |
 | metal only | no cell added, moved or resized, clock tree frozen | 0 cells added, removed, resized or moved; 36 and 31 nets routed again | sign-off's frozen check |
 | layers through M1 | equal to A0 by layer XOR | slice 16, top 17 base layers equal | `make check-xor-slice check-xor-top` |
@@ -129,28 +146,29 @@ The 833 ps grade (`gcu_slice_fast`, `gcu_top_fast`) is revision B0's function, t
 two RTL patches of eco/, built natively on a full mask set in release 1.1's outline: the same die, slice
 places and pins (doc/plan.rst, "The 1.2 GHz grade"; doc/integration.rst, "The 1.2 GHz grade"). It is
 built by `make signoff-fast` under build/fast with the settings of flow/fast.mk, and judged by B0's
-bench. Figures are from the release run of 2.0 (runs/release_2_0.rst), which matched the grade's record
-runs (runs/grade_1_2ghz.rst), unless the last column names another.
+bench. Figures are from release 2.2's run (runs/release_2_2.rst), whose top was laid out again from the
+changed RTL, unless the last column names another; the slice is release 2.0's (runs/grade_1_2ghz.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off, slice and top | SIGNOFF PASS, both modes | SIGNOFF PASS with the release bars at `gcu_slice_fast` and `gcu_top_fast` | `make signoff` |
+| sign-off, slice and top | SIGNOFF PASS, both modes | SIGNOFF PASS with the release bars at `gcu_slice_fast`; `gcu_top_fast` passed every check but the record's cell area, since recorded, and the run against the new record had not ended | `make signoff`, runs/release_2_2.rst |
 | core clock, slice (routed) | 833 ps | setup +32.9 ps at SS, hold +12.3 ps at FF | slice sign-off |
-| core clock, top (routed) | 833 ps, `axi_clk` 1,666 ps | setup +15.2 ps at SS, hold +13.3 ps at FF, both modes | top sign-off |
-| port skew | 5% of the period (41.7 ps) | slice 17.5 ps, top 25.4 ps | both sign-off runs |
-| flat timing across the hierarchy | no negative slack | func: setup +12.8 ps (slow), hold +11.2 ps (fast); shift: +770.0 and +12.3 ps | `make check-flat-timing-fast` |
+| core clock, top (routed) | 833 ps, `axi_clk` 1,666 ps | setup +3.7 ps at SS, hold +8.6 ps at FF, both modes (2.1: +15.2 and +13.3 ps) | top sign-off |
+| port skew | 5% of the period (41.7 ps) | slice 17.5 ps; top passed, its figure lost with the first run's report (2.1: 25.4 ps) | both sign-off runs |
+| flat timing across the hierarchy, SRAMs derated 10% | no negative slack | **missed**: func setup -16.7 ps (slow), from `vtx_valid` to `u_vtx_input.boundary_q`, open in `signoff/pending`; hold and shift not run after the miss | `make check-flat-timing-fast` |
+| reset reach | no register or gate enable reached through logic from a reset synchronizer's output | none, synthesized and routed top | `make check-reset-reach-fast` |
 | gather loop | one cycle, its group of 159 endpoints | +83.8 ps at SS, 159 endpoints counted at every stage (flow's extraction) | `make final-slice-fast` |
-| SLVT share | 35% of cells at most | slice 9.52%, top 8.82%, block 9.35% (routed, fill and taps aside) | `make check-vt-routed-fast` |
+| SLVT share | 35% of cells at most | slice 9.52%, top 10.70%, block 9.79% (routed, fill and taps aside) | `make check-vt-routed-fast` |
 | idle power | 15% of full-load standard-cell power | 7.45% (5.711 mW idle against 76.696 mW, TT, at 833 ps) | `make check-idle-power-fast` |
-| spare cells | 2% of cell area, every point within 25 um | slice 2.68%, 20.9 um; top 2.20%, 19.4 um | `make check-spares-routed-fast` |
+| spare cells | 2% of cell area, every point within 25 um | slice 2.68%, 20.9 um; top 2.14%, 19.4 um | `make check-spares-routed-fast` |
 | static IR drop, SRAMs at 1.7 mW | 1% slice, 2% top | slice 0.52%, top 1.49% | both sign-off runs |
 | outline | release 1.1's die, slice places and pins | equal to the record: 8 slice places, 4,673 pin shapes | `make check-outline-fast` |
 | scan shift, four-state reset | on the routed netlists | every chain shifts (top 4,027 and 4,028 flops, AXI 216); no unknown control output | `make checks-fast` |
 | equivalence | routed netlists equal to B0's patched RTL | equivalent at both levels | `make eq-slice-fast eq-top-fast` |
-| clock latency (slow, late derate) | reported | slice registers 213.6 ps, top core registers 401.4 ps | `make check-clock-latency-fast` |
-| hold cells at the top | reported | 3,236, 675 on the stream inputs (release 1.1: 3,442 and 1,356) | `make report-hold-cells-fast` |
-| cell area on release 1.1 | reported | slice +0.25% (51.1% of the core), top -1.15% | `make report-area-fast` |
-| power, sustained workload | reported | 267.9 mW for the block (B0: 237.0 mW), clock 1.26 mW slice and 5.47 mW top | both sign-off runs |
+| clock latency (slow, late derate) | reported | slice registers 213.6 ps, top core registers 393.9 ps, `axi_clk` registers 396.5 ps | `make check-clock-latency-fast` |
+| hold cells at the top | reported | 4,580, 1,307 on the stream inputs (2.1: 3,236 and 675) | `make report-hold-cells-fast` |
+| cell area on A0 | reported | slice +0.25% (51.1% of the core), top +0.52% | `make report-area-fast` |
+| power, sustained workload | reported | 268.5 mW for the block, clock 1.26 mW slice | both sign-off runs |
 
 The hand-off views are under build/handoff/FAST (`make handoff-fast`). A0 and B0 at 943 ps are as in
 release 1.1 and rebuilt to its figures in the same run.
@@ -161,32 +179,33 @@ The compact derivative (`gcu_slice_compact`, `gcu_top_compact`) is revision B0's
 rtl/ with the two RTL patches of eco/, built natively at 943 ps in a smaller outline for the GPU's
 mainstream part (doc/plan.rst, "The compact derivative"; doc/integration.rst, "The compact derivative").
 It is built by `make signoff-compact` under build/compact with the settings of flow/compact.mk, and
-judged by B0's bench. Figures are from its record runs and the checks run on their databases
-(runs/compact_closure.rst) unless the last column names another.
+judged by B0's bench. Figures are from release 2.2's run (runs/release_2_2.rst), whose top was laid
+out again from the changed RTL; the slice is release 2.1's (runs/compact_closure.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off, slice and top | SIGNOFF PASS, both modes | SIGNOFF PASS at `gcu_slice_compact` and `gcu_top_compact`, with the release bars in release 2.1's run, figures equal to the record runs | record runs, runs/release_2_1.rst |
+| sign-off, slice and top | SIGNOFF PASS, both modes | SIGNOFF PASS with the release bars at `gcu_slice_compact` and `gcu_top_compact` | `make signoff`, runs/release_2_2.rst |
 | core clock, slice (routed) | 943 ps | setup +29.7 ps at SS, hold +12.2 ps at FF | slice sign-off |
-| core clock, top (routed) | 943 ps, `axi_clk` 1,886 ps | setup +94.6 ps at SS, hold +17.1 ps at FF, both modes | top sign-off |
+| core clock, top (routed) | 943 ps, `axi_clk` 1,886 ps | setup +99.7 ps at SS, hold +16.9 ps at FF, both modes | top sign-off |
 | slice outline | 1:2 die of 146.88 x 73.44 um, about 68%, 11,300 um2 at most | 146.88 x 73.44 um (10,787 um2, 24% less than A0), 68.1% routed, 16.2 um west rows, 14.11 um east rows | `make check-floorplan-compact`, slice sign-off |
 | top outline | two rows of four slices, channels of 10 um at most, 132,000 um2 at most | 637.25 x 201.96 um (128,700 um2, 19% less than A0), widest channel 9.99 um | `make check-floorplan-compact`, top sign-off |
 | spine | derived by the estimate script (about 54.5 um) | 54.54 um from the compact slice's abstract and the top's netlist | `make spine-top-compact` |
 | slice pins | every signal pin on M5, facing the spine | 604 on M5, 0.144 um apart at least (three tracks); pins, layers, sizes and edges equal to A0's | `make check-floorplan-compact check-pins-compact` |
-| port skew | 47.15 ps at most | slice 7.9 ps, top 34.9 ps (lead read on a trial global route: 39.2 ps) | both sign-off runs |
+| port skew | 47.15 ps at most | slice 7.9 ps, top 25.7 ps | both sign-off runs |
 | gather loop | one cycle, 159 endpoints, 150 ps or more at SS (flow's extraction) | +191.3 ps, 159 endpoints | `make final-slice-compact` |
-| flat timing across the hierarchy | no negative slack | func: setup +29.2 ps (slow), hold +10.5 ps (fast); shift: +753.6 and +12.2 ps | `make check-flat-timing-compact` |
-| SLVT share | 35% of cells at most | slice 7.60%, top 8.94%, block 7.91% (routed, fill and taps aside) | `make check-vt-routed-compact` |
-| idle power | 15% of full-load standard-cell power | 7.45% (5.034 mW idle against 67.543 mW, routed netlists with trees and extracted wires, TT) | `make check-idle-power-compact` |
-| spare cells | 2% of cell area, every point within 25 um | slice 2.67%, 20.6 um; top 2.16%, 19.7 um | `make check-spares-routed-compact` |
+| flat timing across the hierarchy, SRAMs derated 10% | no negative slack | func: setup +29.2 ps (slow), hold +10.5 ps (fast); shift: +767.9 and +12.2 ps | `make check-flat-timing-compact` |
+| reset reach | no register or gate enable reached through logic from a reset synchronizer's output | none, synthesized and routed top | `make check-reset-reach-compact` |
+| SLVT share | 35% of cells at most | slice 7.60%, top 7.46%, block 7.57% (routed, fill and taps aside) | `make check-vt-routed-compact` |
+| idle power | 15% of full-load standard-cell power | 7.28% (4.910 mW idle against 67.413 mW, routed netlists with trees and extracted wires, TT) | `make check-idle-power-compact` |
+| spare cells | 2% of cell area, every point within 25 um | slice 2.67%, 20.6 um; top 2.17%, 19.7 um | `make check-spares-routed-compact` |
 | static IR drop, SRAMs at 1.5 mW | 1% slice, 2% top | slice 0.46%, top 1.52% | both sign-off runs |
-| scan shift, four-state reset | on the routed netlists | every chain shifts (slice 1,373 and 1,374 flops, top up to 4,028, AXI 216); no unknown control output | `make checks-compact` |
+| scan shift, four-state reset | on the routed netlists | every chain shifts (slice 1,373 and 1,374 flops, top up to 4,028, AXI 222); no unknown control output | `make checks-compact` |
 | equivalence | routed netlists equal to B0's patched RTL | equivalent at both levels | `make eq-slice-compact eq-top-compact` |
-| clock latency (slow, late derate) | reported | slice registers 216.9 ps, top core registers 390.0 ps, `axi_clk` registers 402.0 ps | `make check-clock-latency-compact` |
-| hold cells at the top | reported | 3,950, 1,478 of them on the stream inputs | `make report-hold-cells-compact` |
-| cell area on A0 | reported | slice +0.68%, top +0.54% | `make report-area-compact` |
-| power, sustained workload | reported | 237.0 mW for the block, clock 1.11 mW slice and 5.10 mW top | both sign-off runs |
-| congestion | no overflow at global route before detailed routing | slice none; top 32 gcell edges over the router's reserve at the first global route and 24 after repair, one or two tracks each, after three placement changes; two more gave 204 and 163 (open) | runs/compact_closure.rst |
+| clock latency (slow, late derate) | reported | slice registers 216.9 ps, top core registers 368.6 ps, `axi_clk` registers 369.5 ps | `make check-clock-latency-compact` |
+| hold cells at the top | reported | 3,633, 907 of them on the stream inputs | `make report-hold-cells-compact` |
+| cell area on A0 | reported | slice +0.68%, top -0.86% | `make report-area-compact` |
+| power, sustained workload | reported | 236.9 mW for the block, clock 1.11 mW slice and 4.89 mW top | both sign-off runs |
+| congestion | no overflow at global route before detailed routing | slice none; top 113 gcell edges over the router's reserve at the first global route and 67 after repair, all with free tracks (2.1's layout: 32 and 24); detailed route and DRC clean (open) | runs/compact_closure.rst, runs/release_2_2.rst |
 
 The hand-off views are under build/handoff/COMPACT (`make handoff-compact`).
 
@@ -211,8 +230,10 @@ early sign-off checks of both levels on their placed layouts (the compact
 slice is routed first, for the top's views), the floorplan checks of both
 levels on their six bad inputs and the comparison of the compact slice's
 abstract pins with the cases of the pin comparison. It also runs the stage
-settings case. `.ci/run` on a clean clone of commit efa814c, with an empty
-home, passed in 1,691 s (35 targets), with a sign-off run beside it. `make` redoes a
+settings case, and the reset reach check on the synthesized top and on its two
+bad netlists. `.ci/run` on a clean clone of commit 2244966, with an empty
+home, passed 37 targets in 40 min, at the lowest priority beside the release
+run of 2.2. `make` redoes a
 stage only when the content of its inputs or its settings changes. Each
 stage's settings are kept in a file beside its output (for example
 `settings/3_place.odb.env`) that is rewritten only when they change, so a
@@ -223,8 +244,8 @@ fails on the rule without the settings file.
 `make signoff` rebuilds everything from a clean checkout. `make signoff-a0`
 takes both levels of A0 to GDS, runs the whole sign-off of each and then the
 project's own checks on the routed layouts (scan shift, four-state reset,
-idle power, flat timing, floorplan, spares, SLVT and the clock latency
-report). `make signoff-b0` then
+idle power, flat timing and its case without the SRAM derate, reset reach,
+floorplan, spares, SLVT and the clock latency report). `make signoff-b0` then
 builds B0 with `make layout-b0` (the ECO stages of both levels on A0's final
 databases, the final stages, the GDS and the slice's views), runs the B0
 bench and synthesis, the sign-off of `gcu_slice_b0` and `gcu_top_b0`, the
@@ -250,7 +271,11 @@ tops' sign-off runs at once, since one takes about 10 GB.
 The stages before them are stamped and are not redone when their inputs are
 unchanged, but `make signoff` starts every sign-off run again each time it
 is called, and a sign-off run empties its folder first. To go on after a
-stop, call the stopped chain's remaining targets, as in release 2.1's run.
+stop, call the stopped chain's remaining targets, as in releases 2.1 and 2.2.
+After a change of layout, write the record first, in sign-off runs of their
+own with `--record` (the sign-off refuses it beside `--release`); a top's
+runs need the slice's sign-off report for its power check. Building every
+level from RTL takes about four minutes; the sign-off runs set the wall time.
 Release 2.1's run took 3 h 18 min for every sign-off run and the chains of
 A0, the grade and the derivative, with the chains side by side, and 19 min
 more for the rest of B0's (runs/release_2_1.rst); release 2.0's took
