@@ -122,7 +122,7 @@ layout. Figures of 1.1 and 1.0 are kept where a goal compares with them.
 Timing of paths into the SRAMs rests on their typical-only views with a 10%
 derate, so those figures are estimates.
 
-Revision B0, built by `make layout-b0` on the same A0 databases:
+Revision B0, built by `make layout-b0` on the same A0 databases. In release 2.2 B0 was built again on A0's new databases; its top's sign-off and B0's own checks had not ended when this README was written, so B0's figures below are release 2.1's, except the spares used and the slice's sign-off:
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -131,12 +131,12 @@ Revision B0, built by `make layout-b0` on the same A0 databases:
 | metal only | no cell added, moved or resized, clock tree frozen | 0 cells added, removed, resized or moved; 36 and 31 nets routed again | sign-off's frozen check |
 | layers through M1 | equal to A0 by layer XOR | slice 16, top 17 base layers equal | `make check-xor-slice check-xor-top` |
 | gather loop | closes in one cycle at the slow corner | +194.0 ps (flow's extraction) | `make gds-slice-b0` |
-| spares used | spare cells only | slice 6 flops and 17 gates, top 2 flops and 14 gates | runs/b0_eco.rst |
+| spares used | spare cells only | slice 6 flops and 17 gates; top 2 flops, 11 gates and one buffer for a distant tap (2.2's ECO log) | runs/b0_eco.rst |
 | spares left | 2% of cell area, every point within 25 um | slice 2.58%, 20.9 um; top 2.15%, 19.4 um | `make check-spares-routed-b0` |
 | SLVT share | 35% of cells at most | slice 5.51%, top 7.78%, block 6.04% | `make check-vt-routed-b0` |
 | idle power | 15% | 7.40% (4.99 mW idle against 67.46 mW, routed B0 netlists under B0's bench, TT) | `make check-idle-power-b0` |
 | sustained throughput, latency | 4.0 records a cycle, 22 cycles | 4.0000, 20 | `make sim-b0` |
-| equivalence with the patched RTL | proved by the equivalence tool, seen to fail on a wrong patch | equivalent at both levels (slice from the end of reset); both wrong patches fail, on `we_in` of a bank and on `axi_rdata[3]` | `make eq-slice-b0 eq-top-b0 eq-slice-b0-wrong eq-top-b0-wrong` |
+| equivalence with the patched RTL | proved by the equivalence tool, seen to fail on a wrong patch | equivalent at both levels (slice from the end of reset); both wrong patches fail, on `ce_in` of a bank and on `axi_rdata[3]` (2.2) | `make eq-slice-b0 eq-top-b0 eq-slice-b0-wrong eq-top-b0-wrong` |
 | flat timing across the B0 hierarchy | no negative slack | func: setup +41.0 ps (slow), hold +11.8 ps (fast); shift: +776.7 and +12.4 ps | `make check-flat-timing` on B0 |
 
 
