@@ -139,63 +139,85 @@ Own checks
 
    * - check
      - A0
+     - B0
      - 1.2 GHz grade
      - compact derivative
    * - reset reach, synthesized and routed top
      - pass
      - pass
      - pass
+     - pass
    * - scan shift, routed netlists
      - pass, both levels (AXI chain 222)
-     - see below
+     - pass, both levels
+     - pass, both levels (AXI chain 222)
      - pass, both levels (AXI chain 222)
    * - four-state reset
      - pass (RTL and routed netlists)
-     - see below
+     - pass (RTL and routed netlists)
      - pass, routed netlists
+     - pass, routed netlists
+   * - equivalence with the (patched) RTL
+     - in the sign-off runs
+     - equivalent at both levels, with the reset listing
+     - equivalent at both levels
+     - equivalent at both levels
+   * - layer XOR against A0
+     -
+     - slice 16, top 17 base layers equal
+     -
+     -
    * - idle power (TT, trees and extracted wires)
      - pass: 7.26%
-     - see below
+     - had not ended
+     - had not ended
      - pass: 7.28%
    * - flat timing, func (setup slow, hold fast), SRAMs derated 10%
      - pass: +41.0 / +11.8 ps
-     - **fail**: setup -16.7 ps at slow
+     - had not started
+     - **fail**: setup -16.7 ps at slow; hold +11.2 ps
      - pass: +29.2 / +10.5 ps
    * - flat timing, shift
      - pass: +925.1 / +12.4 ps
-     - not run after the miss
+     - had not started
+     - pass: +743.0 / +12.3 ps
      - pass: +767.9 / +12.2 ps
    * - flat timing without the SRAM derate (case)
      - fails on the derate (x1.050, x0.950), as it must
      -
      -
+     -
    * - SLVT share, slice / top / block
      - 5.51% / 15.02% / 7.72%
+     - had not run
      - 9.52% / 10.70% / 9.79%
      - 7.60% / 7.46% / 7.57%
    * - spares, top
      - 2.15%, 19.4 um
+     - had not run
      - 2.14%, 19.4 um
      - 2.17%, 19.7 um
    * - clock latency, top core registers
      - 418.9 ps
+     - had not run
      - 393.9 ps
      - 368.6 ps
    * - hold cells at the top (stream inputs)
      - 3,801 (1,456)
+     -
      - 4,580 (1,307)
      - 3,633 (907)
-   * - equivalence, hand-off views, floorplan
+   * - floorplan, outline, hand-off views
      - floorplan pass
-     - see below
+     - hand-off views being written
+     - had not ended
      - pass
 
 A0's hold cells come from ``make report-hold-cells`` on the release build.
 B0's own checks, the layer XOR and B0's equivalence proofs started at 17:56;
-the grade's checks after its flat timing (scan shift, four-state reset,
-equivalence, idle power, floorplan, outline and hand-off views) started again
-with ``make -k`` at 17:58, since make had stopped at the miss. Where these had
-not ended when this record was written, the table says so.
+the grade's checks after its flat timing started again with ``make -k`` at
+17:58, since make had stopped at the miss. The table holds what had ended at
+18:14, when this record was last written.
 
 The grade's flat timing misses by 16.7 ps on a port path, not an SRAM path:
 

@@ -155,7 +155,7 @@ changed RTL, unless the last column names another; the slice is release 2.0's (r
 | core clock, slice (routed) | 833 ps | setup +32.9 ps at SS, hold +12.3 ps at FF | slice sign-off |
 | core clock, top (routed) | 833 ps, `axi_clk` 1,666 ps | setup +3.7 ps at SS, hold +8.6 ps at FF, both modes (2.1: +15.2 and +13.3 ps) | top sign-off |
 | port skew | 5% of the period (41.7 ps) | slice 17.5 ps; top passed, its figure lost with the first run's report (2.1: 25.4 ps) | both sign-off runs |
-| flat timing across the hierarchy, SRAMs derated 10% | no negative slack | **missed**: func setup -16.7 ps (slow), from `vtx_valid` to `u_vtx_input.boundary_q`, open in `signoff/pending`; hold and shift not run after the miss | `make check-flat-timing-fast` |
+| flat timing across the hierarchy, SRAMs derated 10% | no negative slack | **missed**: func setup -16.7 ps (slow), from `vtx_valid` to `u_vtx_input.boundary_q`, open in `signoff/pending`; hold +11.2 ps (fast); shift +743.0 and +12.3 ps | `make check-flat-timing-fast` |
 | reset reach | no register or gate enable reached through logic from a reset synchronizer's output | none, synthesized and routed top | `make check-reset-reach-fast` |
 | gather loop | one cycle, its group of 159 endpoints | +83.8 ps at SS, 159 endpoints counted at every stage (flow's extraction) | `make final-slice-fast` |
 | SLVT share | 35% of cells at most | slice 9.52%, top 10.70%, block 9.79% (routed, fill and taps aside) | `make check-vt-routed-fast` |
@@ -163,7 +163,7 @@ changed RTL, unless the last column names another; the slice is release 2.0's (r
 | spare cells | 2% of cell area, every point within 25 um | slice 2.68%, 20.9 um; top 2.14%, 19.4 um | `make check-spares-routed-fast` |
 | static IR drop, SRAMs at 1.7 mW | 1% slice, 2% top | slice 0.52%, top 1.49% | both sign-off runs |
 | outline | release 1.1's die, slice places and pins | equal to the record: 8 slice places, 4,673 pin shapes | `make check-outline-fast` |
-| scan shift, four-state reset | on the routed netlists | every chain shifts (top 4,027 and 4,028 flops, AXI 216); no unknown control output | `make checks-fast` |
+| scan shift, four-state reset | on the routed netlists | every chain shifts (AXI chain 222 flops); no unknown control output | `make checks-fast` |
 | equivalence | routed netlists equal to B0's patched RTL | equivalent at both levels | `make eq-slice-fast eq-top-fast` |
 | clock latency (slow, late derate) | reported | slice registers 213.6 ps, top core registers 393.9 ps, `axi_clk` registers 396.5 ps | `make check-clock-latency-fast` |
 | hold cells at the top | reported | 4,580, 1,307 on the stream inputs (2.1: 3,236 and 675) | `make report-hold-cells-fast` |
