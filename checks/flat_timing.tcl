@@ -23,6 +23,16 @@ foreach {key design} {TOP_SPEF gcu_top SLICE_SPEF gcu_slice} {
     lappend faults "$::env($key) is the SPEF of $found, not of $design"
   }
 }
+# The port budgets must take their clock reference from at_mean_arrival, which
+# this check takes over the top's own registers below.
+if {[file readable $::env(SDC_FILE)]} {
+  set handle [open $::env(SDC_FILE)]
+  set constraints [read $handle]
+  close $handle
+  if {![regexp {\[at_mean_arrival } $constraints]} {
+    lappend faults "$::env(SDC_FILE) takes no port reference from at_mean_arrival"
+  }
+}
 if {[llength $faults]} {
   foreach fault $faults {
     puts "FLAT TIMING FAIL: $fault"
@@ -63,11 +73,58 @@ foreach slice $slices {
   read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
 }
 
-# The port budgets count from the mean clock arrival of the built tree, which
-# the constraints find only once the tree is marked built and the wires have
-# their parasitics, so they are read a second time here.
+# PORT REFERENCE
+# The port budgets count from the mean clock arrival at the registers of the
+# layout being signed off, which the constraints find only once the tree is
+# marked built and the wires have their parasitics, so they are read a second
+# time here. The top's sign-off leaves the hardened slices out of that mean,
+# as it leaves out every block, and the design plan's budgets count from the
+# top's own port registers. Linked flat, the slices' registers would outnumber
+# the top's and move the reference by the slices' own insertion delay, so the
+# constraints are read with each at_mean_arrival taken over the registers
+# outside the slices alone.
+proc top_mean_arrival {clock} {
+  set prefixes [lmap slice $::slices {string cat [get_full_name $slice] /}]
+  set found [::clock_arrival::sinks $clock]
+  if {[dict size $found] != 1} {
+    puts "FLAT TIMING FAIL: $clock has register arrivals at [dict size $found] corners, not one"
+    exit 1
+  }
+  set pins [lindex [dict values $found] 0]
+  set kept {}
+  dict for {pin time} $pins {
+    set label [get_full_name $pin]
+    set inside 0
+    foreach prefix $prefixes {
+      if {[string first $prefix $label] == 0} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      dict set kept $pin $time
+    }
+  }
+  if {![dict size $kept]} {
+    puts "FLAT TIMING FAIL: no register of $clock outside the slices"
+    exit 1
+  }
+  set all [::clock_arrival::mean $pins]
+  set mean [::clock_arrival::mean $kept]
+  set ranked [lmap {pin time} $kept {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin $time}]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin time
+  puts [format "flat: %s port reference %s at %.1f ps, the mean of %d registers outside the slices being %.1f ps (%.1f ps over all %d)" \
+    $clock $label $time [dict size $kept] $mean $all [dict size $pins]]
+  return [list -clock $clock -reference_pin $pin]
+}
+set top_sdc $::env(FLAT_DIR)/top_reference_${mode}_$corner.sdc
+set handle [open $top_sdc w]
+puts $handle "# Written by checks/flat_timing.tcl from $::env(SDC_FILE): each at_mean_arrival"
+puts $handle "# is taken over the registers outside the slices."
+puts -nonewline $handle [string map {{[at_mean_arrival } {[top_mean_arrival }} $constraints]
+close $handle
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_sdc $top_sdc
 read_sdc $::env(SRAM_SDC_FILE)
 set_propagated_clock [all_clocks]
 set annotation $::env(FLAT_DIR)/annotation_${mode}_$corner.txt

@@ -414,10 +414,25 @@ Flat timing
 writes it, links the top, reads the top's SPEF and the slice's SPEF once for
 each slice with ``read_spef -path``, and reads the top's constraints of the
 mode. Each corner and mode runs in a session of its own. It fails when a file
-is missing, when a SPEF names another design, when any driver lacks
-parasitics, and on negative setup or hold slack. Until both levels have had a
-whole sign-off run it fails on the missing files. The case
-``flat_timing_wrong_design`` gives a SPEF of another design for both levels.
+is missing, when a SPEF names another design, when the constraints take no port
+reference from ``at_mean_arrival``, when any driver lacks parasitics, and on
+negative setup or hold slack. Until both levels have had a whole sign-off run it
+fails on the missing files. The case ``flat_timing_wrong_design`` gives a SPEF
+of another design for both levels, and ``flat_timing_fixed_reference`` gives
+constraints whose port budgets count from the clock's source.
+
+The port budgets count from the mean clock arrival at the registers of the
+layout being signed off. The top's sign-off leaves the hardened slices out of
+that mean, and the design plan's budgets count from the top's own port
+registers. Linked flat, the slices' 43,992 registers would outnumber the top's
+20,486 and move the reference later by part of the slices' own insertion delay.
+The check therefore reads the constraints once the tree and parasitics are in
+with each ``at_mean_arrival`` taken over the registers outside the slices, and
+prints the reference register, its arrival and both means. On the grade's
+routed layouts of release 2.2 the core clock's mean is 377.5 ps over the top's
+registers and 394.5 ps over all of them at the slow corner; with the second the
+vertex valid input's path to ``u_vtx_input.boundary_q`` read -16.7 ps, and with
+the first +3.3 ps, against the top sign-off's +3.7 ps on the same path.
 
 The SRAMs have a typical view only, so their cell delays take 10% either way
 instead of the corners' 5%. The slices' constraints say so, but the top's do
