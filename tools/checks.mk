@@ -218,7 +218,8 @@ $(FLAT)/%.log: checks/flat_timing.tcl $(FLAT_CONSTRAINTS).func.sdc $(FLAT_CONSTR
 	  $(PNR) -no_init -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl > $@.run 2>&1; \
 	  status=$$?; grep '^FLAT\|^FIGURE' $@.run; [ $$status -eq 0 ] && grep -q '^FLAT TIMING PASS' $@.run && mv $@.run $@
 
-# A SPEF written for another design, given for both levels, must be refused before anything loads.
+# A SPEF written for another design, given for both levels, and constraints whose port budgets
+# take no reference from at_mean_arrival must be refused before anything loads.
 check-flat-timing-cases:
 	@mkdir -p $(FLAT)
 	@if env $(call flat_env,func,slow) TOP_SPEF=tests/cases/flat_timing_wrong_design.spef \
@@ -229,6 +230,13 @@ check-flat-timing-cases:
 	  echo "flat_timing_wrong_design: the flat timing check failed, but not on the SPEF"; \
 	  cat $(FLAT)/wrong_design.log; exit 1; \
 	else echo "flat_timing_wrong_design: fails on the SPEF's design, as it must"; fi
+	@if env $(call flat_env,func,slow) SDC_FILE=tests/cases/flat_timing_fixed_reference.sdc \
+	    $(PNR) -no_init -threads 1 -exit checks/flat_timing.tcl > $(FLAT)/fixed_reference.log 2>&1; then \
+	  echo "flat_timing_fixed_reference: the flat timing check passed constraints without at_mean_arrival"; exit 1; \
+	elif ! grep -q 'FAIL: .*flat_timing_fixed_reference.sdc takes no port reference' $(FLAT)/fixed_reference.log; then \
+	  echo "flat_timing_fixed_reference: the flat timing check failed, but not on the reference"; \
+	  cat $(FLAT)/fixed_reference.log; exit 1; \
+	else echo "flat_timing_fixed_reference: fails on the port reference, as it must"; fi
 
 # Without the SRAMs' own derate the check must fail on A0's signed-off levels, before it times them.
 .PHONY: check-flat-timing-derate-case
