@@ -1047,6 +1047,9 @@ the compact derivative (section "The compact derivative"), signed off at both
 of its levels with the release bars together with A0, B0 and the grade, which
 rebuilt to their figures, in a run that finished B0's own checks in a second
 make call (*Release 2.1*); the derivative's figures there come from its
-record runs, which that run repeated. The gather rate of 1.64 cycles was computed over all
+record runs, which that run repeated. Release 2.2 (commit fecdbea) mends the
+core reset's path into the AXI side in every configuration and lays the four
+tops out again; all eight configurations were signed off with the release bars
+in one clean run, the slices at their earlier figures (*Release 2.2*). The gather rate of 1.64 cycles was computed over all
 index triples, and the spine height comes from the estimate script. Timing
 and power figures rest on the macros' typical-only views and are estimates.

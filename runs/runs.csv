@@ -96,3 +96,5 @@ release_2_2_slice_b0,gcu_slice,signoff,46.4,0.0,12.4,,0,,release_2_2.rst
 release_2_2_slice_fast,gcu_slice,signoff,32.9,0.0,12.3,,0,,release_2_2.rst
 release_2_2_slice_compact,gcu_slice,signoff,29.7,0.0,12.2,,0,,release_2_2.rst
 release_2_2_top_compact,gcu_top,signoff,99.7,0.0,16.9,,0,,release_2_2.rst
+release_2_2_top_b0,gcu_top,signoff,95.0,0.0,14.3,,0,,release_2_2.rst
+release_2_2_top_fast,gcu_top,signoff,3.7,0.0,8.6,,0,,release_2_2.rst

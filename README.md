@@ -14,32 +14,27 @@ register logic around the eight slices. The block has 40 SRAM macros.
 
 ![Routed gcu_top of the compact derivative, 637.25 x 201.96 um, drawn at the same width](runs/gcu_top_compact_route.png)
 
-Release 2.2 is under way at commit 6403bfa. It mends the reset path between
-the two clock domains and the SRAM derate of flat timing in every
-configuration. The fall of `rst_n` is asynchronous, and it reached registers
-and both clock gates of the AXI side through logic. Now it reaches that side
-only through registers: the core-ready register, and a register on `axi_clk`
-that holds back the responses of core-domain accesses not yet shown
-(doc/top.rst, *Aster-GCU interface*, "Resets"). `make check-reset-reach`
-finds no register input or gate enable reached through logic on any top,
-where it found 126 before. Flat timing now derates the SRAMs by their own
-10%. The four tops were laid out again from the changed RTL, B0's by its ECO
-stages on A0's new databases; the slices are unchanged.
+Release 2.2 (commit fecdbea) mends the reset path between the two clock
+domains and the SRAM derate of flat timing in every configuration. The fall of
+`rst_n` is asynchronous, and it reached registers and both clock gates of the
+AXI side through logic. Now it reaches that side only through registers: the
+core-ready register, and a register on `axi_clk` that holds back the responses
+of core-domain accesses not yet shown (doc/top.rst, *Aster-GCU interface*,
+"Resets"). `make check-reset-reach` finds no register input or gate enable
+reached through logic on any top, where it found 126 before. Flat timing now
+derates the SRAMs by their own 10%, and takes the port budgets' clock
+reference over the top's own registers, as the top's sign-off does. The four
+tops were laid out again from the changed RTL, B0's by its ECO stages on A0's
+new databases; the slices are unchanged.
 
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout, with an empty
-build folder and home, gave SIGNOFF PASS with the release bars at the four
-slices. The tops of A0, the grade and the derivative passed every check but
-the `record` comparison of one figure each (wire length of A0 and the
-derivative, 2.5% and 2.9% below the record; cell area of the grade, 2.5%
-above), which the new layouts moved. Those figures were recorded by sign-off
-runs of their own, and the derivative's top then gave SIGNOFF PASS with the
-release bars, and its chain ran every own check and its hand-off views. When
-this README was last written, the runs of A0's and the grade's tops against
-the new record and B0's top sign-off had not ended, so A0, B0 and the grade
-are not yet signed off in 2.2; their checks so far are in runs/release_2_2.rst.
-Flat timing across the grade's new hierarchy misses by 16.7 ps on a port path
-and stands open in `signoff/pending`. The compact top starts its detailed
-route with 67 gcell edges over the router's reserve (runs/compact_closure.rst).
+One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of fecdbea,
+with an empty build folder and home, gave SIGNOFF PASS with the release bars
+at all eight configurations, and every own check of A0, B0, the grade and the
+derivative passed (runs/release_2_2.rst). The record of the tops' wire length
+and of the grade's cell area, which the new layouts had moved by 2.5 to 2.9%,
+was written before it by sign-off runs of their own. The compact top starts
+its detailed route with 67 gcell edges over the router's reserve
+(runs/compact_closure.rst).
 
 Release 2.1 (commit c9ae619) added the compact derivative
 (`gcu_slice_compact`, `gcu_top_compact`): revision B0's function built
@@ -75,7 +70,7 @@ ports, budgets, outline, floorplan and spare groups are those of release 1.0.
 | 1.1 | 927791c | SIGNOFF PASS at all four levels with the release bars; setup +46.4 / +86.3 ps (SS), hold +12.4 / +15.8 ps (FF); B0 setup +46.4 / +86.3 ps, hold +12.4 / +15.8 ps; flat timing +41.0 ps; idle power 7.40%; clock power 1.10 / 4.79 mW (runs/release_1_1.rst) |
 | 2.0 | a5b238d | A0 and B0 as in 1.1, rebuilt to its figures; 1.2 GHz grade SIGNOFF PASS at both levels with the release bars: setup +32.9 / +15.2 ps (SS), hold +12.3 / +13.3 ps (FF), port skew 17.5 / 25.4 ps, flat timing +12.8 ps, idle power 7.45% (runs/release_2_0.rst) |
 | 2.1 | c9ae619 | A0, B0 and the grade as in 2.0, rebuilt to its figures; compact derivative SIGNOFF PASS at both levels with the release bars: setup +29.7 / +94.6 ps (SS), hold +12.2 / +17.1 ps (FF), port skew 7.9 / 34.9 ps, IR 0.46 / 1.52%, die 10,787 / 128,700 um2, flat timing +29.2 ps, idle power 7.45%; two make calls (runs/release_2_1.rst) |
-| 2.2 | 6403bfa (under way) | reset path into the AXI side and the SRAM derate of flat timing mended in every configuration, tops laid out again; SIGNOFF PASS with the release bars at the four slices and the derivative's top; A0's and the grade's tops passed every check but one record figure, since recorded, and their runs against it had not ended, nor B0's top; A0 top +95.2 / +14.3 ps, grade top +3.7 / +8.6 ps, derivative top +99.7 / +16.9 ps; flat timing A0 +41.0 ps, derivative +29.2 ps, grade -16.7 ps (missed); idle power 7.26% (runs/release_2_2.rst) |
+| 2.2 | fecdbea | reset path into the AXI side and the SRAM derate of flat timing mended in every configuration, tops laid out again; SIGNOFF PASS at all eight configurations with the release bars; A0 top +95.2 / +14.3 ps, B0 top +95.0 / +14.3 ps, grade top +3.7 / +8.6 ps, derivative top +99.7 / +16.9 ps; flat timing A0 +41.0 ps, grade +3.3 ps, derivative +29.2 ps, B0 +41.0 ps; idle power 7.26% (runs/release_2_2.rst) |
 
 Closed in 1.1: the top's setup slack is back above the third run's +73.9 ps
 (+86.3 ps), the cause of the `rec_ready` path's growth is found (its port
@@ -97,7 +92,7 @@ layout. Figures of 1.1 and 1.0 are kept where a goal compares with them.
 | target | specification | measured | from |
 |---|---|---|---|
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS with the release bars, both modes, three corners | `make signoff` |
-| sign-off, top | SIGNOFF PASS | every check passed with the release bars but the record's wire length, since recorded; the run against the new record had not ended (releases 1.1 to 2.1: SIGNOFF PASS) | `make signoff`, runs/release_2_2.rst |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS with the release bars, both modes, three corners | `make signoff`, runs/release_2_2.rst |
 | core clock, slice (routed) | 943 ps | setup +46.4 ps at SS, hold +12.4 ps at FF | slice sign-off |
 | core clock, top (routed) | 943 ps | setup +95.2 ps at SS, hold +14.3 ps at FF, both modes | top sign-off |
 | gather loop setup slack | 150 ps or more (room for revision B0) | +197.5 ps A0, +194.0 ps B0 (flow's extraction) | `make final-slice`, `make gds-slice-b0` |
@@ -122,22 +117,22 @@ layout. Figures of 1.1 and 1.0 are kept where a goal compares with them.
 Timing of paths into the SRAMs rests on their typical-only views with a 10%
 derate, so those figures are estimates.
 
-Revision B0, built by `make layout-b0` on the same A0 databases. In release 2.2 B0 was built again on A0's new databases; its top's sign-off and B0's own checks had not ended when this README was written, so B0's figures below are release 2.1's, except the spares used and the slice's sign-off:
+Revision B0, built by `make layout-b0` on the same A0 databases. Figures are from release 2.2's run, in which B0 was built again on A0's new databases, unless the last column names another:
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off, slice and top | SIGNOFF PASS | SIGNOFF PASS with the release bars at `gcu_slice_b0`; `gcu_top_b0`'s run had not ended (releases 1.1 to 2.1: SIGNOFF PASS at both) | `make signoff`, runs/release_2_2.rst |
-| core clock (routed) | 943 ps | slice +46.4 ps setup, +12.4 ps hold; top +86.3 ps and +15.8 ps | B0 sign-off |
-| metal only | no cell added, moved or resized, clock tree frozen | 0 cells added, removed, resized or moved; 36 and 31 nets routed again | sign-off's frozen check |
+| sign-off, slice and top | SIGNOFF PASS | SIGNOFF PASS with the release bars at `gcu_slice_b0` and `gcu_top_b0` | `make signoff`, runs/release_2_2.rst |
+| core clock (routed) | 943 ps | slice +46.4 ps setup, +12.4 ps hold; top +95.0 ps and +14.3 ps | B0 sign-off |
+| metal only | no cell added, moved or resized, clock tree frozen | 0 cells added, removed, resized or moved; 36 and 28 nets routed again | sign-off's frozen check |
 | layers through M1 | equal to A0 by layer XOR | slice 16, top 17 base layers equal | `make check-xor-slice check-xor-top` |
 | gather loop | closes in one cycle at the slow corner | +194.0 ps (flow's extraction) | `make gds-slice-b0` |
 | spares used | spare cells only | slice 6 flops and 17 gates; top 2 flops, 11 gates and one buffer for a distant tap (2.2's ECO log) | runs/b0_eco.rst |
-| spares left | 2% of cell area, every point within 25 um | slice 2.58%, 20.9 um; top 2.15%, 19.4 um | `make check-spares-routed-b0` |
-| SLVT share | 35% of cells at most | slice 5.51%, top 7.78%, block 6.04% | `make check-vt-routed-b0` |
-| idle power | 15% | 7.40% (4.99 mW idle against 67.46 mW, routed B0 netlists under B0's bench, TT) | `make check-idle-power-b0` |
+| spares left | 2% of cell area, every point within 25 um | slice 2.58%, 20.9 um; top 2.14%, 19.4 um | `make check-spares-routed-b0` |
+| SLVT share | 35% of cells at most | slice 5.51%, top 15.02%, block 7.72% (routed, fill and taps aside) | `make check-vt-routed-b0` |
+| idle power | 15% | 7.26% (4.955 mW idle against 68.245 mW, routed B0 netlists under B0's bench, TT) | `make check-idle-power-b0` |
 | sustained throughput, latency | 4.0 records a cycle, 22 cycles | 4.0000, 20 | `make sim-b0` |
 | equivalence with the patched RTL | proved by the equivalence tool, seen to fail on a wrong patch | equivalent at both levels (slice from the end of reset); both wrong patches fail, on `ce_in` of a bank and on `axi_rdata[3]` (2.2) | `make eq-slice-b0 eq-top-b0 eq-slice-b0-wrong eq-top-b0-wrong` |
-| flat timing across the B0 hierarchy | no negative slack | func: setup +41.0 ps (slow), hold +11.8 ps (fast); shift: +776.7 and +12.4 ps | `make check-flat-timing` on B0 |
+| flat timing across the B0 hierarchy, SRAMs derated 10% | no negative slack | func: setup +41.0 ps (slow), hold +11.8 ps (fast); shift: +925.1 and +12.4 ps | `make check-flat-timing` on B0 |
 
 
 ## The 1.2 GHz grade
@@ -147,19 +142,19 @@ two RTL patches of eco/, built natively on a full mask set in release 1.1's outl
 places and pins (doc/plan.rst, "The 1.2 GHz grade"; doc/integration.rst, "The 1.2 GHz grade"). It is
 built by `make signoff-fast` under build/fast with the settings of flow/fast.mk, and judged by B0's
 bench. Figures are from release 2.2's run (runs/release_2_2.rst), whose top was laid out again from the
-changed RTL, unless the last column names another; the slice is release 2.0's (runs/grade_1_2ghz.rst).
+changed RTL; the slice is release 2.0's, rebuilt to the same layout (runs/grade_1_2ghz.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off, slice and top | SIGNOFF PASS, both modes | SIGNOFF PASS with the release bars at `gcu_slice_fast`; `gcu_top_fast` passed every check but the record's cell area, since recorded, and the run against the new record had not ended | `make signoff`, runs/release_2_2.rst |
+| sign-off, slice and top | SIGNOFF PASS, both modes | SIGNOFF PASS with the release bars at `gcu_slice_fast` and `gcu_top_fast` | `make signoff`, runs/release_2_2.rst |
 | core clock, slice (routed) | 833 ps | setup +32.9 ps at SS, hold +12.3 ps at FF | slice sign-off |
 | core clock, top (routed) | 833 ps, `axi_clk` 1,666 ps | setup +3.7 ps at SS, hold +8.6 ps at FF, both modes (2.1: +15.2 and +13.3 ps) | top sign-off |
-| port skew | 5% of the period (41.7 ps) | slice 17.5 ps; top passed, its figure lost with the first run's report (2.1: 25.4 ps) | both sign-off runs |
-| flat timing across the hierarchy, SRAMs derated 10% | no negative slack | **missed**: func setup -16.7 ps (slow), from `vtx_valid` to `u_vtx_input.boundary_q`, open in `signoff/pending`; hold +11.2 ps (fast); shift +743.0 and +12.3 ps | `make check-flat-timing-fast` |
+| port skew | 5% of the period (41.7 ps) | slice 17.5 ps, top 20.3 ps (2.1: 25.4 ps) | both sign-off runs |
+| flat timing across the hierarchy, SRAMs derated 10% | no negative slack | func: setup +3.3 ps (slow), from `vtx_valid` to `u_vtx_input.boundary_q`, hold +8.2 ps (fast); shift: +743.0 and +8.2 ps | `make check-flat-timing-fast` |
 | reset reach | no register or gate enable reached through logic from a reset synchronizer's output | none, synthesized and routed top | `make check-reset-reach-fast` |
 | gather loop | one cycle, its group of 159 endpoints | +83.8 ps at SS, 159 endpoints counted at every stage (flow's extraction) | `make final-slice-fast` |
 | SLVT share | 35% of cells at most | slice 9.52%, top 10.70%, block 9.79% (routed, fill and taps aside) | `make check-vt-routed-fast` |
-| idle power | 15% of full-load standard-cell power | 7.45% (5.711 mW idle against 76.696 mW, TT, at 833 ps) | `make check-idle-power-fast` |
+| idle power | 15% of full-load standard-cell power | 7.54% (5.831 mW idle against 77.287 mW, TT, at 833 ps) | `make check-idle-power-fast` |
 | spare cells | 2% of cell area, every point within 25 um | slice 2.68%, 20.9 um; top 2.14%, 19.4 um | `make check-spares-routed-fast` |
 | static IR drop, SRAMs at 1.7 mW | 1% slice, 2% top | slice 0.52%, top 1.49% | both sign-off runs |
 | outline | release 1.1's die, slice places and pins | equal to the record: 8 slice places, 4,673 pin shapes | `make check-outline-fast` |
@@ -168,10 +163,9 @@ changed RTL, unless the last column names another; the slice is release 2.0's (r
 | clock latency (slow, late derate) | reported | slice registers 213.6 ps, top core registers 393.9 ps, `axi_clk` registers 396.5 ps | `make check-clock-latency-fast` |
 | hold cells at the top | reported | 4,580, 1,307 on the stream inputs (2.1: 3,236 and 675) | `make report-hold-cells-fast` |
 | cell area on A0 | reported | slice +0.25% (51.1% of the core), top +0.52% | `make report-area-fast` |
-| power, sustained workload | reported | 268.5 mW for the block, clock 1.26 mW slice | both sign-off runs |
+| power, sustained workload | reported | 268.5 mW for the block, clock 1.26 mW slice and 5.51 mW top | both sign-off runs |
 
-The hand-off views are under build/handoff/FAST (`make handoff-fast`). A0 and B0 at 943 ps are as in
-release 1.1 and rebuilt to its figures in the same run.
+The hand-off views are under build/handoff/FAST (`make handoff-fast`).
 
 ## The compact derivative
 
@@ -231,9 +225,9 @@ slice is routed first, for the top's views), the floorplan checks of both
 levels on their six bad inputs and the comparison of the compact slice's
 abstract pins with the cases of the pin comparison. It also runs the stage
 settings case, and the reset reach check on the synthesized top and on its two
-bad netlists. `.ci/run` on a clean clone of commit 2244966, with an empty
-home, passed 37 targets in 40 min, at the lowest priority beside the release
-run of 2.2. `make` redoes a
+bad netlists. `.ci/run` on a clean
+clone of commit fecdbea, with an empty home, passed 37 targets in 28 min, at
+the lowest priority beside the release run of 2.2. `make` redoes a
 stage only when the content of its inputs or its settings changes. Each
 stage's settings are kept in a file beside its output (for example
 `settings/3_place.odb.env`) that is rewritten only when they change, so a
@@ -271,12 +265,13 @@ tops' sign-off runs at once, since one takes about 10 GB.
 The stages before them are stamped and are not redone when their inputs are
 unchanged, but `make signoff` starts every sign-off run again each time it
 is called, and a sign-off run empties its folder first. To go on after a
-stop, call the stopped chain's remaining targets, as in releases 2.1 and 2.2.
+stop, call the stopped chain's remaining targets, as in release 2.1.
 After a change of layout, write the record first, in sign-off runs of their
 own with `--record` (the sign-off refuses it beside `--release`); a top's
 runs need the slice's sign-off report for its power check. Building every
 level from RTL takes about four minutes; the sign-off runs set the wall time.
-Release 2.1's run took 3 h 18 min for every sign-off run and the chains of
+Release 2.2's run took 3 h 32 min for all eight configurations and every own
+check in one call (runs/release_2_2.rst). Release 2.1's run took 3 h 18 min for every sign-off run and the chains of
 A0, the grade and the derivative, with the chains side by side, and 19 min
 more for the rest of B0's (runs/release_2_1.rst); release 2.0's took
 3 h 51 min for six configurations, one chain after another.
