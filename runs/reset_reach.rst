@@ -57,7 +57,13 @@ late. The bench's reset runs pass on the RTL of A0 and of B0.
 
 This register, like the top's reset register, takes an asynchronously falling
 signal in a single stage and feeds logic from it. It has the rest of the
-``axi_clk`` cycle to settle, which the check does not judge.
+``axi_clk`` cycle to settle, which the check does not judge. On A0's routed
+layouts of release 2.2, with the flat timing check's inputs at the slow corner
+and ``report_checks -from`` the register's output added by hand after the
+check's own reports, its worst path ends at the ``axi_bvalid`` port with
++590.0 ps of setup slack (``axi_rvalid`` +594.1 ps), and its one path to a
+register (``u_regs.w_held_q``) has +1,483.3 ps. That slack is the time a
+metastable output has to resolve; no failure rate was computed from it.
 
 SRAM derate
 -----------
