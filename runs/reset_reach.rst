@@ -61,7 +61,7 @@ signal in a single stage and feeds logic from it. It has the rest of the
 layouts of release 2.2, with the flat timing check's inputs at the slow corner
 and ``report_checks -from`` the register's output added by hand after the
 check's own reports, its worst path ends at the ``axi_bvalid`` port with
-+590.0 ps of setup slack (``axi_rvalid`` +594.1 ps), and its one path to a
++590.0 ps of setup slack (``axi_rvalid`` +594.1 ps), and its worst path to a
 register (``u_regs.w_held_q``) has +1,483.3 ps. That slack is the time a
 metastable output has to resolve; no failure rate was computed from it.
 
