@@ -10,6 +10,10 @@ B0's by its ECO stages on A0's new databases, and the grade's and the
 derivative's by their own flows from B0's patched RTL. The four slices are
 those of release 2.1, rebuilt to the same layouts.
 
+No ECO script or patch became unneeded with the new layouts: B0's ECO stages
+and patches ran unchanged on A0's new databases, and the grade and the
+derivative have none.
+
 The run
 -------
 
