@@ -217,8 +217,8 @@ time. Each must stay low for its minimum length.
        ``rec_valid`` stay low until every slice reports that it has left
        reset; from the first ``axi_clk`` edge after ``rst_n`` falls, no new
        response to an AXI access to a core-domain register is given until
-       the core reset has been released, and accesses not yet performed stall
-       until the top has left reset
+       the core reset has been released, and accesses taken after ``rst_n``
+       fell stall until the top has left reset
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
      - drops outstanding AXI transfers and resets ``ENABLE``, ``CTRL.RUN`` and

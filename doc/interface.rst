@@ -403,7 +403,8 @@ RW0 is a counter that any write clears. Counters are 32 bits and wrap.
 Edges on this page are rising edges of ``clk``, and every second one is also
 an ``axi_clk`` edge. A read of a core-domain register (``CTRL``, ``STATUS`` or
 a counter) whose ``axi_rvalid`` rises at edge ``R`` returns the register as it
-stood after edge ``R - 1``.
+stood after edge ``R - 1``, unless ``rst_n`` held its response back (see
+"Resets").
 
 Configuration commit
 ~~~~~~~~~~~~~~~~~~~~
@@ -504,14 +505,18 @@ length.
        ``rst_n`` falls within a register's setup time of the first) until
        the core reset has been released inside the block, two ``clk`` edges
        after ``rst_n`` rises. A response that was already high at that edge
-       stays high until it is taken. An access that the block performed
-       before the reset acted is answered after the release: a read returns
-       the register as it stood before the reset, and a write has acted. The
-       other accesses stall and complete once the top has left reset, which
-       can be before every slice has, so ``STATUS`` can still read
+       stays high until it is taken. A core-domain access whose address,
+       and for a write its data, were taken before ``rst_n`` fell is
+       performed at the first ``axi_clk`` edge after the fall, before the
+       reset acts, and is answered after the release: a read returns the
+       register as it stood after the edge before that one, and a write has
+       acted. When ``rst_n`` falls within a register's setup time of that
+       edge, an access taken at it may also be performed, at the next one.
+       The other accesses stall and complete once the top has left reset,
+       which can be before every slice has, so ``STATUS`` can still read
        ``RESET_DONE`` 0 then. ``CTRL.RUN`` keeps a written value through
        ``rst_n``. A ``COMMIT`` or counter clear performed before the reset
-       has no lasting effect, because the reset returns the active
+       acts has no lasting effect, because the reset returns the active
        configuration, ``COMMIT`` and the counters to reset values. The other
        registers still answer.
    * - ``axi_rst_n``

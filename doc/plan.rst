@@ -424,7 +424,10 @@ resets the dealer, the commit flag, the active configuration and the counters.
 The AXI half keeps ``ENABLE``, ``RUN`` and the shadows. From the first
 ``axi_clk`` edge after ``rst_n`` falls it holds back every response to a
 core-domain register that it has not yet shown, until the core reset is
-released, and accesses not yet performed wait until the top is out of reset.
+released. A core-domain access whose address, and for a write its data, were
+taken before ``rst_n`` fell is performed at that edge, before the reset acts,
+and is answered after the release. Accesses taken later wait until the top is
+out of reset.
 The core reset reaches the AXI half only through registers: the core-ready
 register and a register on ``axi_clk`` that takes the synchronizer's output. After the release the top leaves
 reset first, and the stream readies stay low until every slice reports

@@ -275,8 +275,12 @@ the core domain that the top reset register clears. Because that register
 falls only at the second ``clk`` edge after ``rst_n``, a register on
 ``axi_clk`` also takes the core reset synchronizer's output directly, and
 while it is low the response valids of core-domain accesses that have not yet
-been shown are held low. Such an access, performed before the reset acted,
-is answered after the release with the values from before the reset. No path
+been shown are held low. Such an access had its address, and for a write its
+data, taken before ``rst_n`` fell. It is performed at the first ``axi_clk``
+edge after the fall, before the reset acts, because the core-ready register
+is still high at that edge, and it is answered after the release. When
+``rst_n`` falls within a register's setup time of that edge, an access taken
+at it may also be performed, at the next one. No path
 from either synchronizer reaches an ``axi_clk`` register or a clock-gate
 enable through logic, apart from the AXI reset's own synchronous reset: the
 two AXI clock gates open for that reset from a register, one edge late.
