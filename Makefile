@@ -43,7 +43,7 @@ SLICE_EARLY_INPUT ?= $(SLICE_NETLIST)
 TOP_EARLY_INPUT ?= $(TOP_NETLIST)
 
 .PHONY: all ci synth-slice synth-top bench early-slice early-top signoff signoff-a0 signoff-b0 vt-share-check check-vt-routed \
-  report-hold-cells report-hold-cells-cases \
+  report-hold-cells report-hold-cells-b0 report-hold-cells-cases \
   check-vt-routed-b0
 .DEFAULT_GOAL := all
 
@@ -91,16 +91,47 @@ check-vt-routed-b0: $(B0_VT_SLICE_NETLIST) $(B0_VT_TOP_NETLIST) scripts/vt_share
 
 # HOLD CELLS
 # The top's hold cells, counted by the register pins that each chain of them feeds. A DEF with no
-# cell named holdN is no level after hold repair, and the count must refuse it.
-report-hold-cells: build/gcu_top/6_final.def scripts/hold_cells.py
-	$(PYTHON) scripts/hold_cells.py $< > build/gcu_top/hold_cells.txt
-	@cat build/gcu_top/hold_cells.txt
+# cell named holdN is no level after hold repair, and the count must refuse it. The stream inputs
+# of A0 and B0 may keep at most 1,356, release 1.1's count. The DEFs are no prerequisites, so that
+# the count never starts a layout stage, and it fails when one is missing. The listing is kept only
+# when the count passes.
+HOLD_STREAM_MAX := 1356
 
-report-hold-cells-cases:
+# $(1) DEF, $(2) listing
+define hold_cells
+	@rm -f $(2)
+	$(PYTHON) scripts/hold_cells.py $(1) --stream-max $(HOLD_STREAM_MAX) > $(2).run; \
+	  status=$$?; cat $(2).run; [ $$status -eq 0 ] && mv $(2).run $(2)
+endef
+
+report-hold-cells: scripts/hold_cells.py
+	$(call hold_cells,build/gcu_top/6_final.def,build/gcu_top/hold_cells.txt)
+
+report-hold-cells-b0: scripts/hold_cells.py
+	$(call hold_cells,build/b0/gcu_top/6_final.def,build/b0/gcu_top/hold_cells.txt)
+
+# Each stream case must fail on the fault named in its first line with the options of its
+# "options" line, and pass with those of its "passes with" line.
+HOLD_CASES := $(CHECKS)/cases/hold_cells
+
+report-hold-cells-cases: scripts/hold_cells.py
+	@mkdir -p $(HOLD_CASES)
 	@if $(PYTHON) scripts/hold_cells.py tests/cases/hold_cells_none.def >/dev/null 2>&1; then \
 	  echo "hold_cells.py counted a DEF without hold cells"; exit 1; \
 	else echo "hold_cells.py refuses a DEF without hold cells"; fi
-
+	@for case in tests/cases/hold_cells_stream_*.def; do \
+	  name=$$(basename $$case .def); fault=$$(sed -n '1s/^# fails: //p' $$case); \
+	  options=$$(sed -n 's/^# options: //p' $$case); passes=$$(sed -n 's/^# passes with: //p' $$case); \
+	  [ -n "$$fault" ] && [ -n "$$options" ] && [ -n "$$passes" ] || { echo "$$name: no fault, options or passing options"; exit 1; }; \
+	  if $(PYTHON) scripts/hold_cells.py $$case $$options > $(HOLD_CASES)/$$name.log 2>&1; then \
+	    echo "$$name: the hold cell count passed $$options"; exit 1; \
+	  elif ! grep -qxF "HOLD CELLS FAIL: $$fault" $(HOLD_CASES)/$$name.log; then \
+	    echo "$$name: the hold cell count failed, but not on '$$fault'"; cat $(HOLD_CASES)/$$name.log; exit 1; \
+	  else echo "$$name: fails on '$$fault' with $$options, as it must"; fi; \
+	  $(PYTHON) scripts/hold_cells.py $$case $$passes > $(HOLD_CASES)/$$name.passes.log 2>&1 \
+	    || { echo "$$name: fails with $$passes"; cat $(HOLD_CASES)/$$name.passes.log; exit 1; }; \
+	  echo "$$name: passes with $$passes, as it must"; \
+	done
 
 # BENCH
 # The slice is tested where it stands in the top's bench, so both levels share one set of runs.

@@ -15,6 +15,18 @@ foreach key $keys {
     lappend faults "missing input $key ([expr {[info exists ::env($key)] ? $::env($key) : {unset}}])"
   }
 }
+
+# The bound on the core registers' mean, when given, is two latencies in ps,
+# the lower first.
+set register_range {}
+if {[info exists ::env(LATENCY_REGISTER_RANGE)]} {
+  if {[regexp {^\s*((?:0|[1-9]\d*)(?:\.\d+)?)\s+((?:0|[1-9]\d*)(?:\.\d+)?)\s*$} $::env(LATENCY_REGISTER_RANGE) -> low high] && $low <= $high} {
+    set register_range [list $low $high]
+  } else {
+    lappend faults "LATENCY_REGISTER_RANGE is '$::env(LATENCY_REGISTER_RANGE)', not two latencies in ps, the lower first"
+  }
+}
+
 if {![llength $faults]} {
   set handle [open $::env(SPEF_FILE)]
   set header [read $handle 4096]
@@ -160,6 +172,7 @@ proc report_group {clock_name group latencies depths} {
     [expr {double([tcl::mathop::+ {*}$levels]) / [llength $levels]}] [tcl::mathfunc::max {*}$levels]]
   puts [format "latency: %s %s earliest %s at %.1f ps, latest %s at %.1f ps" $clock_name $group \
     [lindex $order 0] [lindex $order 1] [lindex $order end-1] [lindex $order end]]
+  return $mean
 }
 
 # Register clock pins of every clock, and of none
@@ -176,6 +189,7 @@ if {[llength $unclocked]} {
 }
 
 set trees {}
+set register_means {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set rise [sta::time_sta_ui [lindex [$clock waveform] 0]]
@@ -208,7 +222,7 @@ foreach clock [all_clocks] {
   if {![dict size [dict get $groups registers]]} {
     lappend faults "$name has no register sinks"
   } else {
-    report_group $name registers [dict get $groups registers] [dict get $depths registers]
+    dict set register_means $name [report_group $name registers [dict get $groups registers] [dict get $depths registers]]
   }
 
   # SRAMs and slices
@@ -238,6 +252,22 @@ foreach clock [all_clocks] {
     puts "latency: $name reaches $other pins that are no register clock pins"
   }
   dict set trees $name $tree
+}
+
+# REGISTER BOUND
+# The mean is judged as printed, to a tenth of a ps.
+if {[llength $register_range]} {
+  lassign $register_range low high
+  if {![dict exists $register_means core_clk]} {
+    lappend faults "no core_clk register mean to hold to $low to $high ps"
+  } else {
+    set mean [format %.1f [dict get $register_means core_clk]]
+    set verdict [expr {$mean >= $low && $mean <= $high ? "within" : "outside"}]
+    puts "latency: core_clk registers mean $mean ps, bound $low to $high ps, $verdict"
+    if {$verdict eq "outside"} {
+      lappend faults "core_clk registers mean $mean ps, outside the bound of $low to $high ps"
+    }
+  }
 }
 
 # Each level must show its macros: the slice its SRAMs, the top its slices.
