@@ -257,14 +257,21 @@ check-flat-timing-derate-case:
 # prerequisites, so that the check never starts a layout stage, and it fails when one is missing.
 LATENCY := $(CHECKS)/latency
 latency_env = LATENCY_LEVEL=$(1) INPUT_DB=$(2)/6_final.odb SPEF_FILE=$(2)/6_final.spef \
-  SDC_FILE=$(or $(4),constraints/$(1).func.sdc) SLICE_LIB_SLOW=$(3)/gcu_slice_slow.lib
+  SDC_FILE=$(or $(4),constraints/$(1).func.sdc) SLICE_LIB_SLOW=$(3)/gcu_slice_slow.lib \
+  $(if $(5),LATENCY_REGISTER_RANGE="$(5)")
 latency_run = $(PNR) -no_init -threads $(CHECK_THREADS) -exit checks/clock_latency.tcl
 
-# $(1) level, $(2) its folder, $(3) the slice's folder, $(4) log, $(5) constraints, when not the level's own
+# The mean latency of the core registers of the A0 and B0 tops must lie in the design plan's
+# range (*Aster-GCU design plan*, "Clock trees"). The grade's and the derivative's are reported
+# only.
+LATENCY_TOP_RANGE := 350 400
+
+# $(1) level, $(2) its folder, $(3) the slice's folder, $(4) log, $(5) constraints, when not the level's own,
+# $(6) bound on the core registers' mean in ps, lower first
 define clock_latency
 	@mkdir -p $(dir $(4))
 	@rm -f $(4)
-	env $(call latency_env,$(1),$(2),$(3),$(5)) $(latency_run) > $(4).run 2>&1; \
+	env $(call latency_env,$(1),$(2),$(3),$(5),$(6)) $(latency_run) > $(4).run 2>&1; \
 	  status=$$?; grep '^CLOCK LATENCY\|^FIGURE\|^latency:' $(4).run; \
 	  [ $$status -eq 0 ] && grep -q '^CLOCK LATENCY PASS' $(4).run && mv $(4).run $(4)
 endef
@@ -273,17 +280,44 @@ endef
 
 check-clock-latency:
 	$(call clock_latency,gcu_slice,build/gcu_slice,build/gcu_slice,$(LATENCY)/gcu_slice.log)
-	$(call clock_latency,gcu_top,build/gcu_top,build/gcu_slice,$(LATENCY)/gcu_top.log)
+	$(call clock_latency,gcu_top,build/gcu_top,build/gcu_slice,$(LATENCY)/gcu_top.log,,$(LATENCY_TOP_RANGE))
 
 check-clock-latency-b0:
 	$(call clock_latency,gcu_slice,build/b0/gcu_slice,build/b0/gcu_slice,$(CHECKS)/b0/latency/gcu_slice.log)
-	$(call clock_latency,gcu_top,build/b0/gcu_top,build/b0/gcu_slice,$(CHECKS)/b0/latency/gcu_top.log)
+	$(call clock_latency,gcu_top,build/b0/gcu_top,build/b0/gcu_slice,$(CHECKS)/b0/latency/gcu_top.log,,$(LATENCY_TOP_RANGE))
 
-# A SPEF of another design must be refused before anything loads. Each sed case edits the slice's
-# constraints and must fail on the fault named in its first line. Both read the routed slice, which
-# CI does not build, so the cases stay out of CI.
+# A SPEF of another design and a malformed bound must be refused before anything loads. The
+# routed slice must fail the top's bound on its core registers and pass a bound around its own
+# figure. Each sed case edits the slice's constraints and must fail on the fault named in its first
+# line. All read the routed slice, which CI does not build, so the cases stay out of CI.
+LATENCY_SLICE_RANGE := 150 250
+
 check-clock-latency-cases:
 	@mkdir -p $(LATENCY)/cases
+	@if env $(call latency_env,gcu_slice,build/gcu_slice,build/gcu_slice,,400 350) \
+	    $(latency_run) > $(LATENCY)/cases/range_malformed.log 2>&1; then \
+	  echo "clock_latency_range_malformed: the clock latency check passed a bound of 400 to 350 ps"; exit 1; \
+	elif ! grep -q "^CLOCK LATENCY FAIL: LATENCY_REGISTER_RANGE is '400 350', not two latencies" \
+	    $(LATENCY)/cases/range_malformed.log || grep -q '^read ' $(LATENCY)/cases/range_malformed.log; then \
+	  echo "clock_latency_range_malformed: the clock latency check did not refuse the bound before loading"; \
+	  cat $(LATENCY)/cases/range_malformed.log; exit 1; \
+	else echo "clock_latency_range_malformed: refuses the bound of 400 to 350 ps, as it must"; fi
+	@if env $(call latency_env,gcu_slice,build/gcu_slice,build/gcu_slice,,$(LATENCY_TOP_RANGE)) \
+	    $(latency_run) > $(LATENCY)/cases/range_outside.log 2>&1; then \
+	  echo "clock_latency_range_outside: the slice passed the top's bound ($(LATENCY_TOP_RANGE) ps)"; exit 1; \
+	elif ! grep -q '^CLOCK LATENCY FAIL: core_clk registers mean .* ps, outside the bound of' \
+	    $(LATENCY)/cases/range_outside.log; then \
+	  echo "clock_latency_range_outside: the clock latency check failed, but not on the bound"; \
+	  grep '^CLOCK LATENCY' $(LATENCY)/cases/range_outside.log; exit 1; \
+	else grep '^latency: core_clk registers mean' $(LATENCY)/cases/range_outside.log; \
+	  echo "clock_latency_range_outside: fails on the bound, as it must"; fi
+	@env $(call latency_env,gcu_slice,build/gcu_slice,build/gcu_slice,,$(LATENCY_SLICE_RANGE)) \
+	    $(latency_run) > $(LATENCY)/cases/range_within.log 2>&1 \
+	  && grep -q '^latency: core_clk registers mean .* within$$' $(LATENCY)/cases/range_within.log \
+	  || { echo "clock_latency_range_within: the slice failed the bound ($(LATENCY_SLICE_RANGE) ps)"; \
+	    grep '^CLOCK LATENCY\|^latency: core_clk registers mean' $(LATENCY)/cases/range_within.log; exit 1; }
+	@grep '^latency: core_clk registers mean' $(LATENCY)/cases/range_within.log
+	@echo "clock_latency_range_within: passes the bound ($(LATENCY_SLICE_RANGE) ps), as it must"
 	@if env $(call latency_env,gcu_slice,build/gcu_slice,build/gcu_slice) \
 	    SPEF_FILE=tests/cases/flat_timing_wrong_design.spef $(latency_run) > $(LATENCY)/cases/wrong_design.log 2>&1; then \
 	  echo "clock_latency_wrong_design: the clock latency check passed a wrong SPEF"; exit 1; \

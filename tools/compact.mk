@@ -39,6 +39,43 @@ check-clock-latency-compact:
 	$(call clock_latency,gcu_slice,$(COMPACT_ROUTED_SLICE),$(COMPACT_ROUTED_SLICE),$(COMPACT_CHECKS)/latency/gcu_slice.log,constraints/gcu_slice_compact.func.sdc)
 	$(call clock_latency,gcu_top,$(COMPACT_ROUTED_TOP),$(COMPACT_ROUTED_SLICE),$(COMPACT_CHECKS)/latency/gcu_top.log,constraints/gcu_top_compact.func.sdc)
 
+# ROUTE OVERFLOW
+# Gcell edges over the router's reserve in the top's route stage, from its log: at most 32 at the
+# first global route and 24 in the last report of the stage, release 2.1's figures. The log is no
+# prerequisite, so that the check never starts the stage, and it fails when the log is missing.
+COMPACT_OVERFLOW_BOUNDS := --first-max 32 --last-max 24
+OVERFLOW_CASES := $(CHECKS)/cases/overflow
+
+.PHONY: check-overflow-compact check-overflow-cases
+
+check-overflow-compact: tools/route_overflow.py
+	@mkdir -p $(COMPACT_CHECKS)
+	@rm -f $(COMPACT_CHECKS)/overflow.log
+	$(PYTHON) tools/route_overflow.py $(COMPACT_ROUTED_TOP)/5_route.log $(COMPACT_OVERFLOW_BOUNDS) \
+	  > $(COMPACT_CHECKS)/overflow.log.run; \
+	  status=$$?; cat $(COMPACT_CHECKS)/overflow.log.run; \
+	  [ $$status -eq 0 ] && mv $(COMPACT_CHECKS)/overflow.log.run $(COMPACT_CHECKS)/overflow.log
+
+# Each case is a short excerpt of a route stage's log. Under the same bounds it must fail on the
+# fault named in its first line and on nothing else, or pass when that line says so.
+CI_TARGETS += check-overflow-cases
+
+check-overflow-cases: tools/route_overflow.py
+	@mkdir -p $(OVERFLOW_CASES)
+	@for case in tools/cases/route_overflow_*.txt; do \
+	  [ -f $$case ] || { echo "no overflow cases in tools/cases"; exit 1; }; \
+	  name=$$(basename $$case .txt); fault=$$(sed -n '1s/^# fails: //p' $$case); log=$(OVERFLOW_CASES)/$$name.log; \
+	  $(PYTHON) tools/route_overflow.py $$case $(COMPACT_OVERFLOW_BOUNDS) > $$log 2>&1; status=$$?; \
+	  if [ "$$(sed -n 1p $$case)" = "# passes" ]; then \
+	    [ $$status -eq 0 ] || { echo "$$name: the overflow check failed a good log"; cat $$log; exit 1; }; \
+	    echo "$$name: passes, as it must"; \
+	  elif [ -z "$$fault" ]; then echo "$$name: its first line names no fault"; exit 1; \
+	  elif [ $$status -eq 0 ]; then echo "$$name: the overflow check passed a bad log"; exit 1; \
+	  elif [ "$$(grep -c '^OVERFLOW FAIL' $$log)" -ne 1 ] || ! grep -qF "OVERFLOW FAIL: $$fault" $$log; then \
+	    echo "$$name: the overflow check failed, but not on '$$fault' alone"; cat $$log; exit 1; \
+	  else echo "$$name: fails on '$$fault', as it must"; fi; \
+	done
+
 # FLAT TIMING
 # From the derivative's two sign-off runs, with its own constraints of both modes.
 check-flat-timing-compact:
