@@ -101,9 +101,28 @@ Checks and latest figures
      - no difference
      - slice 16 and top 17 base layers equal, pass
      - ``make check-xor-slice check-xor-top``
+   * - clock latency of the top's core registers
+     - mean late arrival at the ``core_clk`` register clock pins of the A0
+       and B0 tops, slow corner
+     - 350 to 400 ps
+     - 418.9 ps on both tops of release 2.2, fail
+     - ``make check-clock-latency check-clock-latency-b0``
+   * - hold cells on the stream inputs
+     - hold cells whose chains feed the data pins of ``u_vtx_input`` and
+       ``u_idx_input``, A0 and B0 tops
+     - 1,356
+     - 1,456 (1,056 and 400) on both tops of release 2.2, fail
+     - ``make report-hold-cells report-hold-cells-b0``
+   * - global-route overflow of the compact top
+     - gcell edges over the router's reserve at the first global route and in
+       the last report of the route stage
+     - 32 and 24
+     - 113 and 67 (85 at the start of detailed routing), release 2.2, fail
+     - ``make check-overflow-compact``
 
 Figures without a run named are from the release run of 2.2
-(runs/release_2_2.rst).
+(runs/release_2_2.rst). The last three rows are bounds added after it, and
+their figures come from our runs of each check on release 2.2's layouts.
 
 Scan shift
 ----------
@@ -491,11 +510,26 @@ delay buffers of the clock stage show. ``make check-clock-latency`` runs it on
 both A0 levels and ``make check-clock-latency-b0`` on both B0 levels, in a few
 seconds each.
 
+The mean latency of the core registers of the A0 and B0 tops must lie within
+350 to 400 ps, the range of *Aster-GCU design plan*, "Clock trees".
+The setting ``LATENCY_REGISTER_RANGE`` gives the check that bound for the
+``core_clk`` registers of the level, lower end first. The check refuses a
+malformed value before anything loads, prints the mean with the bound and its
+verdict, and fails outside it. ``make check-clock-latency`` and
+``check-clock-latency-b0`` set it to "350 400" for the tops only, so the
+slices, the grade and the derivative are reported without a bound. On release
+2.2's layouts both tops read 418.9 ps and fail:
+
+.. code-block:: text
+
+   latency: core_clk registers mean 418.9 ps, bound 350 to 400 ps, outside
+   CLOCK LATENCY FAIL: core_clk registers mean 418.9 ps, outside the bound of 350 to 400 ps
+
 The check fails when an input is missing, when the SPEF or the database
 belongs to another level, when a clock has no register sinks, when a register
 or macro clock pin has no clock arrival, when a clock reaches a register
 through anything but buffers, inverters and clock gates, and when a net of a
-tree has no parasitics. ``make check-clock-latency-cases`` runs two bad inputs
+tree has no parasitics. ``make check-clock-latency-cases`` runs these inputs
 on the routed slice, so it stays out of CI:
 
 - the SPEF of another design (``flat_timing_wrong_design``), which must be
@@ -503,10 +537,71 @@ on the routed slice, so it stays out of CI:
 - ``clock_latency_clock_on_reset``, the slice's constraints with ``core_clk``
   put on ``rst_n``, which must fail because the register clock pins have no
   clock arrival
+- the bound "400 350", which must be refused before anything loads
+- the tops' bound of 350 to 400 ps, which the slice's registers must fail
+- a bound of 150 to 250 ps around the slice's figure, which must pass
 
-On the routed slice of release 1.1 both cases failed as they must (the first
-on the SPEF's design, the second on "register clock pins have no clock
-arrival"). The figures of both trees are in *Clock trees of release 1.1*.
+On the routed slice of release 1.1 the first two cases failed as they must
+(the first on the SPEF's design, the second on "register clock pins have no
+clock arrival"). On release 2.2's routed slice, whose registers read
+200.1 ps, all five did as they must. The figures of both trees are in *Clock
+trees of release 1.1*.
+
+Hold cells on the stream inputs
+-------------------------------
+
+``scripts/hold_cells.py`` counts the top's hold cells by the register pins
+that each chain of them feeds. With ``--stream-max`` it adds up the cells on
+the data pins of ``u_vtx_input`` and ``u_idx_input``, prints the total with
+the bound, and fails above it. It also fails when one of the two blocks has
+no cell in the DEF, since its count of 0 would then mean nothing.
+``make report-hold-cells`` and ``report-hold-cells-b0`` hold the A0 and B0 tops
+to 1,356, release 1.1's count (*Clock trees of release 1.1*). The grade and
+the derivative are counted without a bound. Neither target takes the DEF as a
+prerequisite, so neither starts a layout stage. On release 2.2's layouts both
+tops have 1,456 and fail:
+
+.. code-block:: text
+
+   stream inputs 1456 hold cells (u_vtx_input/D 1056, u_idx_input/D 400), bound 1356
+   HOLD CELLS FAIL: 1456 hold cells on the stream inputs, above the bound of 1356
+
+``make report-hold-cells-cases``, in CI, runs ``hold_cells_stream_over``. This
+small DEF has three hold cells on ``u_vtx_input`` data pins, one on
+``u_idx_input`` and one on another register. It must fail on the bound with
+``--stream-max 3`` and pass with ``--stream-max 4``, and it does.
+
+Global-route overflow of the compact top
+----------------------------------------
+
+After each global route the router reports how many gcell edges exceed the
+capacity that it leaves after its reserve. ``tools/route_overflow.py`` reads
+these reports from the log of the compact top's route stage. It takes the
+figure at the first global route, at the start of detailed routing and in the
+last report of the stage, after the repair on extracted wires. A part of the
+log without a report counts 0 only when the stage's lines that mark that part
+are there. The first global route's congestion table must agree with its
+report, and a missing line or table, or a report in another form, fails the
+check (*Tools*, "Route overflow").
+
+``make check-overflow-compact`` holds the top to release 2.1's figures, at
+most 32 edges at the first global route and 24 in the last report, and
+prints the figure at the start of detailed routing without a bound. On
+release 2.2's log the top reads 113, 85 and 67 edges (release 2.1: 32, 25
+and 24) and fails both bounds:
+
+.. code-block:: text
+
+   OVERFLOW FAIL: first global route has 113 gcell edges over the reserve, above the bound of 32
+   OVERFLOW FAIL: last report of the stage has 67 gcell edges over the reserve, above the bound of 24
+
+``make check-overflow-cases``, in CI, runs nine short excerpts of such a log
+under the same bounds. Two must pass, one at both bounds and one without any
+report. The others must each fail on their own fault alone: over the first
+bound, over the last bound in a report after detailed routing began, over it
+with no report after that point, without the end of the repair on global
+routes, without the congestion table, with a table that disagrees with the
+report, and with a report in another form.
 
 Spare cells and channels
 ------------------------

@@ -263,7 +263,7 @@ report-area-compact: $(COMPACT_ROUTED_SLICE)/6_final.def $(COMPACT_ROUTED_TOP)/6
 # synthesis.
 checks-compact-all: report-area-compact check-vt-routed-compact check-spares-routed-compact report-hold-cells-compact \
   check-clock-latency-compact check-flat-timing-compact eq-slice-compact eq-top-compact checks-compact \
-  check-idle-power-compact
+  check-idle-power-compact check-overflow-compact
 
 # EQUIVALENCE
 $(eval $(compact_eq_jobs))
