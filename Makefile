@@ -22,7 +22,8 @@ SLICE_NETLIST := build/gcu_slice/synth.v
 TOP_NETLIST := build/gcu_top/synth.v
 
 # Targets that CI runs; the included files add their own.
-CI_TARGETS := bench synth-slice synth-top eq-slice early-slice early-top vt-share-check report-hold-cells-cases
+CI_TARGETS := bench synth-slice synth-top eq-slice early-slice early-top vt-share-check report-hold-cells-cases \
+  check-tree-view-cases
 
 # Targets that make signoff rebuilds before the full sign-off of each level.
 SIGNOFF_BUILD :=
@@ -114,6 +115,20 @@ report-hold-cells-b0: scripts/hold_cells.py
 # "options" line, and pass with those of its "passes with" line.
 HOLD_CASES := $(CHECKS)/cases/hold_cells
 
+# SLICE TREE VIEW
+# The top's tree builder reads a copy of the slice's views with the clock insertion delay lowered by
+# the slices' lead. A view without both clock tree path groups must be refused, not copied as it is.
+
+.PHONY: check-tree-view-cases
+check-tree-view-cases: scripts/slice_tree_view.py tests/cases/slice_tree_view_no_tree_path.lib
+	@mkdir -p build/checks/cases
+	@if $(PYTHON) scripts/slice_tree_view.py tests/cases/slice_tree_view_no_tree_path.lib --lead 20 \
+	    -o build/checks/cases/slice_tree_view_no_tree_path.lib > build/checks/cases/slice_tree_view.log 2>&1; then \
+	  echo "slice_tree_view.py copied a view without clock tree paths"; exit 1; \
+	elif ! grep -q 'found 0 groups and 0 tables' build/checks/cases/slice_tree_view.log; then \
+	  cat build/checks/cases/slice_tree_view.log; echo "slice_tree_view.py failed, but not on the missing paths"; exit 1; \
+	else echo "slice_tree_view.py refuses a view without clock tree paths"; fi
+
 report-hold-cells-cases: scripts/hold_cells.py
 	@mkdir -p $(HOLD_CASES)
 	@if $(PYTHON) scripts/hold_cells.py tests/cases/hold_cells_none.def >/dev/null 2>&1; then \
@@ -183,6 +198,7 @@ signoff-a0: $(SIGNOFF_BUILD)
 	$(SIGNOFF_RUN) signoff/gcu_slice.toml $(SIGNOFF_ARGS)
 	$(call signoff_top,signoff/gcu_top.toml $(SIGNOFF_ARGS))
 	$(MAKE) checks check-floorplan-slice check-floorplan-top check-spares-routed check-spares-cases check-vt-routed check-clock-latency \
+	  report-hold-cells \
 	  check-flat-timing-derate-case
 
 # Revision B0 starts from A0's final databases, so it follows A0's run.
@@ -191,5 +207,5 @@ signoff-b0: signoff-a0
 	$(SIGNOFF_RUN) signoff/gcu_slice_b0.toml $(SIGNOFF_ARGS)
 	$(call signoff_top,signoff/gcu_top_b0.toml $(SIGNOFF_ARGS))
 	$(MAKE) check-xor-slice check-xor-top checks-b0 eq-slice-b0 eq-top-b0 handoff check-vt-routed-b0 \
-	  check-spares-routed-b0 check-idle-power-b0 check-clock-latency-b0
+	  check-spares-routed-b0 check-idle-power-b0 check-clock-latency-b0 report-hold-cells-b0
 	$(MAKE) check-flat-timing FLAT_TOP=build/signoff/gcu_top_b0 FLAT_SLICE=build/signoff/gcu_slice_b0 FLAT=build/checks/b0/flat

@@ -17,6 +17,10 @@
 #   packed to 0.6 in the east half of the shorter spine and the global route overflowed there;
 # - SPINE_CENTRE_DENSITY: during global placement the top's cells are held to 30% over the middle
 #   third of the spine's height east of the die's middle, where the record lanes run;
+# - PIN_EDGE_HEIGHT, PIN_EDGE_DENSITY: during global placement the top's cells are also held to 40%
+#   within 6 um of both pin edges of the spine, since the band pushed the record queues against
+#   the south slices' pins and the first global route overflowed there (*Closure of the compact
+#   derivative*);
 # - STREAM_LEAD, STREAM_LEAD_READING: the tree stage bounds the vertex input registers' lead over
 #   the mean clock arrival at 40 ps against the port skew limit of 47.15 ps, read on a trial global
 #   route against every register of core_clk, as sign-off reads it (*Closure of the compact
@@ -41,7 +45,7 @@ COMPACT_GATHER := GATHER_ENDS=registers GATHER_SYNTH_ENDPOINTS=160 GATHER_ENDPOI
   GATHER_RESERVE=150
 COMPACT_SLICE_ENV := $(COMPACT_GATHER) CORE_UTILIZATION=0.68 WEST_ROWS=16.2 ROUTE_M5_ADJUSTMENT=0.05 \
   SDC_FILE=$(COMPACT_SLICE_SDC) RESULTS_DIR=$(COMPACT_SLICE)
-COMPACT_TOP_ENV := PLACE_DENSITY=0.45 SPINE_CENTRE_DENSITY=30 STREAM_LEAD=40 STREAM_LEAD_READING=signoff SLICE_LEF=$(COMPACT_SLICE)/gcu_slice.lef SLICE_LIB_SLOW=$(COMPACT_SLICE)/gcu_slice_slow.lib \
+COMPACT_TOP_ENV := PLACE_DENSITY=0.45 SPINE_CENTRE_DENSITY=30 PIN_EDGE_HEIGHT=6 PIN_EDGE_DENSITY=40 STREAM_LEAD=40 STREAM_LEAD_READING=signoff SLICE_LEF=$(COMPACT_SLICE)/gcu_slice.lef SLICE_LIB_SLOW=$(COMPACT_SLICE)/gcu_slice_slow.lib \
   SLICE_LIB_FAST=$(COMPACT_SLICE)/gcu_slice_fast.lib SDC_FILE=$(COMPACT_TOP_SDC) RESULTS_DIR=$(COMPACT_TOP)
 COMPACT_TOP_SLICE_VIEWS := $(COMPACT_SLICE)/gcu_slice.lef $(COMPACT_SLICE)/gcu_slice_slow.lib \
   $(COMPACT_SLICE)/gcu_slice_fast.lib
@@ -157,7 +161,7 @@ $(COMPACT_TOP)/3_place.odb: flow/gcu_top/place.tcl $(TOP_SETUP) $(COMPACT_TOP)/2
 	  $(PNR_RUN) flow/gcu_top/place.tcl
 $(call stage_settings,$(COMPACT_TOP)/3_place.odb,INPUT_DB=$(COMPACT_TOP)/2_floorplan.odb $(COMPACT_TOP_ENV))
 
-$(COMPACT_TOP)/4_cts.odb: flow/gcu_top/clock.tcl $(TOP_SETUP) $(COMPACT_TOP)/3_place.odb $(COMPACT_TOP_SDC) \
+$(COMPACT_TOP)/4_cts.odb: flow/gcu_top/clock.tcl flow/gcu_top/tree_build.tcl $(TOP_SETUP) $(COMPACT_TOP)/3_place.odb $(COMPACT_TOP_SDC) \
     $(COMPACT_TOP_SLICE_VIEWS)
 	$(STAMP) --log $(COMPACT_TOP)/4_cts.log $@ $^ -- env INPUT_DB=$(COMPACT_TOP)/3_place.odb $(COMPACT_TOP_ENV) \
 	  $(PNR_RUN) flow/gcu_top/clock.tcl

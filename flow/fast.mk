@@ -132,7 +132,7 @@ $(FAST_TOP)/3_place.odb: flow/gcu_top/place.tcl $(TOP_SETUP) $(FAST_TOP)/2_floor
 	  $(PNR_RUN) flow/gcu_top/place.tcl
 $(call stage_settings,$(FAST_TOP)/3_place.odb,INPUT_DB=$(FAST_TOP)/2_floorplan.odb $(FAST_TOP_ENV))
 
-$(FAST_TOP)/4_cts.odb: flow/gcu_top/clock.tcl $(TOP_SETUP) $(FAST_TOP)/3_place.odb $(FAST_TOP_SDC) $(FAST_TOP_SLICE_VIEWS)
+$(FAST_TOP)/4_cts.odb: flow/gcu_top/clock.tcl flow/gcu_top/tree_build.tcl $(TOP_SETUP) $(FAST_TOP)/3_place.odb $(FAST_TOP_SDC) $(FAST_TOP_SLICE_VIEWS)
 	$(STAMP) --log $(FAST_TOP)/4_cts.log $@ $^ -- env INPUT_DB=$(FAST_TOP)/3_place.odb $(FAST_TOP_ENV) \
 	  $(PNR_RUN) flow/gcu_top/clock.tcl
 $(call stage_settings,$(FAST_TOP)/4_cts.odb,INPUT_DB=$(FAST_TOP)/3_place.odb $(FAST_TOP_ENV))

@@ -2,38 +2,25 @@ source [file dirname [info script]]/setup.tcl
 
 set block [ord::get_db_block]
 
-# CLOCK GATES
-# A gate of the smallest size needs a buffer of its own to reach its
-# registers, one more level on every branch. Every gate is sized up to
-# drive its leaves, which also clocks it later, so that its enable keeps
-# more of the period.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
-    replace_cell [$inst getName] ICGx4_ASAP7_75t_SL
-  }
-}
-
 # TREES
-# One tree for core_clk reaches the spine's registers, the spare flops and
-# the eight slice clock pins, and a small one serves axi_clk. The builder
-# balances each slice pin to the insertion delay that the slice's view
-# states for it, and waits with the earlier tree where the two clocks meet,
-# so that the paths between them need no hold cells. The slew bound is the
-# slice's (doc/plan.rst). The skew bound keeps the builder from spending
-# skew on data paths, which would move the port budgets.
-estimate_parasitics -placement
-clock_tree_synthesis \
-  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -root_buf BUFx16f_ASAP7_75t_SL \
-  -max_skew 25 \
-  -max_slew 70
+# A tree stage of its own (TREE_STAGE) builds the trees on views in which the
+# slices' insertion delay is lowered by the lead that they need, and this
+# stage takes its database. Otherwise the trees are built here.
+if {![info exists ::env(TREE_STAGE)]} {
+  source [file dirname [info script]]/tree_build.tcl
+}
 
 # STREAM INPUT REGISTERS
 # The inputs are budgeted from the mean clock arrival, and a register that
 # is clocked at the mean needs hold cells for the 5% derates on its whole
 # clock path. The vertex input gates take the clock one level up the tree,
 # which brings their registers ahead of the mean within the port skew limit.
-foreach name {u_vtx_input.u_main_gate.u_icg u_vtx_input.u_skid_gate.u_icg} {
+# Where STREAM_GATES_UP names idx, the index input gates do the same.
+set raised_gates {u_vtx_input.u_main_gate.u_icg u_vtx_input.u_skid_gate.u_icg}
+if {[info exists ::env(STREAM_GATES_UP)] && "idx" in [split $::env(STREAM_GATES_UP) ,]} {
+  lappend raised_gates u_idx_input.u_main_gate.u_icg u_idx_input.u_skid_gate.u_icg
+}
+foreach name $raised_gates {
   set pin [[$block findInst $name] findITerm CLK]
   set net [$pin getNet]
   set driver ""
@@ -59,7 +46,6 @@ foreach name {u_vtx_input.u_main_gate.u_icg u_vtx_input.u_skid_gate.u_icg} {
 # meet hold by 20 ps at the fast corner before repair, which the record
 # paths' setup slack pays for. Without them, repair put up to 990 hold
 # cells on the merge queues, and with a bound of 10 ps still 360.
-set slice_pins [get_pins -of_objects [get_cells * -filter "ref_name == gcu_slice"] -filter "name == clk"]
 set slice_outputs [get_pins -of_objects [get_cells * -filter "ref_name == gcu_slice"] -filter "direction == output"]
 proc worst_hold_at {pins} {
   set worst 1e9

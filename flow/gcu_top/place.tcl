@@ -43,6 +43,32 @@ if {[info exists ::env(SPINE_CENTRE_DENSITY)]} {
   puts "place: cells held to $::env(SPINE_CENTRE_DENSITY)% in the spine's centre band $band"
 }
 
+# PIN EDGES
+# With the centre band, the compact top's record queues packed against the
+# south slices' pin edges, where the pins' wires turn onto the horizontal
+# layers, and the first global route left 113 gcell edges over there. Strips
+# PIN_EDGE_HEIGHT um high along both pin edges of the spine hold cells to
+# PIN_EDGE_DENSITY percent during global placement, and go with the band.
+set edge_strips {}
+if {[info exists ::env(PIN_EDGE_DENSITY)]} {
+  set south_edge [microns [tcl::mathfunc::max {*}[lmap inst $slices {
+    if {[$inst getOrient] eq "R0"} continue
+    [$inst getBBox] yMax
+  }]]]
+  set north_edge [microns [tcl::mathfunc::min {*}[lmap inst $slices {
+    if {[$inst getOrient] ne "R0"} continue
+    [$inst getBBox] yMin
+  }]]]
+  set die [$block getDieArea]
+  foreach {low high} [list $south_edge [expr {$south_edge + $::env(PIN_EDGE_HEIGHT)}] \
+      [expr {$north_edge - $::env(PIN_EDGE_HEIGHT)}] $north_edge] {
+    set strip [odb::dbBlockage_create $block [$die xMin] [expr {round($low * $dbu)}] [$die xMax] [expr {round($high * $dbu)}]]
+    $strip setMaxDensity $::env(PIN_EDGE_DENSITY)
+    lappend edge_strips $strip
+  }
+  puts "place: cells held to $::env(PIN_EDGE_DENSITY)% within $::env(PIN_EDGE_HEIGHT) um of the pin edges at $south_edge and $north_edge"
+}
+
 # FIRST PLACEMENT
 # A wire-length placement only, to give the spares and the scan chains their
 # places. The compact top's record queues packed to that density in the
@@ -257,6 +283,9 @@ set_opt_config -disable_buffer_pruning 1
 global_placement -incremental -timing_driven -density $density -keep_resize_below_overflow 0
 if {[info exists centre_blockage]} {
   odb::dbBlockage_destroy $centre_blockage
+}
+foreach strip $edge_strips {
+  odb::dbBlockage_destroy $strip
 }
 estimate_parasitics -placement
 repair_design

@@ -46,10 +46,36 @@ $(TOP)/3_place.odb: flow/gcu_top/place.tcl $(TOP_SETUP) $(TOP)/2_floorplan.odb $
 	  $(TOP_ENV) $(PNR_RUN) flow/gcu_top/place.tcl
 $(call stage_settings,$(TOP)/3_place.odb,INPUT_DB=$(TOP)/2_floorplan.odb $(TOP_ENV))
 
-$(TOP)/4_cts.odb: flow/gcu_top/clock.tcl $(TOP_SETUP) $(TOP)/3_place.odb $(TOP_SDC) $(TOP_SLICE_VIEWS)
-	$(STAMP) --log $(TOP)/4_cts.log $@ $^ -- env INPUT_DB=$(TOP)/3_place.odb \
-	  $(TOP_ENV) $(PNR_RUN) flow/gcu_top/clock.tcl
-$(call stage_settings,$(TOP)/4_cts.odb,INPUT_DB=$(TOP)/3_place.odb $(TOP_ENV))
+# TREE
+# The record outputs must reach the merge queues inside hold, so the slices'
+# registers run behind the top's. Balanced to the slices' own views, the
+# slices set the whole tree, and the buffers then put ahead of their pins
+# came on top of that, so the top's registers ended at 419 ps. The trees are
+# built in a stage of their own on views whose insertion delay is lowered by
+# TOP_SLICE_LEAD (ps), so the top's registers lead the slices' by it from the
+# builder. The clock stage then takes the index input gates one level up the
+# tree as well as the vertex ones, and bounds the vertex registers' lead as
+# the compact top does.
+TOP_SLICE_LEAD := 20
+TOP_TREE_VIEWS := $(TOP)/tree_views
+TOP_TREE_ENV := SLICE_LIB_SLOW=$(TOP_TREE_VIEWS)/gcu_slice_slow.lib SLICE_LIB_FAST=$(TOP_TREE_VIEWS)/gcu_slice_fast.lib
+TOP_CLOCK_ENV := TREE_STAGE=4_1_tree STREAM_GATES_UP=vtx,idx STREAM_LEAD=40 STREAM_LEAD_READING=signoff
+
+$(TOP_TREE_VIEWS)/gcu_slice_%.lib: scripts/slice_tree_view.py $(SLICE_VIEWS_DIR)/gcu_slice_%.lib
+	@mkdir -p $(@D)
+	$(STAMP) --log $(TOP_TREE_VIEWS)/gcu_slice_$*.log $@ $^ -- $(PYTHON) scripts/slice_tree_view.py \
+	  --lead $(TOP_SLICE_LEAD) $(SLICE_VIEWS_DIR)/gcu_slice_$*.lib -o $@
+
+$(TOP)/4_1_tree.odb: flow/gcu_top/tree.tcl flow/gcu_top/tree_build.tcl $(TOP_SETUP) $(TOP)/3_place.odb $(TOP_SDC) \
+    $(TOP_SLICE_VIEWS) $(TOP_TREE_VIEWS)/gcu_slice_slow.lib $(TOP_TREE_VIEWS)/gcu_slice_fast.lib
+	$(STAMP) --log $(TOP)/4_1_tree.log $@ $^ -- env INPUT_DB=$(TOP)/3_place.odb \
+	  $(TOP_ENV) $(TOP_TREE_ENV) $(PNR_RUN) flow/gcu_top/tree.tcl
+$(call stage_settings,$(TOP)/4_1_tree.odb,INPUT_DB=$(TOP)/3_place.odb $(TOP_ENV) $(TOP_TREE_ENV))
+
+$(TOP)/4_cts.odb: flow/gcu_top/clock.tcl $(TOP_SETUP) $(TOP)/4_1_tree.odb $(TOP_SDC) $(TOP_SLICE_VIEWS)
+	$(STAMP) --log $(TOP)/4_cts.log $@ $^ -- env INPUT_DB=$(TOP)/4_1_tree.odb \
+	  $(TOP_ENV) $(TOP_CLOCK_ENV) $(PNR_RUN) flow/gcu_top/clock.tcl
+$(call stage_settings,$(TOP)/4_cts.odb,INPUT_DB=$(TOP)/4_1_tree.odb $(TOP_ENV) $(TOP_CLOCK_ENV))
 
 # One session writes the global route, the detailed route and the filled
 # database (5_1_grt, 5_2_route, 5_3_fill).
