@@ -161,7 +161,7 @@ gcu_top_compact,power_mw,236.992
 gcu_top_compact,setup_slack_ns,0.09456
 gcu_top_compact,synth_cells,38142
 gcu_top_compact,timed_endpoints,90880
-gcu_top_compact,wire_length_um,941234
+gcu_top_compact,wire_length_um,967991
 gcu_top_fast,bench_b0_forced_cycles_bank0,17
 gcu_top_fast,bench_b0_forced_cycles_bank1,16
 gcu_top_fast,bench_b0_forced_cycles_bank2,16
