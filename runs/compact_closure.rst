@@ -128,8 +128,10 @@ can fill. Given 50 rounds of rerouting explicitly, it stopped at the seventh
 round with the same 32 edges, as it had by default: its rounds ended once no
 edge lacked a physical track.
 
-The compact top therefore still starts its detailed route with 24 gcell edges
-one or two tracks over. That misses the rule to start detailed routing only
+The compact top therefore still started its detailed route with 25 gcell
+edges one or two tracks over (24 in the last report of the stage, after the
+repair on extracted wires, which the earlier text of this record called the
+figure after repair). That misses the rule to start detailed routing only
 with no overflow, after three placement attempts. It is listed as open
 below, with the spine's height left as the estimate gives it, as the plan
 asks.
@@ -413,13 +415,14 @@ Before and after
 What failed or went unchecked
 -----------------------------
 
-- The top's detailed route starts with gcell edges one or two tracks over:
-  24 (32 at the first global route) in release 2.1's layout, after three
-  placement attempts and two later ones that gave more (204 and 163), and 67
-  (113) in release 2.2's. The detailed route ends clean and
-  sign-off's DRC passes, but the rule to start detailed routing only with no
-  overflow is not met. A taller spine (room for
-  about 59 um) was not tried, since the plan keeps the estimate's height.
+- Release 2.1's and 2.2's tops started detailed routing with gcell edges one
+  or two tracks over: 25 (32 at the first global route) in release 2.1's
+  layout, after three placement attempts and two later ones that gave more
+  (204 and 163), and 85 (113) in release 2.2's. Their detailed routes ended
+  clean and sign-off's DRC passed. Release 2.3's top starts with none
+  (below).
+- A taller spine (room for about 59 um) was not tried, since the plan keeps
+  the estimate's height.
 - The slice's M5 reserve of 5% is a setting for the whole slice, where the
   overflow was one edge beside the pending SRAM; a region of its own moved the
   overflow instead of removing it.
@@ -444,7 +447,10 @@ unchanged. The new placement is less kind to the router's reserve:
    * - gcell edges over at the first global route
      - 32
      - 113 (118 tracks, every edge with a free track)
-   * - after repair's incremental route
+   * - at the start of detailed routing
+     - 25
+     - 85 (87 tracks)
+   * - last report of the stage, after the repair on extracted wires
      - 24
      - 67 (70 tracks)
    * - setup / hold at sign-off
@@ -460,3 +466,58 @@ unchanged. The new placement is less kind to the router's reserve:
 Detailed routing ended clean again and the sign-off's DRC passed. No placement
 change was tried on the new RTL, so the overflow rule stays unmet, now by more
 edges.
+
+Release 2.3
+-----------
+
+Release 2.2's congestion map put every over edge along the spine's south
+edge, over the pin edges of slices 1, 3 and 5, on the horizontal layers
+(M4 72, M6 30 and M2 16 tracks), where release 2.1's had lain along the
+centre band's north edge over column 2. The band holds cells to 30% over the
+middle third of the spine east of the die's middle and pushes cells toward
+the slices' pins. On the new netlist they gathered against the south pins,
+where each pin's wire turns from M5 onto the horizontal layers, and filled
+the gcells that the pins need. The trials below test that reading.
+
+The fix holds cells to 40% within 6 um of both pin edges of the spine during
+global placement, beside the band (``PIN_EDGE_HEIGHT``, ``PIN_EDGE_DENSITY``
+in ``flow/compact.mk``). The strips go with the band before legalization, as
+the band does, so repair and legalization may still place cells there. Trials
+on release 2.2's floorplan, each through the first global route and the
+repair's incremental route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - first global route
+     - start of detailed routing
+     - setup at 5_1_grt (flow)
+   * - release 2.2's settings
+     - 113
+     - 85
+     - +103.7 ps
+   * - strips of 4 um at 50%
+     - 199
+     - 83
+     - +77.0 ps
+   * - strips of 6 um at 40% (kept)
+     - 0
+     - 0
+     - +119.0 ps
+   * - strips of 6 um at 30%
+     - 4
+     - 1
+     - +65.1 ps
+
+Strips of 4 um at 50% gave more over edges at the first route, not fewer,
+and their map was not drawn. At 6 um the router's first route converged
+to no over edge, with the congestion table's total at 0. The full layout of
+the kept setting ended detailed routing with no violation, no over edge in
+any report of the stage (``make check-overflow-compact``: 0, 0 and 0
+against the bounds of 32 and 24), flow timing of +122.1 / +17.4 ps (release
+2.2: +122.5 / +17.5 ps), and a wire length of 967,991 um, 2.8% above release
+2.2's. That moved a figure of the sign-off's record by more than its 2%, so
+the record was written again by a sign-off run of the routing check alone
+before the release run. Release 2.3's figures are in *Release 2.3*.
+
