@@ -46,6 +46,7 @@ foreach name $raised_gates {
 # meet hold by 20 ps at the fast corner before repair, which the record
 # paths' setup slack pays for. Without them, repair put up to 990 hold
 # cells on the merge queues, and with a bound of 10 ps still 360.
+set slice_pins [get_pins -of_objects [get_cells * -filter "ref_name == gcu_slice"] -filter "name == clk"]
 set slice_outputs [get_pins -of_objects [get_cells * -filter "ref_name == gcu_slice"] -filter "direction == output"]
 proc worst_hold_at {pins} {
   set worst 1e9
