@@ -11,44 +11,37 @@ enter on the south edge through the middle channel. What is seen at the ports
 and registers is specified in *Aster-GCU interface*. These notes collect what
 the chip needs around it.
 
-Release 2.0 is commit a5b238d. It adds the 1.2 GHz grade, B0's function at
-833 ps in the same outline, signed off at both levels in the same clean run
-that rebuilt A0 and B0 to release 1.1's figures (*Release 2.0*). The grade's
-differences at the boundary are in the last section, "The 1.2 GHz grade".
-Everything before it describes A0 and B0, which are unchanged since 1.1.
+Release 2.3 is commit e1e098a. It ships revisions A0 and B0 at 943 ps, the
+1.2 GHz grade and the compact derivative. The last two sections give what the
+grade and the derivative change at the boundary, and everything before them
+describes A0 and B0. The RTL is that of release 2.2, which mended the core
+reset's path into the AXI side (*Aster-GCU interface*, section "Resets"). The
+slices are those of release 1.1 in A0 and B0, of release 2.0 in the grade and
+of release 2.1 in the derivative. Release 2.3 lays out A0's top again with the
+clock trees of *Aster-GCU design plan*, section "Clock trees", builds B0 again
+by its ECO stages on A0's new databases, and lays out the derivative's top
+again. The grade's flow is unchanged, and the release run rebuilt its top to
+a final DEF identical to release 2.2's.
 
-Release 1.1 is commit 927791c. It rebuilt the clock trees of both levels of
-A0 to the insertion delay derived in *Aster-GCU plan*, section "Clock
-trees", and built B0 again by its ECO stages on the new databases (*Clock
-trees of release 1.1*). The RTL, the ports and their budgets, the outline,
-the floorplan and the spare groups are those of release 1.0 (commit
-0284344). Both revisions are signed off at the release commit. One
-``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of it rebuilt
-A0 at both levels to GDS, built B0 by its ECO stages on A0's final
-databases, and gave SIGNOFF PASS with the release bars at ``gcu_slice``,
-``gcu_top``, ``gcu_slice_b0`` and ``gcu_top_b0``. The same run compared A0
-and B0 by layer XOR, proved both B0 netlists equal to the patched RTL and
-wrote the hand-off views of both revisions (*Release 1.1*). Nothing is open
-in the sign-off's pending list.
+One ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of the release
+commit rebuilt every level to GDS, built B0 by its ECO stages on A0's final
+databases, and gave SIGNOFF PASS with the release bars at all eight sign-off
+configurations: ``gcu_slice`` and ``gcu_top`` and their ``_b0``, ``_fast``
+and ``_compact`` forms. The same run compared A0 and B0 by layer XOR, proved
+both B0 netlists equal to the patched RTL and wrote the hand-off sets of A0,
+B0, the grade and the derivative (*Release 2.3*). Nothing is open in the
+sign-off's pending list.
 
-What changed at the boundary from release 1.0:
+What changed at the boundary since release 2.2:
 
-- The clock latency inside each level is shorter, so the arcs of every
-  timing view are shorter too. The slice's slow view states 185 to 215 ps of
-  insertion delay on ``clk`` (release 1.0: 286 to 351 ps), and its fast view
-  121 to 138 ps. At the top, the sign-off's mean clock arrival at the
-  registers is 380 ps at the slow corner, 302 ps at the typical and 260 ps at
-  the fast one. The timing-view table under "What was run" gives each level.
-- Since the port budgets count from the mean register arrival, the chip's
-  tree must reach ``clk`` and ``axi_clk`` ahead of its own registers on these
-  interfaces by about 380 ps at the slow corner (the sign-off's mean
-  arrival). The clock latency report, which adds the late derate, gives
-  397 ps at the top's core registers against 536 ps in release 1.0.
-- The ports, their budgets, the pins and the abstract's outline and
-  blockages are unchanged. The top's timing figures at sign-off are +86.3 ps
-  of setup (slow) and +15.8 ps of hold (fast), against +40.1 and +12.9 ps.
-- B0's top takes three more spare gates than in release 1.0 (16 cells), and
-  its register behaviour is unchanged.
+- The top's clock latency is shorter in A0 and B0 and longer in the
+  derivative, so the arcs of their timing views change and the chip's tree
+  needs another lead on ``clk`` and ``axi_clk`` (sections "Clocks" and "The
+  compact derivative").
+- The ports, their budgets, the pins and the abstracts' outlines and
+  blockages are unchanged. A comparison of each abstract's size and ``PIN`` and
+  ``OBS`` blocks with release 2.2's, made by hand on the views of the release
+  run, found them equal in all four sets.
 
 Hand-off views
 --------------
@@ -193,9 +186,14 @@ hold uncertainty of 8 ps. Setup uncertainty is 28 ps in every mode.
 
 Because the budgets count from the registers' mean clock arrival, the chip's
 tree must reach ``clk`` and ``axi_clk`` ahead of its own registers on these
-interfaces by about the top's clock latency. The timing views carry the
-latency in their arcs. The timing-view table under "What was run" gives its
-figure and the run that it comes from.
+interfaces by about the top's clock latency. In A0 and B0 the sign-off's
+mean clock arrival at the top's ``core_clk`` registers is 360.1 ps at the slow
+corner, 287.9 ps at the typical and 250.5 ps at the fast one, and at its
+``axi_clk`` registers 355.5 ps at the slow corner (*Release 2.3*). The
+chip's tree must therefore lead the block's pins by about 360 ps at the slow
+corner. The clock latency report, which adds the late derate, gives 376.4 ps
+at the top's core registers. The timing views carry the latency in their
+arcs, and the table under "What was run" gives their insertion delay.
 
 Resets
 ------
@@ -239,7 +237,7 @@ The block has 17 chains of scan flops (``SDFH``), stitched by the layout flow:
    * - chain
      - clock
      - contents
-     - length (release 1.1)
+     - length (release 2.3)
    * - 0 to 15
      - ``clk``
      - slice ``c / 2`` chains ``2 (c mod 2)`` and ``2 (c mod 2) + 1``, then the
@@ -248,7 +246,7 @@ The block has 17 chains of scan flops (``SDFH``), stitched by the layout flow:
    * - 16
      - ``axi_clk``
      - the AXI slave and its shadows
-     - 216 flops
+     - 222 flops
 
 ``scan_en`` selects the scan input of every scan flop and is also the test
 enable of every clock gate, so every gate is open while it is high. In the
@@ -261,10 +259,9 @@ must be held high during shift, as in our shift simulation.
 
 The shift simulation of the whole top (*Aster-GCU own checks*, "Scan shift")
 runs on the routed netlists, with the top's chains as stitched again after the
-clock tree. In the release run of 1.1 it passed for A0 and B0 and found the
+clock tree. In the release run of 2.3 it passed for A0 and B0 and found the
 lengths in the table at both revisions, since B0's new flops are spare flops
-that were already on the chains (*Release 1.1*). Release 1.0 had the same
-lengths.
+that were already on the chains (*Release 2.3*).
 
 Capture is timed only as the functional mode, with ``scan_en`` low. The block
 has no ATPG patterns.
@@ -300,11 +297,10 @@ top of the block's 3%.
      - 3%
      - 1.78%, the sum of the two
 
-The drops are those of the sign-off of all four configurations in release
-1.1 (*Release 1.1*). Power on the sustained workload is 237.1 mW for the whole
-A0 block and 237.0 mW for B0, eight slices included (release 1.0: 239.1
-and 239.0 mW). Both are the sign-off's recorded figures, which every sign-off
-run of the release matched.
+The drops are those of the sign-off of all four configurations of A0 and B0
+in the release run of 2.3 (*Release 2.3*). Power on the sustained workload
+there is 236.8 mW for the whole A0 block and 236.7 mW for B0, eight slices
+included.
 
 SRAM views
 ----------
@@ -366,8 +362,9 @@ rules are in *Aster-GCU interface*, section "Revision B0".
      - 
      - no cell added, removed, resized or moved, and the tree frozen. The
        slice takes 6 spare flops and 17 spare gates and routes 36 nets again,
-       the top 2 flops and 14 gates and 31 nets. The flops stay on
-       their clock leaves and scan chains
+       the top 2 flops, 11 gates and one spare buffer for a distant tap, and
+       routes 28 nets again. The flops stay on their clock leaves and scan
+       chains
    * - equivalence with the patched RTL
      - 
      - proved for the routed netlists of both levels, the slice from the end
@@ -376,7 +373,7 @@ rules are in *Aster-GCU interface*, section "Revision B0".
      - set A0
      - set B0, with A0's outline
 
-The figures are those of the release run of 1.1 (*Release 1.1*).
+The figures are those of the release run of 2.3 (*Release 2.3*).
 
 The sticky bit is ``STATUS`` bit 3. A write to ``STATUS`` with
 ``axi_wstrb[0]`` high and data bit 3 at 1 clears it, and other bits of the
@@ -457,19 +454,18 @@ of these on A0's slice.
      - pass, 105 s
 
 The last four ran the script by hand on copies of the routed A0 top, and the
-rest ran through ``make check-xor-cases``. All ran before the release on a
+rest ran through ``make check-xor-cases``. All ran before release 1.0 on a
 frozen copy of routed A0 databases, on four threads, which deep mode used as
-about one core. In the release run ``make check-xor-slice check-xor-top``
-compared B0 with A0 and found the 16 base layers of the slice and the 17 of
-the top equal, in release 1.0 and again in release 1.1 (*Release 1.1*).
+about one core. In the release run of 2.3 ``make check-xor-slice
+check-xor-top`` compared B0 with A0 and found the 16 base layers of the slice
+and the 17 of the top equal (*Release 2.3*).
 
 What was run
 ------------
 
-``make handoff`` ran in the release run of 1.1 and wrote sets A0 and B0 of
-both levels from the databases that the same run signed off (*Release 1.1*).
-The table gives each database's sign-off figures, which the release run
-matched to the record runs of 1.1 (*Clock trees of release 1.1*), and the
+``make handoff`` ran in the release run of 2.3 and wrote sets A0 and B0 of
+both levels from the databases that the same run signed off (*Release 2.3*).
+The table gives each database's sign-off figures in that run, and the
 insertion delay that each view states for ``clk`` (``max_clock_tree_path``,
 over its table of input slews).
 
@@ -487,10 +483,10 @@ over its table of input slews).
      - 13.1 ps
      - 185 to 215, 143 to 165, 121 to 138 ps
    * - A0 ``gcu_top``
-     - +86.3 ps
-     - +15.8 ps
-     - 30.3 ps
-     - 406 to 430, 324 to 341, 282 to 295 ps (``axi_clk`` 375 to 396 ps
+     - +95.1 ps
+     - +14.1 ps
+     - 34.6 ps
+     - 368 to 393, 292 to 309, 255 to 267 ps (``axi_clk`` 358 to 379 ps
        slow)
    * - B0 ``gcu_slice``
      - +46.4 ps
@@ -498,37 +494,35 @@ over its table of input slews).
      - 13.1 ps
      - as A0 within 0.1 ps, the tree is frozen
    * - B0 ``gcu_top``
-     - +86.3 ps
-     - +15.8 ps
-     - 30.3 ps
+     - +95.1 ps
+     - +14.1 ps
+     - 34.6 ps
      - as A0 within 0.1 ps, the tree is frozen
 
-Release 1.0's views stated 286 to 351 ps for the slice at the slow corner.
 The sessions that write the views report their own slack with the flow's
-extraction, each with only its corner loaded: the slice's slow view +38.4 ps
-of setup, its fast view +9.7 ps of hold, the top's +110.6 and +16.8 ps, in
-A0 and B0 alike.
+extraction, each with only its corner loaded: the slice's slow view +38.4 ps of
+setup, its fast view +9.7 ps of hold, the top's +109.0 and +3.4 ps, in A0 and
+B0 alike.
 
 Flat timing across both levels gave +41.0 ps of setup (slow) and +11.8 ps of
-hold (fast) for A0 in the functional mode, and the same for B0 (release 1.0:
-+21.1 and +9.0 ps for A0, +21.2 and +9.0 ps for B0).
+hold (fast) for A0 in the functional mode.
 
 Before the closure of release 1.0, OpenROAD read the LEF and the three
 Liberty views of both levels of an earlier A0 set back. Each LEF had the die
 size above (168.48 x 84.24 um for the slice), and its signal pins matched
 those of the Liberty views in number, 1,187 at the top and 604 at the slice.
-That read-back has not been repeated on the sets of 1.0 or 1.1, and nothing
-else in the views has been checked against the layouts.
+No run record repeats that read-back on a released set, and nothing else in
+the views has been checked against the layouts.
 
 The 1.2 GHz grade
 -----------------
 
 The grade (sign-off configurations ``gcu_slice_fast`` and ``gcu_top_fast``)
 is revision B0's function built natively on a full mask set at 833 ps, for
-the GPU's higher bins (*Aster-GCU plan*, section "The 1.2 GHz grade"). Its
-modules keep the names ``gcu_slice`` and ``gcu_top``, and it drops into the
-GPU floorplan in place of the 943 ps block. Its register behaviour, the B0
-rules and the driver notes above are those of B0. This section gives only
+the GPU's higher bins (*Aster-GCU design plan*, section "The 1.2 GHz grade").
+Its modules keep the names ``gcu_slice`` and ``gcu_top``, and it drops into
+the GPU floorplan in place of the 943 ps block. Its register behaviour, the
+B0 rules and the driver notes above are those of B0. This section gives only
 what differs at the boundary.
 
 Outline and pins
@@ -582,7 +576,7 @@ table under "Ports and budgets" (470, 380, 1,000, 250 and 1,000 ps, counted
 from the mean register arrival), so the chip's side of each interface needs
 no change and the block's side has 110 ps less at ``core_clk`` (220 ps at
 ``axi_clk``). Inside the block the slice pins keep the top 450 ps, and the
-slice has 383 ps (*Aster-GCU plan*, section "Budgets at 833 ps").
+slice has 383 ps (*Aster-GCU design plan*, section "Budgets at 833 ps").
 
 Timing views and clock latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -593,7 +587,9 @@ from the grade's routed databases under ``build/fast/gcu_LEVEL/`` and its
 constraints ``constraints/gcu_LEVEL_fast.*.sdc``, handed off under the
 level's name. A chip that uses the grade must take the grade's views at every
 corner: A0's views would time the block at 943 ps and with A0's arcs. The
-grade's clock trees are built as A0's, so the latency moves little:
+grade's clock stage builds its trees on the grade slice's own views and puts
+two delay buffers ahead of each slice pin, without the lowered views of A0's
+tree stage (*Aster-GCU design plan*, section "Clock trees"):
 
 .. list-table::
    :header-rows: 1
@@ -605,44 +601,41 @@ grade's clock trees are built as A0's, so the latency moves little:
      - 192 to 222, 147 to 169, 124 to 141 ps
      - 185 to 215 ps
    * - ``gcu_top``
-     - 411 to 435, 326 to 344, 283 to 296 ps (``axi_clk`` 375 to 396 ps
+     - 412 to 436, 327 to 344, 283 to 296 ps (``axi_clk`` 373 to 394 ps
        slow)
-     - 406 to 430 ps
+     - 368 to 393 ps
 
-These are the views that ``make handoff-fast`` wrote from the databases of
-the grade's record runs (*Closure of the 1.2 GHz grade*); the release run of
-2.0 rebuilt those databases byte for byte and wrote the views again
-(*Release 2.0*). The sign-off's mean
-clock arrival at the top's registers is 384 ps at the slow corner, 306 ps at
-the typical and 265 ps at the fast one (A0: 380, 302 and 260 ps), so the
-chip's tree must lead the block's pins by about 384 ps at the slow corner, as
-for A0. The sessions that wrote the views report their own slack in the
-flow's extraction: the slice's slow view +22.3 ps of setup and its fast view
-+7.9 ps of hold, the top's +34.3 and +13.8 ps.
+These are the views that ``make handoff-fast`` wrote in the release run of 2.3
+(*Release 2.3*). The sign-off's mean clock arrival at the top's ``core_clk``
+registers is 377.5 ps at the slow corner, 300.3 ps at the typical and
+259.4 ps at the fast one, so the chip's tree must lead the block's pins by
+about 378 ps at the slow corner. The sessions that wrote the views report their
+own slack in the flow's extraction: the slice's slow view +22.3 ps of setup and
+its fast view +7.9 ps of hold, the top's +15.9 and +10.7 ps.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 Power rises with the clock. The sign-off's figure on the sustained workload
-is 267.9 mW for the whole grade, eight slices included, against 237.0 mW for
-B0 at 943 ps, and the clock trees take 5.47 mW at the top and 1.26 mW in
-each slice (B0: 4.79 and 1.10 mW). The SRAMs are counted at 1.7 mW each in
-the static drop, against 1.5 mW at 943 ps. The drop is 0.52% in the slice and
-1.49% in the top, 2.01% from the top's pins to a slice's cells against the
-block's 3%, with the same split of 1% and 2% and the same feed along the M7
-straps. The chip's grid must therefore carry about 13% more current into the
-same straps.
+in the release run of 2.3 is 268.5 mW for the whole grade, eight slices
+included, against 236.7 mW for B0 at 943 ps, and the clock trees take
+5.51 mW at the top and 1.26 mW in each slice (B0: 4.64 and 1.10 mW). The
+SRAMs are counted at 1.7 mW each in the static drop, against 1.5 mW at
+943 ps. The drop is 0.52% in the slice and 1.49% in the top, 2.01% from the
+top's pins to a slice's cells against the block's 3%, with the same split of
+1% and 2% and the same feed along the M7 straps. The chip's grid must
+therefore carry about 13% more current into the same straps.
 
 Scan
 ~~~~
 
-The chains, their clocks, their order and the shift mode are those of A0.
-The stitching follows the grade's own placement and B0's registers are
-native, so the lengths differ from release 1.1's: chains 0 to 15 hold 4,027
-or 4,028 flops (A0: 4,024 to 4,026), the slice's chains 1,373 and 1,374, and
-chain 16 216 flops. The shift simulation passed on the grade's routed
-netlists in the release run of 2.0 (*Release 2.0*). The pattern tool must take
-each chain's length and inversion from the grade's own netlist.
+The chains, their clocks, their order and the shift mode are those of A0. The
+stitching follows the grade's own placement and B0's registers are native, so
+the lengths differ from A0's: chains 0 to 15 hold 4,027 or 4,028 flops (A0:
+4,024 to 4,026), the slice's chains 1,373 and 1,374, and chain 16 222 flops.
+The shift simulation passed on the grade's routed netlists in the release run
+of 2.3 and found these lengths (*Release 2.3*). The pattern tool must take each
+chain's length and inversion from the grade's own netlist.
 
 The compact derivative
 ----------------------
@@ -650,7 +643,7 @@ The compact derivative
 The derivative (sign-off configurations ``gcu_slice_compact`` and
 ``gcu_top_compact``) is revision B0's function built natively on a full mask
 set at 943 ps in a smaller outline, for the GPU's mainstream part (*Aster-GCU
-plan*, section "The compact derivative"). Its modules keep the names
+design plan*, section "The compact derivative"). Its modules keep the names
 ``gcu_slice`` and ``gcu_top``. Its register behaviour, the B0 rules and the
 driver notes above are those of B0. This section gives only what differs at
 the boundary.
@@ -702,29 +695,38 @@ Timing views and clock latency
 routed databases under ``build/compact/gcu_LEVEL/`` and the constraints
 ``constraints/gcu_LEVEL_compact.*.sdc``, handed off under the level's name. A
 chip that uses the derivative must take its views and its LEF at every
-corner. The clock trees are built as A0's. The clock latency report on the
-record runs' databases, at the slow corner with the late derate, gives the
+corner. The clock stage builds the trees on the compact slice's own views and
+puts one delay buffer ahead of each slice pin (*Aster-GCU design plan*,
+section "Clock trees"). The clock latency report on the databases of the
+release run of 2.3, at the slow corner with the late derate, gives the
 slice's registers 197 to 230 ps (mean 216.9 ps) and the top's core registers
-351 to 402 ps (mean 390.0 ps), with the ``axi_clk`` registers at 402.0 ps
-(A0: 200.1 and 397.3 ps). The vertex input registers lead the mean by up to
-39 ps, within the port skew limit of 47.15 ps (34.9 ps at sign-off).
+347 to 389 ps (mean 377.5 ps), with the ``axi_clk`` registers at 387.2 ps
+(A0: 200.1 and 376.4 ps). The sign-off's mean clock arrival at the top's
+``core_clk`` registers is 363.6 ps at the slow corner, 287.6 ps at the
+typical and 247.5 ps at the fast one, so the chip's tree must lead the
+block's pins by about 364 ps at the slow corner. The clock stage read the
+vertex input registers' lead over the mean at 32.6 ps on a trial global
+route, under its bound of 40 ps, so no buffer went ahead of their gates. The
+sign-off's port skew is 28.6 ps against the limit of 47.15 ps
+(*Release 2.3*).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The sign-off's power on the sustained workload is 237.0 mW for the block,
-eight slices included, about B0's 237.0 mW at the same clock, and the clock
-trees take 5.10 mW at the top and 1.11 mW in each slice. Power density rises
-with the smaller dies, about a third in the slice. With 1.5 mW an SRAM the
-static drop is 0.46% in the slice and 1.52% at the top, 1.98% from the top's
-pins to a slice's cells against the block's 3%, fed over the 59 pin shapes of
-each supply on M7.
+The sign-off's power on the sustained workload in the release run of 2.3 is
+237.8 mW for the block, eight slices included, about B0's 236.7 mW at the
+same clock, and the clock trees take 5.41 mW at the top and 1.11 mW in each
+slice. Power density rises with the smaller dies, about a third in the slice.
+With 1.5 mW an SRAM the static drop is 0.46% in the slice and 1.52% at the
+top, 1.98% from the top's pins to a slice's cells against the block's 3%, fed
+over the 59 pin shapes of each supply on M7.
 
 Scan
 ~~~~
 
-The chains, their clocks, their order and the shift mode are those of A0.
-The stitching follows the derivative's own placement: the slice's chains hold
-1,373 and 1,374 flops, the top's core chains up to 4,028 and chain 16 216
-flops. The pattern tool must take each chain's length and inversion from the
-derivative's own netlist.
+The chains, their clocks, their order and the shift mode are those of A0. The
+stitching follows the derivative's own placement: the slice's chains hold 1,373
+and 1,374 flops, the top's core chains 4,027 or 4,028 and chain 16 222 flops.
+The shift simulation passed on the derivative's routed netlists in the release
+run of 2.3 and found these lengths (*Release 2.3*). The pattern tool must take
+each chain's length and inversion from the derivative's own netlist.

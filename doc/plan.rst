@@ -336,7 +336,7 @@ came 55 ps after their registers.
      - derivation
    * - sinks
      - 20,484 registers, 117 clock gates and the 8 slice clock pins on
-       ``core_clk``, 218 registers and 2 gates on ``axi_clk``, on a
+       ``core_clk``, 224 registers and 2 gates on ``axi_clk``, on a
        724 x 221 um die
    * - slice pins
      - from the root at the middle of the south edge, 4 stages along the
@@ -355,28 +355,52 @@ be 150 ps ahead of the slices' registers, and every path into a slice would
 need hold cells. The top's latency therefore follows from the trunk to the
 slice pins and the slice's own tree. It lies at the upper end of the 350 to
 400 ps that the sink count and die size alone suggest, because the slice pins
-are the far ends of a 724 um spine. At the fast corner the slice's tree is
-quicker than the top's in proportion (its view states 121 to 138 ps against
-185 to 215 ps), so the slice pins take delay buffers until the record
-outputs meet hold into the merge queues by 20 ps before repair. The
-``axi_clk`` tree takes small buffers at its root until its registers come
-within 20 ps of the core registers they feed.
+are the far ends of a 724 um spine.
 
-As built in release 1.1, the clock latency report (``make
+At the fast corner the slice's tree is quicker than the top's in proportion
+(its view states 121 to 138 ps against 185 to 215 ps at the slow corner), so
+with the slices' registers balanced to the top's the record outputs would
+break hold at the merge queues. The builder balances every sink to the latest
+one, so a delay put ahead of the slice pins after the tree is built lands on
+the whole tree. A0's trees are therefore built in a stage of their own on
+copies of the slice's views whose insertion delay is lowered by 20 ps, and the
+builder places the top's registers 20 ps ahead of the slices' registers from
+the start. The clock stage then reads the real views and checks that the
+record outputs meet hold at the merge queues by 20 ps at the fast corner
+before repair, which in release 2.3 they do by 23.1 ps with no delay buffer
+ahead of the slice pins. The grade's and the derivative's tops build their
+trees in the clock stage on their slices' own views, and buffers ahead of
+every slice pin delay the slices until those paths meet hold by 20 ps, two in
+the grade and one in the derivative in release 2.3.
+
+The stream inputs are budgeted from the mean clock arrival, and a register
+clocked at the mean needs hold cells for the 5% derates on its whole clock
+path. The vertex input gates therefore take the clock one level up the tree,
+which brings their registers ahead of the mean, and in A0 the index input
+gates do the same. Since the port skew limit is 5% of the period, the clock
+stage bounds the vertex input registers' lead with buffers ahead of their
+gates: at 40 ps in A0 and the derivative, read on a trial global route
+against every register of ``core_clk`` (section "Port skew" under "The
+compact derivative"), and at 12 ps in the grade, read with placement
+estimates against the port registers. The ``axi_clk`` tree takes small
+buffers at its root until its registers come within 20 ps of the core
+registers they feed.
+
+As built in release 2.3 (*Release 2.3*), the clock latency report (``make
 check-clock-latency``, late arrival at the slow corner with the routed
 parasitics and the 5% derate) gives:
 
 - slice: registers at 200.1 ps on average (181.1 to 213.3 ps), the SRAMs at
   207.1 ps, 5 to 7 cells from the pin, 211 tree buffers, 65 ICGx3 and one
   ICGx5; the derivation's 190 to 215 ps
-- top: core registers at 397.3 ps (355.5 to 410.2 ps), the slice pins at
-  228.4 to 248.9 ps behind two delay buffers, 8 to 11 cells from the port,
-  1,056 tree buffers and 117 ICGx4; ``axi_clk`` registers at 398.4 ps
+- top: core registers at 376.4 ps (338.3 to 393.7 ps), the slice pins at
+  192.6 to 206.5 ps, 9 to 12 cells from the port, 1,034 tree buffers and
+  117 ICGx4; ``axi_clk`` registers at 379.2 ps
 
-The top's registers are within the derivation's 400 ps. The slice pins sit
-about 40 ps later than its 200 ps, which is the two delay buffers that hold
-into the merge queues needs at the fast corner. *Clock trees of release 1.1*
-compares each figure with release 1.0.
+The top's registers are within the derivation's 400 ps and the 350 to
+400 ps that the clock latency check holds them to, and the slice pins sit at
+the derivation's 200 ps. *Clock trees of release 2.3* gives the trials behind
+the lowered views and the index input gates.
 
 Idle power must stay at 15% of full-load standard-cell power. Idle, a slice
 clocks a few dozen flops and its gates on the free clock, and the top only its
@@ -470,12 +494,11 @@ their clock path down to the leaf and fewer links need hold cells (*Hold
 cells of the top*). The synchronizers keep their asynchronous flops and stay
 out of the chains. Clock gate test enables are tied to ``scan_en``.
 
-In the routed A0 layouts of the closure a slice chain holds 1,372 or 1,373
-flops, spares included, and a top core chain, with the top's own flops after
-its two slice chains, 4,024 to 4,026 flops (*Closure of revision A0*). The
-longest takes 40 us of shift at 100 MHz. The AXI chain holds the slave and
-its shadows, 216 flops. The release runs of 1.0 and 1.1 found the same
-lengths in A0 and B0 (*Release 1.1*).
+In the routed layouts of A0 and B0 in release 2.3 a slice chain holds 1,372 or
+1,373 flops, spares included, and a top core chain, with the top's own flops
+after its two slice chains, 4,024 to 4,026 flops. The longest takes about 40 us
+of shift at 100 MHz. The AXI chain holds the slave and its shadows, 222 flops
+(*Release 2.3*).
 
 Floorplan
 ---------
@@ -584,9 +607,8 @@ of the block.
   and M2 rails, M5 straps at 5.4 um and pairs of M6 straps every 10.8 um, which
   the spine estimate counts against the M6 tracks.
 
-At sign-off in release 1.1 the static drop is 0.46% in the slice and 1.32%
-in the top, in A0 and B0 alike (*Release 1.1*; 1.33% in the top in release
-1.0).
+At sign-off in release 2.3 the static drop is 0.46% in the slice and 1.32%
+in the top, in A0 and B0 alike (*Release 2.3*).
 
 Spare cells
 -----------
@@ -833,8 +855,10 @@ SRAM reads, clock trees and flavours
 
 - The worst SRAM read, from the pending SRAM into the pending mask, has
   +101.6 ps in the routed slice.
-- The trees are built as at 943 ps. Their insertion delay does not depend on
-  the period, and their power rises with the clock (about 13%).
+- The trees are built by the clock stage on the grade slice's own views,
+  without the tree stage and lowered views of A0 (section "Clock trees").
+  Their insertion delay does not depend on the period, and their power rises
+  with the clock (about 13%).
 - SLVT goes where repair needs it, within the limit of 35% of cells at each
   level. In the grade's first routed pass it is 9.5% of the slice, 10.7% of
   the top's own cells and 9.8% of the block; in the released grade 9.52%,
@@ -974,8 +998,9 @@ the mean over the port registers where sign-off takes every register of the
 clock (3.7 ps). The compact top reads the lead on a trial global route priced
 by the extraction rules, against every register of ``core_clk``, and puts
 delay buffers ahead of the vertex input gates only above 40 ps, against the
-limit of 47.15 ps. The setting is the compact top's alone, so A0's and the
-grade's trees rebuild as released.
+limit of 47.15 ps. A0's top takes the same setting. The grade's keeps its
+bound of 12 ps read with placement estimates, so that its tree rebuilds as
+released.
 
 Build and sign-off
 ~~~~~~~~~~~~~~~~~~
