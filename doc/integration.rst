@@ -505,7 +505,7 @@ setup, its fast view +9.7 ps of hold, the top's +109.0 and +3.4 ps, in A0 and
 B0 alike.
 
 Flat timing across both levels gave +41.0 ps of setup (slow) and +11.8 ps of
-hold (fast) for A0 in the functional mode.
+hold (fast) in the functional mode, for A0 and B0 alike.
 
 Before the closure of release 1.0, OpenROAD read the LEF and the three
 Liberty views of both levels of an earlier A0 set back. Each LEF had the die

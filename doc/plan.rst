@@ -1078,6 +1078,12 @@ make call (*Release 2.1*); the derivative's figures there come from its
 record runs, which that run repeated. Release 2.2 (commit fecdbea) mends the
 core reset's path into the AXI side in every configuration and lays the four
 tops out again; all eight configurations were signed off with the release bars
-in one clean run, the slices at their earlier figures (*Release 2.2*). The gather rate of 1.64 cycles was computed over all
+in one clean run, the slices at their earlier figures (*Release 2.2*). Release
+2.3 (commit e1e098a) lays out A0's and the derivative's tops again, A0's with
+its trees built on slice views lowered by the 20 ps lead of section "Clock
+trees" and the derivative's with cells held off the spine's pin edges, and
+builds B0 again on A0's new databases; all eight configurations were signed
+off with the release bars in one clean run, and the grade's top rebuilt
+byte-identical to release 2.2's (*Release 2.3*). The gather rate of 1.64 cycles was computed over all
 index triples, and the spine height comes from the estimate script. Timing
 and power figures rest on the macros' typical-only views and are estimates.

@@ -98,3 +98,19 @@ release_2_2_slice_compact,gcu_slice,signoff,29.7,0.0,12.2,,0,,release_2_2.rst
 release_2_2_top_compact,gcu_top,signoff,99.7,0.0,16.9,,0,,release_2_2.rst
 release_2_2_top_b0,gcu_top,signoff,95.0,0.0,14.3,,0,,release_2_2.rst
 release_2_2_top_fast,gcu_top,signoff,3.7,0.0,8.6,,0,,release_2_2.rst
+a0_tree_latency_as_skew_trial,gcu_top,6_final,71.5,0.0,16.7,,,,clock_trees_2_3.rst
+a0_index_gates_up_trial,gcu_top,6_final,107.6,0.0,17.2,,,,clock_trees_2_3.rst
+a0_tree_views_trial,gcu_top,6_final,92.9,0.0,17.8,,,,clock_trees_2_3.rst
+a0_tree_views_lead_bound_trial,gcu_top,6_final,108.3,0.0,16.3,,,,clock_trees_2_3.rst
+compact_top_pin_edge_4um_50_trial,gcu_top,5_1_grt,77.0,0.0,-18.3,199,,,compact_closure.rst
+compact_top_pin_edge_6um_40_trial,gcu_top,5_1_grt,119.0,0.0,-0.1,0,,,compact_closure.rst
+compact_top_pin_edge_6um_30_trial,gcu_top,5_1_grt,65.1,0.0,1.9,4,,,compact_closure.rst
+compact_top_pin_edge_6um_40_flow,gcu_top,6_final,122.1,0.0,17.4,0,0,,compact_closure.rst
+release_2_3_slice,gcu_slice,signoff,46.4,0.0,12.4,,0,,release_2_3.rst
+release_2_3_top,gcu_top,signoff,95.1,0.0,14.1,,0,,release_2_3.rst
+release_2_3_slice_b0,gcu_slice,signoff,46.4,0.0,12.4,,0,,release_2_3.rst
+release_2_3_slice_fast,gcu_slice,signoff,32.9,0.0,12.3,,0,,release_2_3.rst
+release_2_3_top_fast,gcu_top,signoff,3.7,0.0,8.6,,0,,release_2_3.rst
+release_2_3_slice_compact,gcu_slice,signoff,29.7,0.0,12.2,,0,,release_2_3.rst
+release_2_3_top_compact,gcu_top,signoff,111.8,0.0,17.0,0,0,,release_2_3.rst
+release_2_3_top_b0,gcu_top,signoff,95.1,0.0,14.1,,0,,release_2_3.rst
