@@ -654,11 +654,11 @@ revision A0*). As built:
    * - ``gcu_top``
      - 2.17% of the cell area
      - 19.4 um
-     - 2 flops and 14 gates
+     - 2 flops, 11 gates and a buffer
      - 2.15%, 19.4 um
 
-The figures are those of release 1.1 (``make check-spares-routed`` and, on
-B0's unused spares, ``make check-spares-routed-b0``; *Release 1.1*). The
+The figures are those of release 2.3 (``make check-spares-routed`` and, on
+B0's unused spares, ``make check-spares-routed-b0``; *Release 2.3*). The
 slice's spares are a larger share than in release 1.0 (2.57%) because its
 rebuilt tree made the routed cell area smaller around the same spares.
 
@@ -725,14 +725,13 @@ A0 makes room for them:
   tie without touching M1. The floorplan check holds the routed A0 databases to
   this before A0 is frozen.
 
-The release run of 1.1 signed off both B0 levels, found the 16 base layers
+The release run of 2.3 signed off both B0 levels, found the 16 base layers
 of the slice and the 17 of the top equal to A0's by layer XOR, and proved
 both routed netlists equal to the patched RTL, the slice from the end of an
 8-cycle reset. Its sign-off counts no cell added, removed, resized or moved,
-and 36 nets of the slice and 31 of the top routed again (*Release
-1.1*). The B0 slice signs off with the A0 slice's +46.4 ps of setup (+21.5
-against +27.7 ps in release 1.0), and the B0 top with +86.3 ps against
-A0's +86.3 ps.
+and 36 nets of the slice and 28 of the top routed again (*Release 2.3*).
+The B0 slice signs off with the A0 slice's +46.4 ps of setup (+21.5 against
++27.7 ps in release 1.0), and the B0 top with +95.1 ps, as A0's top.
 
 The 1.2 GHz grade
 -----------------

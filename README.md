@@ -36,7 +36,13 @@ byte-identical to release 2.2's.
 One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of e1e098a,
 with an empty build folder and home, gave SIGNOFF PASS with the release bars at all eight configurations in 3 h 49 min, and every own check of A0, B0, the grade and the derivative passed, the three new bounds included (runs/release_2_3.rst).
 The compact top's wire length, which the new placement moved by 2.8%, was
-recorded before it by a sign-off run of the routing check alone.
+recorded before it by a sign-off run of the routing check alone. The strips
+that clear the compact top's overflow also spread its cells, and five of its
+figures came out worse than release 2.2's while staying within their limits:
+clock power 5.41 mW (4.89), idle ratio 7.91% (7.28%), top SLVT 8.60%
+(7.46%), port skew 28.6 ps (25.7 ps) and 1,586 stream-input hold cells
+(907). A0's top hold is +14.1 ps (+14.3 ps) and its port skew 34.6 ps
+(34.3 ps); its other figures are equal or better (runs/release_2_3.rst).
 
 Release 2.2 (commit fecdbea) mended the reset path between the two clock
 domains and the SRAM derate of flat timing in every configuration. The fall of
