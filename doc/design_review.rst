@@ -408,8 +408,10 @@ were found sound. C1 to C4 are the faults found.
        so the released levels would miss their recorded figures.
      - medium
      - The corrected reading is used only behind ``STREAM_LEAD_READING``,
-       which only ``flow/compact.mk`` sets. Unset, the tree stages of A0 and
-       the grade rebuilt byte-identical.
+       which ``flow/compact.mk`` sets and, since release 2.3, A0's top
+       (``flow/gcu_top/top.mk``). Unset, the grade's tree stage rebuilt
+       byte-identical, and A0's top was signed off again with its record in
+       release 2.3.
      - ``make signoff SIGNOFF_ARGS=--release`` with the record check passing
        at the six released configurations; the port skew of
        ``gcu_top_compact`` at sign-off, within 47.15 ps.
